@@ -1,0 +1,139 @@
+=========================
+Thrasher-ED Design Review
+=========================
+
+The Design Plan was reviewed against the requirements before any design
+work. The reviewers had no part in the plan and worked from the requirements
+and the plan alone. They worked concrete cases through it step by step, among
+them area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans and the design's own
+hazards, recomputed its budgets, and reported only faults that they could
+show with a failing case. The plan was then fixed. Any later change to the
+architecture gets the same review, and its findings are added here.
+
+
+1. Findings
+===========
+
+Every finding is listed below with its failing case, its severity, the fix
+now in the plan and the Interface Specification, and the test or run that
+covers it. Bench runs are named by their test name.
+
+===  ========================================  ========  ========================================  ================================
+#    Failing case                              Severity  Fix                                       Test or run
+===  ========================================  ========  ========================================  ================================
+R1   A group's clock edge falls in the         high      The FIFO starts reading at a              Bench runs ``aperture`` (one
+     aperture of its FIFO pointer                        synchronized occupancy of 2 and then      group at the aperture over many
+     synchronizer. After lock one late sample            reads in every cycle, so its latency is   frames, counts exact) and
+     makes the FIFO look empty and skip a                fixed and a later empty read is an        ``skew`` (28 words, worst
+     cycle, and with the deskew lead at 31 of            underflow. A lane whose marker flag       offsets and phases).
+     32 entries that group's lanes then read             stays missing on frame word 0 at the
+     words 32 entries old until they relock.             crossbar output makes the block realign
+                                                         (R14).
+R2   A rate write from FAST to SLOW stops the  high      The rate write stops comparing and        Bench run ``switch``, 100
+     core clock for several ns while the                 freezes every count in its own core       switches at random phases with
+     deserializer changes rate. The FIFOs                cycle. The clock switches only after the  error-free traffic, pre-switch
+     slip, the lock loss is seen about 10                pipeline has drained, the groups then     counts read back intact.
+     cycles later, and misaligned words are              relock, and comparing resumes after lock
+     counted as errors in between.                       and a confirmed frame.
+R3   The marker search is clock-gated once a   medium    An ungated check at the locked offset     Bench run ``workload``, at least
+     lane locks, so no marker flag is set                drives the marker flag and the miss       10 frames with every clock gate
+     afterwards, the correlator never starts             count. Only the multi-offset search is    active.
+     and the lane drops lock again and again.            gated.
+R4   The 48-bit bit count carries into its     medium    A snapshot copies all counts in one core  Formal proof of the count unit
+     upper word every 2^23 cycles (7.46 ms in            cycle and the count registers read the    (carry, saturation, snapshot
+     FAST), so a read of the two halves can              snapshot. The bit count saturates, every  coherence) on smtbmc with z3.
+     be off by 2^32. The 17 counts are also              count freezes with it, and SATURATED is   Snapshot reads in mid-traffic in
+     read at different times, and the bit                set.                                      bench run ``workload``.
+     count wraps after 488 s.
+R5   At 8 offsets per cycle a marker at        medium    A lane locks at the end of one hunt over  Bench run ``lock_time`` at the
+     offset 31 is first seen in the fourth               all offsets that saw exactly one match,   set value of ``MARKER_OFFSETS``,
+     frame and confirmed in the fifth, five              four frames at 8 and one at 32. The       worst offset and word position.
+     marker periods where four are required.             measurement frame confirms every lane.
+R6   A stored frame contains a copy of a       medium    Two or more matches in one hunt set       Bench run ``dup_marker``, in
+     marker. The hunt locks on the copy, and             ``lane_dup`` and start a new hunt. The    which the error is reported,
+     a copy that names the lane's own number             Interface Specification requires the      nothing is compared and no count
+     passes the permutation check and is                 sync field in word 0 only. A lane map     moves.
+     compared misaligned with no alarm.                  error also restarts the hunt.
+R7   At a bit error ratio of 1e-3 a marker is  medium    While locked the marker is accepted       Bench run ``errors`` at an
+     hit with 3.15% probability, so two                  within 4 bit errors, and lock drops only  injected error ratio of 1e-2,
+     misses in a row occur about every 1040              after 8 missed markers in a row.          lanes stay locked and counts
+     frames, and each lock loss stops every                                                        match the model.
+     lane for several frames and skips the
+     densest errors.
+R8   The core reset holds the AXI clock        high      The divider toggles through the reset     Bench run ``resets``, gate
+     divider, so ``axi_clk`` has no edge                 and is cleared only in its first cycle.   simulation from all ones, and
+     during the reset and no AXI register is             The AXI ready outputs stay low while the  the four-state simulation.
+     ever reset. Gate simulation from all                core reset is active, and the core
+     ones keeps a random ``bvalid``,                     reset's minimum length covers the
+     ``rvalid`` or rate.                                 clock-control handshake, the
+                                                         synchronizer and 3 ``axi_clk`` edges.
+R9   After a live rate switch the number of    high      ``axi_clk`` is forwarded on               Bench run ``switch`` with AXI
+     core edges before the pause varies by               ``axi_clk_out``, the fabric is clocked    traffic clocked from
+     one, so the divider's phase is random               from it, and the AXI port delays count    ``axi_clk_out``. Sign-off timing
+     against any half-rate clock the fabric              from that pin. The capture stream is      of the AXI ports against
+     makes itself, and AXI inputs can miss               held idle from the rate write until the   ``axi_clk_out``.
+     setup by a whole core period.                       block realigns.
+R10  The AXI clock ran from the west pin to a  high      ``axi_clk`` is a clock gate on            Clock tree report of ``axi_clk``
+     clock control at the die's center,                  ``core_clk`` with the divider on its      insertion at its registers and
+     through a divider flop, a gate and a                enable and ``scan_mode`` on its test      at ``axi_clk_out``, per mode and
+     second test mux, to an AXI slave in the             enable. The clock control, AXI slave and  corner.
+     east, about 657 ps at SS in RVT and 464             register file sit at the west end beside
+     ps even in SLVT against 420 ps.                     the PLL pins, and clock cells are LVT.
+R11  With the top's share at 2.0% and one      high      The 3% is shared as 0.5% in the           IR drop on the floorplanned grid
+     feed point per 50 um, a recorded ASAP7              partition and 2.5% at the top. Every      with the macro powers before
+     block at 1.6 W/mm2 reads 2.7%. The east             bump feeds each M9 strap that crosses     placement, then the sign-off IR
+     block's macros alone reach 1.7 W/mm2 and            it, and the M8 and M9 straps are denser   check at each level.
+     the deskew row about 5 W/mm2.                       over the deskew row and the east block.
+R12  An XOR and a 32-bit popcount in one       medium    Edge 4 registers four 8-bit partial       Placed timing at SS with scan
+     stage take about 847 ps of logic at SS              popcounts and edge 5 adds them into the   flops, clock gates, OCV and
+     in RVT with the stock adder mapping, and            saturating count. LVT is the main         uncertainty.
+     miss 888.88 ps by about 63 ps with OCV,             threshold flavour.
+     setup and uncertainty.
+R13  With RVT clock cells ``core_clk``         medium    Clock buffers and gates are LVT, clock    Clock tree report of insertion
+     reaches the capture FIFO in the                     nets are estimated on M5 with trunks on   and skew per clock, mode and
+     south-east corner in about 620 ps, and              M5 to M7, and the FIFO storage lies at    corner, across the hierarchy.
+     ``grp_clk`` reaches a FIFO at the                   mid-height in the partition.
+     partition's north edge in about 343 ps,
+     against 590 ps and 300 ps.
+R14  One lane takes a burst of 5 bit errors    high      An isolated missing flag does not stop    Bench run ``errors``, with a
+     in its marker while comparing. The lane             comparing. The block realigns only when   5-bit burst in one marker,
+     stays locked with 1 miss of 8, but its              a lane drops lock or one lane's flag is   counts match the model.
+     missing marker flag stops comparing on              missing on frame word 0 in 8 consecutive
+     all 16 lanes and forces a realignment.              frames.
+     At 1e-2 that is about 1,000 stops a
+     second, and the errors in the gaps are
+     never counted.
+R15  A FAST to SLOW change at 28 words of      high      Before every measurement, once every      Bench run ``rate_skew``, FAST to
+     skew, with the groups' word clocks                  lane is locked, a restart handshake       SLOW at 28 words of skew with
+     slowing at different times. A group that            empties all four FIFOs on both sides and  the groups switching at
+     slows 5 core cycles after another keeps             restarts reading at occupancy 2. It also  different times.
+     2 more words in its FIFO, the latencies             follows every single-domain reset,
+     differ by 3 words, and the lead becomes             overflow and underflow.
+     29 + 3 + 1 = 33 entries in a 32-entry
+     buffer, on every realignment after it.
+R16  The core reset falls while the AXI        high      The AXI response state is reset only by   Bench run ``resets``, with an
+     fabric runs. The core logic enters reset            ``axi_rst_n``. The ready outputs fall     access in every cycle around
+     about 2 core cycles later, the AXI copy             before the core logic enters reset, and   each reset and in the first
+     of the reset about 4, and an ``axi_clk``            every access already accepted is          cycle after it.
+     edge in between accepts a write that the            completed, with SLVERR if it would take
+     logic behind it cannot take. The AXI                effect during the reset.
+     slave is then reset and never responds,
+     and the fabric, not being reset, waits
+     forever.
+===  ========================================  ========  ========================================  ================================
+
+
+2. Budgets without margin
+=========================
+
+Two budgets close with almost no margin, so both are tested at their limits.
+The deskew lead of the earliest lane is 31 entries, which is all of the 31
+that a 32-entry buffer can hold (Design Plan, section 3.3). It holds only
+while the FIFO latencies of the four groups differ by at most one word, which
+the restart handshake of R15 restores before every measurement. Bench runs
+``skew`` and ``rate_skew`` test it at 28 words of skew, and ``aperture`` with
+one group at its synchronizer's aperture. The east block needs 98.88 um of
+its 99 um width for four pattern macros with their 8 um logic channels
+(Design Plan, section 5.2). If the first synthesis needs wider channels, the
+die is widened rather than the channels narrowed.

@@ -1,0 +1,487 @@
+=========================
+Thrasher-ED Design Plan
+=========================
+
+Thrasher-ED is the error detector of a 16-lane parallel-bus bit error ratio
+tester. It receives four groups of four 32-bit lanes from the deserializer
+array, finds the bit alignment and the lane number of every lane from the
+generator's marker, removes up to 28 words of inter-lane skew and any lane
+order, and compares all 16 lanes against their stored patterns at one shared
+address. It compares 512 bits in every core cycle, which is 576 Gb/s in FAST
+and 412.5 Gb/s in SLOW. Errored words leave on a 64-bit valid/ready stream to
+the capture block. Counts, pattern memory and the rate mode are reached over
+AXI4-Lite.
+
+The block is built in ASAP7 as a top level holding four copies of one hardened
+lane-group partition, with 20 SRAM macros at the top. The ports, registers and
+behaviour seen from outside are specified in the Thrasher-ED Interface
+Specification. This plan gives the clocking, the data flow and its budgets,
+the floorplan and the physical targets.
+
+
+1. Levels and names
+===================
+
+The names below are used by the sign-off limits and the constraints, and are
+kept exactly.
+
+=====================================  ==========================================
+Item                                   Name
+=====================================  ==========================================
+Top level, module and sign-off name    ``thrasher_ed``
+Partition, module and sign-off name    ``lane_group``
+Partition instances                    ``u_group0`` to ``u_group3``
+Alignment unit instance                ``u_align``
+Deskew buffer instances                ``u_deskew0`` to ``u_deskew15``
+Pattern memory instances               ``u_pattern0`` to ``u_pattern3``
+Modes                                  ``fast`` (main), ``slow``, ``shift``
+Top clocks                             ``clk_a``, ``clk_b``, ``core_clk``,
+                                       ``axi_clk``, ``axi_clk_out``,
+                                       ``grp0_clk`` to ``grp3_clk``,
+                                       ``scan_clk``
+Partition clocks                       ``grp_clk``, ``core_clk``, and in
+                                       ``shift`` ``scan_clk`` on port
+                                       ``core_clk``
+Corners                                SS (0.63 V, 100 C) for setup and hold,
+                                       FF for hold, TT (0.70 V) for power, IR
+                                       drop and clock slew
+=====================================  ==========================================
+
+A physical lane is numbered p = 4g + l, where g is its group and l its lane
+within the group. A logical lane is the lane number carried in its marker.
+
+
+2. Clocks and modes
+===================
+
+2.1 Clocks
+----------
+
+The block has the clocks below. Periods are set in ps and rounded down to
+0.01 ps.
+
+===============  =============================  =========  =========  ===========
+Clock            Source                         fast (ps)  slow (ps)  shift (ps)
+===============  =============================  =========  =========  ===========
+``clk_a``        PLL A, west pin, 1125 MHz         888.88     888.88  888.88 (1)
+``clk_b``        PLL B, west pin, 805.664 MHz     1241.21    1241.21  1241.21 (1)
+``core_clk``     core clock mux output             888.88    1241.21  5000 (2)
+``axi_clk``      ``core_clk`` divided by two      1777.76    2482.42  5000 (2)
+``axi_clk_out``  ``axi_clk`` at its output pin    1777.76    2482.42  5000 (3)
+``grpN_clk``     south pin of group N              888.88    1241.21  5000 (2)
+``scan_clk``     north pin                           none       none  5000
+===============  =============================  =========  =========  ===========
+
+In ``shift``, a clock marked (1) clocks only the clock-control registers, one
+marked (2) is replaced by ``scan_clk``, and (3) follows ``axi_clk``.
+
+``clk_a`` and ``clk_b`` are asynchronous to each other. Each ``grpN_clk`` runs
+at the core frequency with an unknown phase, and is asynchronous to
+``core_clk`` and to the other groups. ``axi_clk`` is synchronous to
+``core_clk``.
+
+2.2 Core clock mux
+------------------
+
+``core_clk`` is selected live between the two PLL clocks by a glitch-free mux
+at the west end of the top. Each PLL clock passes through its own integrated
+clock gate. The gate's enable is synchronized by two flops in that PLL's own
+domain and is released only after the other source's synchronized enable has
+fallen. The two gated clocks are combined by one OR cell. The select is the
+core register ``rate_slow`` (0 selects ``clk_a``, 1 selects ``clk_b``). While
+the core reset is active the control selects ``clk_a``, so the core clock
+always restarts after a reset.
+
+No phase of ``core_clk`` can be shorter than 444 ps. An integrated clock gate
+latches its enable while its clock is low, so it passes only whole high phases
+of its source. The new source is enabled only after the old gate has closed,
+so the two gated clocks are never high together and the OR output goes low
+for at least the gap between them. Every high phase of ``core_clk`` is
+therefore a whole high phase of one PLL clock, and every low phase is a whole
+low phase or a longer gap. The shortest of these is half the ``clk_a`` period,
+444.44 ps, with both PLLs at 50% duty cycle.
+
+2.3 AXI clock
+-------------
+
+``axi_clk`` is an integrated clock gate on ``core_clk`` whose enable is the
+divider register ``axi_div``, which toggles in every core cycle. The gate
+passes every other ``core_clk`` pulse. The clock is generated from edges 1, 2
+and 5 of its master, so it has a 25% duty cycle and its high phase is the
+core high phase. Its test enable is ``scan_mode``, so in ``shift`` it passes
+``scan_clk`` and needs no test mux of its own.
+
+The divider keeps toggling through ``core_rst_n`` and is cleared only in the
+first cycle of that reset. ``axi_clk`` therefore runs while its domain is in
+reset and starts from a known phase afterwards. ``axi_clk`` is forwarded on
+port ``axi_clk_out``, and the AXI fabric is clocked from that pin. The fabric
+thus sees the phase of the block's own divider, also after a rate change,
+where the number of core edges before the switch can vary by one, and after a
+reset. The divider register is clocked near the root, beside the gate that it
+drives, and is not a ``core_clk`` skew sink, because balancing it with the
+leaves would bring its enable too late for the gate.
+
+2.4 Test clocking
+-----------------
+
+A test mux at the root of ``core_clk``, after the OR cell, selects
+``scan_clk`` when ``scan_mode`` is 1. Inside each partition a test mux at the
+``grp_clk`` root selects the partition's ``core_clk`` port when ``scan_mode``
+is 1, so in ``shift`` the whole partition is clocked through the top's
+``core_clk`` tree. The clock-control registers on ``clk_a`` and ``clk_b`` are
+left out of scan. Every clock gate, mux and synchronizer is a kit cell or
+flop pair behind a wrapper module.
+
+2.5 Modes
+---------
+
+``fast`` and ``slow`` differ only by case analysis on the two gate enables of
+the core clock mux. In ``shift``, ``scan_mode`` and ``scan_en`` are held at 1
+and only ``scan_clk`` toggles among the functional clocks. Setup uncertainty
+is 3% of each clock's period and hold uncertainty is 8 ps. Timing uses 5% OCV
+on cells and nets.
+
+
+3. Data flow
+============
+
+3.1 Stages
+----------
+
+Every physical lane passes through the stages below.
+
+====  ===================================================  ==============  ========================
+Step  Unit                                                 Level           Clock
+====  ===================================================  ==============  ========================
+1     input register, two-word window of 64 bits           ``lane_group``  ``grp_clk``
+2     marker search over ``MARKER_OFFSETS`` offsets        ``lane_group``  ``grp_clk``
+3     lock state machine and locked-offset marker check    ``lane_group``  ``grp_clk``
+4     bit aligner, 32-bit select from the window           ``lane_group``  ``grp_clk``
+5     asynchronous FIFO, 8 entries of 4 x 33 bits          ``lane_group``  ``grp_clk`` to ``core_clk``
+6     deskew buffer write, one buffer per physical lane    top             ``core_clk``
+7     marker correlator, lane number and delay per lane    top             ``core_clk``
+8     deskew read and 16x16 lane-reorder crossbar          top             ``core_clk``
+9     XOR compare, popcount, error and bit counters        top             ``core_clk``
+10    capture stream, register file, AXI4-Lite slave       top             ``core_clk``, ``axi_clk``
+====  ===================================================  ==============  ========================
+
+The FIFO uses Gray pointers and carries the aligned word with its marker flag.
+It starts reading when its synchronized occupancy reaches 2 and then reads in
+every cycle, so its latency is fixed. The correlator measures every lane's
+marker address in one frame and starts all reads from the marker entries of
+the next frame with one shared read sequence. The marker word, the lock rules
+and the alignment sequence are given in the Interface Specification,
+sections 1, 4 and 5.
+
+3.2 Compare pipeline
+--------------------
+
+The path from deskew read address to error count takes 5 core cycles, which
+leaves the crossbar one whole cycle to cross the top. The registers are
+listed below by the ``core_clk`` edge that loads them.
+
+====  =================================================  ========================================
+Edge  Register                                           Logic in the cycle before it
+====  =================================================  ========================================
+0     deskew read address, 5 bits per lane               read sequence
+1     inside the 32x46 macro                             address setup
+2     deskew data register, 33 bits per lane, at the     macro access, 218 ps typical
+      buffer's pins
+3     crossbar output register, 33 bits per logical      16:1 select across the top
+      lane, in the east block
+4     error mask and four 8-bit partial popcounts        32-bit XOR with the pattern data, 8-bit
+                                                         popcounts
+5     error count register                               sum of the partial counts, 32-bit
+                                                         saturating add
+====  =================================================  ========================================
+
+The pattern address register loads at edge 1, the 256x128 macro samples it at
+edge 2, and the pattern data register loads at edge 3 beside the crossbar
+output. The popcount is split at edge 4 because an XOR and a 32-bit popcount
+in one stage take about 847 ps of logic at SS, which does not fit 888.88 ps
+with OCV, setup and uncertainty.
+
+3.3 Deskew depth
+----------------
+
+Each deskew buffer has 32 entries. The lead of the earliest lane's write
+pointer over its read pointer is built up as follows.
+
+=======  ======================================================
+Entries  Contribution
+=======  ======================================================
+29       line skew of 28 words plus up to 31 bits of offset,
+         28 x 32 + 31 = 927 bits, rounded up to whole words
+1        FIFO latency difference between groups
+1        earliest read of a written entry, 1 cycle after the write
+31       total lead of the earliest lane
+=======  ======================================================
+
+A lead of 31 is the largest that 32 entries can hold, because the write at
+lead 31 reuses the entry read one cycle before. The budget therefore closes
+with no spare entry. It holds only while the four FIFO latencies differ by at
+most one word, which is why every measurement is preceded by the FIFO restart
+handshake of the Interface Specification, section 8.
+
+3.4 Lock and alignment time
+---------------------------
+
+A hunt checks ``MARKER_OFFSETS`` bit offsets of every window in every cycle
+and moves to the next group of offsets once per 256-word frame. One hunt
+therefore lasts 32 / ``MARKER_OFFSETS`` frames and covers all 32 offsets at
+every word position. A lane locks at the end of the hunt, and its first marker
+flag follows within one more frame. The frame lasts 227.55 ns in FAST and
+317.75 ns in SLOW. The times from the start of a hunt are given below.
+
+==================  ============  ==================  ==================  =====================
+``MARKER_OFFSETS``  Hunt frames   Lock, FAST (ns)     Lock, SLOW (ns)     First marker flag by
+==================  ============  ==================  ==================  =====================
+32                  1                227.6               317.7            frame 2
+16                  2                455.1               635.5            frame 3
+8                   4                910.2              1271.0            frame 5
+==================  ============  ==================  ==================  =====================
+
+At 8 a lane locks after four marker periods, as the requirements ask, and the
+throughput is unchanged because the search is off the data path. After every
+lane is locked, alignment adds the FIFO restart handshake, one measurement
+frame and the wait for the next frame's markers, about two more frames.
+
+``MARKER_OFFSETS`` is planned at 32. It moves the partition's size more than
+any other choice, and is fixed at the first synthesis to the value among 8,
+16 and 32 whose partition comes nearest 20,000 cells.
+
+
+4. Memories
+===========
+
+The block holds the 20 macros below, all from the ASAP7 platform, each behind
+a wrapper.
+
+=======================================  =======================  ==============  ==============================
+Instances                                Macro                    Size (um)       Contents
+=======================================  =======================  ==============  ==============================
+``u_deskew0`` to ``u_deskew15``          ``fakeregfile_32x46``    6.08 x 16.80    word, marker flag, 13 spare
+                                         (two-port)                               bits written 0
+``u_pattern0`` to ``u_pattern3``         ``fakeram_256x128``      16.72 x 84.00   logical lanes 4m to 4m+3,
+                                         (single-port)                            row is the frame word
+=======================================  =======================  ==============  ==============================
+
+Every macro is clocked by ``core_clk``, both ports of the deskew buffers
+included. The pattern macro has no write mask, so a 32-bit AXI write is a
+read-modify-write of its 128-bit row. Because the AXI port reaches pattern
+memory only while comparison is off, the compare read and the AXI access
+never meet on a macro. The register-file model shipped with the platform has
+the wrong ports, so the project simulates that macro with its own model. All
+macro pins are on the left edge on M4, and every macro keeps a channel on that
+side for pin access and hold buffers. Memory timing rests on the platform's
+abstract models, so figures that depend on it are estimates.
+
+
+5. Floorplan
+============
+
+5.1 Sizes
+---------
+
+The customer's estimates are about 20,000 placed cells per partition and
+18,000 at the top, 98,000 in all, with 20 macros. The first floorplan is
+drawn from these and resized from the cell area of the first synthesis. The
+die is planned at 308 x 140 um (2.2:1).
+
+A partition outline of 47 x 92 um holds 4324 um2. At 58% utilization it
+places 2508 um2 of cells, which is 20,000 cells of 0.125 um2 on average.
+
+5.2 Regions
+-----------
+
+The regions of the first floorplan are listed below. Coordinates are in um
+from the die's south-west corner.
+
+=================  ==============================  =====================================================
+Region             Place                           Contents
+=================  ==============================  =====================================================
+Partition row      x 2 to 202, y 2 to 94           ``u_group0`` to ``u_group3``, each 47 x 92, all R0,
+                                                   at x 2, 53, 104 and 155, with 4 um channels
+Deskew row         x 2 to 202, y 96 to 114         four ``fakeregfile_32x46`` above each partition,
+                                                   one above each lane's quarter, with the deskew data
+                                                   registers at their pins
+Crossbar band      x 2 to 205, y 115 to 138        clock control at the west end beside the PLL pins,
+                                                   AXI slave and register file in the north-west,
+                                                   then deskew control, correlator and crossbar
+East block         x 207 to 306, y 2 to 138        four ``fakeram_256x128`` upright in y 24 to 108,
+                                                   each with an 8 um logic channel on its pin side for
+                                                   its four lanes' compare, counters and snapshot, and
+                                                   the capture FIFO below them beside the capture pins
+=================  ==============================  =====================================================
+
+The channels between partitions are 4 um, within the 12 um allowed. The
+deskew row is 18 um high for 16.80 um macros. Each lane's quarter of a
+partition is 11.75 um wide, which leaves 5.67 um beside the 6.08 um macro for
+its pin channel and the 33 data registers. The east block is 99 um wide and
+holds four macros of 16.72 um with 8 um channels, 98.88 um in all, so it
+closes with 0.12 um to spare.
+
+5.3 Partition layout
+--------------------
+
+Each partition is split into four lane strips of about 12 um, one per lane.
+The input registers lie along the south edge, where the interleaved pins
+spread each lane's 32 bits across the partition's whole width, and each
+lane's bits are gathered into its strip. The strip holds the lane's aligner,
+marker search and lock state machine, with the search as its widest logic.
+The FIFO storage lies at mid-height, which keeps the ``grp_clk`` tree short,
+and the FIFO read side and the output registers lie along the north edge
+under the deskew buffers. The crossbar is the only stage that crosses the
+top, from the deskew row to the east block.
+
+5.4 Pins
+--------
+
+The pins are placed by side as below.
+
+======  ===========================================================  =====
+Side    Interfaces, in order from west to east or south to north     Layer
+======  ===========================================================  =====
+South   group 0, group 1, group 2, group 3, capture stream           M5
+North   AXI4-Lite in the west half, scan in the east half            M5
+West    ``clk_a``, ``clk_b``, ``core_rst_n``, in the crossbar band   M4
+======  ===========================================================  =====
+
+Within each group the data pins run in index order, with ``grpN_clk`` and
+``grpN_rst_n`` between bits 63 and 64, and each group's pins lie under its
+partition. The deserializer interleaves its lanes bit by bit, as defined in
+the Interface Specification, section 1.1. The capture pins lie under the east
+block. All four partitions are placed R0, so their pins keep the customer's
+order. The partition's deserializer pins are on its south edge and all others
+on its north edge, on M5.
+
+5.5 Routing layers
+------------------
+
+The layers are shared between the levels as below.
+
+===============  ================  ===========  ====================================
+Level            Signal routing    Pins         Supply
+===============  ================  ===========  ====================================
+``lane_group``   M1 to M6          M5           pins on M6
+``thrasher_ed``  M1 to M7          M4, M5       M7 straps over partitions and macros,
+                                                M8 and M9 straps as block supply pins
+===============  ================  ===========  ====================================
+
+M7 is vertical, so the top has no horizontal layer over the partitions. The
+west pins and every horizontal route of the top lie in the band above them.
+
+
+6. Clock trees
+==============
+
+The customer's targets are listed below. Insertion is measured from the
+clock's pin to every register and macro clock pin, partitions included.
+
+==================  ==============  ==========  =================================
+Clock               Insertion (ps)  Skew (ps)   Measured from and to
+==================  ==============  ==========  =================================
+``core_clk``        at most 590     at most     ``clk_a`` or ``clk_b`` pin, to
+                                    100         every sink across the hierarchy
+``grpN_clk``        at most 300     at most 80  ``grpN_clk`` pin, to the group's
+                                                sinks
+``axi_clk``         at most 420     none        PLL pin, to the AXI registers and
+                                                the ``axi_clk_out`` pin
+==================  ==============  ==========  =================================
+
+The partition's own ``core_clk`` tree is built to a fixed insertion of 110 ps
+within 15 ps, so its sinks lie between 95 and 125 ps after its pin. The top's
+tree delivers each partition's ``core_clk`` pin 110 ps earlier than its own
+registers. Two budgets follow for the top. The skew of the top's own sinks
+and of the partition pins plus 110 ps must stay within 70 ps, leaving 30 ps
+for the spread inside the partitions. A partition's ``core_clk`` pin must be
+reached within 465 ps, since 465 + 125 = 590 ps.
+
+The ``grpN_clk`` insertion is bounded by the deserializer's minimum data
+delay. Data can change 250 ps after the pin edge, so at 300 ps of insertion
+the path into an input register needs at least 58 ps plus the flop's hold
+time, which hold repair adds on ``des_data``.
+
+Clock buffers and gates are LVT, clock nets are estimated on M5, and trunks
+run on M5 to M7. The clock control sits beside the PLL pins so that the
+``axi_clk`` path stays short. Skew and insertion are reported for every clock,
+mode and corner.
+
+
+7. Power grid and IR drop
+=========================
+
+Static IR drop is at most 3% per rail for the block. Because the drops of the
+two levels add, the limit is shared out as below.
+
+===========  =========  ===============
+Level        Share      At TT (0.70 V)
+===========  =========  ===============
+Partition    0.5%       3.5 mV
+Top          2.5%       17.5 mV
+===========  =========  ===============
+
+The macros are taken at 1.2 mW per ``fakeregfile_32x46`` and 3.5 mW per
+``fakeram_256x128``. Their densities over the regions that hold them are
+derived below.
+
+===========  ==============  ==========  ===========  =============
+Region       Macros          Power (mW)  Area (um2)   Density
+===========  ==============  ==========  ===========  =============
+Deskew row   16 x 1.2 mW     19.2        200 x 18     5.3 W/mm2
+East block   4 x 3.5 mW      14.0        99 x 84      1.7 W/mm2
+===========  ==============  ==========  ===========  =============
+
+A deskew macro alone reaches 11.8 W/mm2 over its own 102 um2, so the row's
+straps are placed over the macros themselves.
+
+The top's drop is judged from the chip's bump array, taken as one VDD and one
+VSS bump of 16 um in every 50 um square, each bump feeding every M9 strap
+that crosses it. The die covers about 17 such squares. Each rail's M9 straps
+are spaced at most 16 um apart, so that every bump crosses at least one strap
+of its own rail wherever the array falls. The M8 and M9 straps are denser
+over the deskew row and the east block. The grid is checked for drop on the
+floorplan, with the macro powers alone, before placement. The partition's
+grid connects to the top's M7 straps through its M6 supply pins.
+
+
+8. Threshold voltages
+=====================
+
+LVT is the main threshold flavour, for logic, flops and every clock cell.
+SLVT cells are used only where timing repair needs them, and are at most 25%
+of all cells at each level.
+
+
+9. Test features
+================
+
+Every register is on a scan chain except the clock-control registers on
+``clk_a`` and ``clk_b`` (their enable synchronizers, gate enables and reset
+synchronizers), which are listed in the scan configuration. The chains are
+arranged as below.
+
+=================  ======  ===============================================
+Level              Chains  Ports
+=================  ======  ===============================================
+``lane_group``     4       ``scan_in[3:0]``, ``scan_out[3:0]``
+``thrasher_ed``    16      ``scan_in[15:0]``, ``scan_out[15:0]``
+=================  ======  ===============================================
+
+Top chain c = 4g + k enters at ``scan_in[c]``, passes through chain k of
+partition g and then a segment of top registers, and leaves at
+``scan_out[c]``. A lockup latch separates chain parts on different clock
+trees. ASAP7 scan flops have only a QN output, so the chains invert. Chain
+lengths are balanced within each level and are fixed at scan insertion. Shift
+runs at 200 MHz with ``scan_mode`` and ``scan_en`` at 1.
+
+
+10. Power features
+==================
+
+Clock gates with their test enable on ``scan_en`` gate the FIFO entries, the
+multi-offset marker search while a lane is locked, the counters while the
+block is not comparing, the capture FIFO and the register banks. The locked
+marker check is never gated, because it drives the marker flag that the
+alignment depends on. Power is estimated at TT from the activity of the
+sustained workload.
