@@ -1,0 +1,98 @@
+include = "signoff/thrasher_ed.limits.toml"
+design = "designs/thrasher_ed.json"
+
+[files]
+synth = "build/thrasher_ed/synth.v"
+odb   = "build/thrasher_ed/final.odb"
+gds   = "build/thrasher_ed/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "fast"
+sdc  = ["constraints/thrasher_ed_fast.sdc"]
+
+[[mode]]
+name = "slow"
+sdc  = ["constraints/thrasher_ed_slow.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/thrasher_ed_shift.sdc"]
+
+# =============================================================================
+# Scan port budgets in the rate modes
+# =============================================================================
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["fast", "slow"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# =============================================================================
+# Macros and the hardened partition
+# =============================================================================
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "lane_group"
+lef  = "build/lane_group/lane_group.lef"
+gds  = "build/lane_group/final.gds"
+lib  = { slow = "build/lane_group/lane_group_ss.lib", typical = "build/lane_group/lane_group_tt.lib", fast = "build/lane_group/lane_group_ff.lib" }
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "DLLx1 lockup latches join chain parts on different clock trees"
+
+# =============================================================================
+# Crossings and asynchronous inputs
+# =============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+modes  = ["fast", "slow"]
+reason = "asynchronous core reset, synchronized separately in clk_a, clk_b and core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["axi_rst_n"]
+modes  = ["fast", "slow"]
+reason = "asynchronous AXI reset, synchronized in axi_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "the tester holds both resets inactive while it shifts, and scan may reach the synchronizer stages"
+
+[[crossing]]
+scheme = "other"
+from   = ["grp*_rst_n"]
+reason = "each group reset goes straight to its partition's own reset synchronizer, which is judged at that level"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rate_control.select_slow_reg"]
+reason = "rate select from core_clk into the clk_a and clk_b enable synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_control.enable_a_reg", "u_clock_control.enable_b_reg"]
+reason = "each source's gate enable, synchronized in the other PLL domain for the interlock and in core_clk for status"
