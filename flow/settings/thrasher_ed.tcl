@@ -1,0 +1,104 @@
+# =============================================================================
+# thrasher_ed.tcl
+# Flow settings of the Thrasher-ED top level
+# =============================================================================
+
+set flow(blocks)                  lane_group
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+set synth(top)                    thrasher_ed
+set synth(blackboxes)             lane_group
+set synth(abc_delay_ps)           888
+set synth(abc_driver)             BUFx2_ASAP7_75t_L
+set synth(abc_load_ff)            3.898
+set synth(tie_high)               {TIEHIx1_ASAP7_75t_L H}
+set synth(tie_low)                {TIELOx1_ASAP7_75t_L L}
+set synth(buffer)                 {BUFx2_ASAP7_75t_L A Y}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+# Partition row along the south edge, deskew row and crossbar band above it,
+# east block of pattern memories. The band also takes the height that keeps
+# the die at 2.2:1.
+set floorplan(aspect_ratio)       2.2
+set floorplan(edge_space)         2.0
+set floorplan(partition_channel)  4.0
+set floorplan(deskew_gap)         2.0
+set floorplan(band_height)        23.0
+set floorplan(east_gap)           5.0
+set floorplan(east_width)         99.0
+set floorplan(pattern_y)          24.0
+set floorplan(pattern_channel)    8.0
+set floorplan(core_margin)        1.08
+set floorplan(macro_grid)         0.432
+set floorplan(row_height)         0.27
+set floorplan(pin_layer)          M5
+set floorplan(west_pin_layer)     M4
+set floorplan(pin_length)         0.192
+set floorplan(pin_edge_margin)    1.0
+set floorplan(tap_distance)       25
+set floorplan(macro_halo)         {1.08 1.08}
+set floorplan(row_min_width)      2.0
+set floorplan(signal_layers)      M2-M7
+set floorplan(clock_layers)       M4-M7
+
+# =============================================================================
+# Power grid
+# =============================================================================
+set pdn(pin_layers)               {M8 M9}
+#                                 layer  width  spacing  pitch   offset
+set pdn(straps)                   {{M5   0.120  0.072     5.400  0.300}
+                                   {M6   0.288  0.096     5.400  0.513}
+                                   {M7   0.544  0.128    10.800  1.000}
+                                   {M8   1.600  0.400    21.600  2.000}
+                                   {M9   1.600  0.400    21.600  2.000}}
+#                                 layer  over
+set pdn(dense)                    {{M8   fakeregfile_32x46}
+                                   {M9   fakeram_256x128}}
+# The deck wants 45 nm between V6 cuts, where pdngen leaves 34.
+#                                 lower  upper  cut pitch
+set pdn(connects)                 {{M5   M6}
+                                   {M6   M7    0.078}
+                                   {M7   M8    0.078}
+                                   {M8   M9    0.114}}
+#                                 master             halo       connects
+set pdn(macro_grids)              {{lane_group        {0 0 0 0}  {{M6 M7 0.078}}}
+                                   {fakeregfile_32x46 {2 2 2 2}  {{M4 M5}}}
+                                   {fakeram_256x128   {2 2 2 2}  {{M4 M5}}}}
+
+# =============================================================================
+# Placement
+# =============================================================================
+set place(clock_rc_layer)         M5
+set place(density)                0.75
+set place(padding)                1
+set place(slew_margin)            20
+set place(cap_margin)             20
+set place(setup_margin)           0
+set place(max_utilization)        70
+set place(report_paths)           5
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+set cts(corners)                  {SS FF}
+set cts(buffers)                  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root_buffer)              BUFx12f_ASAP7_75t_L
+set cts(cluster_size)             20
+set cts(cluster_diameter)         50
+set cts(setup_margin)             0
+set cts(hold_margin)              5
+
+# =============================================================================
+# Routing
+# =============================================================================
+set route(adjustment)             0.25
+set route(iterations)             64
+
+# =============================================================================
+# Finish
+# =============================================================================
+set finish(fillers)               {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
