@@ -132,3 +132,65 @@ ifneq ($(LEVEL),lane_group)
 build/lane_group/lane_group.lef build/lane_group/lane_group_ss.lib build/lane_group/lane_group_ff.lib &: FORCE
 	$(MAKE) abstract LEVEL=lane_group
 endif
+
+# -----------------------------------------------------------------------------
+# Project checks
+# -----------------------------------------------------------------------------
+.PHONY: check-placed check-floorplan check-selftest bench early formal ci
+CHECK_STAGE ?= place
+
+check-placed: $(OUT)/$(CHECK_STAGE).odb
+	CHECK_STAGE=$(CHECK_STAGE) openroad -no_init -no_splash -exit tests/check_placed.tcl
+
+check-floorplan: $(OUT)/$(CHECK_STAGE).odb
+	LEVEL=$(LEVEL) ODB=$(OUT)/$(CHECK_STAGE).odb SETTINGS=$(SETTINGS) \
+	    openroad -no_init -no_splash -exit tests/check_floorplan.tcl
+
+# Each check must fail on a damaged copy of the placed level. The false path
+# leaves the reset synchronizer's first stage unconstrained.
+FAULTS := build/$(LEVEL)_faults
+fault_port.lane_group  := grp_rst_n
+fault_port.thrasher_ed := core_rst_n
+check-selftest: $(OUT)/place.odb
+	rm -rf $(FAULTS)
+	mkdir -p $(FAULTS)
+	cp $(OUT)/place.sdc $(wildcard $(OUT)/$(LEVEL)_common.sdc) $(FAULTS)/
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(FAULTS)/place.sdc
+	echo 'set_false_path -from [get_ports $(fault_port.$(LEVEL))]' >> $(FAULTS)/place.sdc
+	ODB=$(OUT)/place.odb ODB_BAD=$(FAULTS)/place.odb \
+	    openroad -no_init -no_splash -exit tests/cases/placed_faults.tcl > $(FAULTS)/damage.log 2>&1
+	FLOW_BUILD=$(FAULTS) openroad -no_init -no_splash -exit tests/check_placed.tcl \
+	    > $(FAULTS)/check_placed.log 2>&1; test $$? -ne 0
+	grep -q "not found" $(FAULTS)/check_placed.log
+	grep -q "unconstrained endpoint" $(FAULTS)/check_placed.log
+	grep -q "is not on a POWER net" $(FAULTS)/check_placed.log
+	ODB=$(OUT)/place.odb ODB_BAD=$(FAULTS)/floorplan.odb \
+	    openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl >> $(FAULTS)/damage.log 2>&1
+	LEVEL=$(LEVEL) ODB=$(FAULTS)/floorplan.odb SETTINGS=$(SETTINGS) \
+	    openroad -no_init -no_splash -exit tests/check_floorplan.tcl > $(FAULTS)/check_floorplan.log 2>&1; \
+	    test $$? -ne 0
+	grep -q "out of the south edge order" $(FAULTS)/check_floorplan.log
+	@echo "check-selftest: both checks fail on the damaged copy of $(LEVEL)"
+
+# Sign-off groups that need only the sources, one output folder per level
+SIGNOFF_CHECKS ?= lock,design,bench
+bench:
+	signoff run signoff/lane_group.toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/bench_lane_group
+	signoff run signoff/thrasher_ed.toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/bench_thrasher_ed
+
+# Constraints of every level before routing: the partition on its placed
+# database, the top on its netlist
+early: build/lane_group/place.odb build/thrasher_ed/synth.v
+	signoff run signoff/lane_group.toml --early build/lane_group/place.odb -j $(THREADS) \
+	    --out build/signoff/early_lane_group
+	signoff run signoff/thrasher_ed.toml --early build/thrasher_ed/synth.v -j $(THREADS) \
+	    --out build/signoff/early_thrasher_ed
+
+formal:
+	sby -f -j 2 --prefix build/formal/count_bank formal/count_bank.sby prove cover
+
+ci:
+	$(MAKE) bench
+	$(MAKE) place check-placed check-floorplan check-selftest LEVEL=lane_group
+	$(MAKE) synth LEVEL=thrasher_ed
+	$(MAKE) early

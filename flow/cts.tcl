@@ -29,6 +29,7 @@ detailed_placement
 repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $place(max_utilization)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $place(max_utilization)
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 

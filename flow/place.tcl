@@ -30,6 +30,9 @@ repair_timing -setup -setup_margin $place(setup_margin) -max_utilization $place(
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Buffers from repair join the supplies by the grid's connection rules
+global_connect
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------

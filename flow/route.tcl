@@ -20,6 +20,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $place(max_utilization)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $place(max_utilization)
 detailed_placement
+global_connect
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_incremental.rpt
 
 # -----------------------------------------------------------------------------
