@@ -234,9 +234,9 @@ if {$level eq "lane_group"} {
                  [bus axi_bresp 2] axi_bvalid axi_bready \
                  [bus axi_araddr 16] axi_arvalid axi_arready \
                  [bus axi_rdata 32] [bus axi_rresp 2] axi_rvalid axi_rready]
-    set scan [concat scan_clk scan_mode scan_en [bus scan_in 16] [bus scan_out 16]]
+    set scan_pins [concat scan_clk scan_mode scan_en [bus scan_in 16] [bus scan_out 16]]
     place_pin_row $axi top $edge [expr {$die_w / 2.0 - $edge}] $floorplan(pin_layer)
-    place_pin_row $scan top [expr {$die_w / 2.0 + $edge}] [expr {$die_w - $edge}] $floorplan(pin_layer)
+    place_pin_row $scan_pins top [expr {$die_w / 2.0 + $edge}] [expr {$die_w - $edge}] $floorplan(pin_layer)
 
     # PLL clocks and the core reset on the west edge of the band above the
     # partitions, beside the clock control

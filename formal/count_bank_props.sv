@@ -19,7 +19,8 @@ module count_bank_props (
   input logic [31:0]  dropped_snapshot,
   input logic [31:0]  error_count [16],
   input logic [47:0]  bit_count,
-  input logic [31:0]  dropped_count
+  input logic [31:0]  dropped_count,
+  input logic         bit_last
 );
 
   localparam logic [47:0] BIT_MAX   = 48'hFFFF_FFFF_FFFF;
@@ -86,6 +87,7 @@ module count_bank_props (
   env_start_range:    assume property (@(posedge clk) bit_count[8:0] == '0 || bit_count == BIT_MAX);
   env_start_flag:     assume property (@(posedge clk) !saturated || bit_count == BIT_MAX);
   env_start_snapshot: assume property (@(posedge clk) bit_snapshot[8:0] == '0 || bit_snapshot == BIT_MAX);
+  env_start_last:     assume property (@(posedge clk) bit_last == &bit_count[47:9]);
 `endif
 
   // ---------------------------------------------------------------------------
@@ -148,6 +150,12 @@ module count_bank_props (
 
   a_snapshot_range: assert property (@(posedge clk) disable iff (!checking)
     bit_snapshot[8:0] == '0 || bit_snapshot == BIT_MAX);
+
+  // The early saturation flag tracks the count it is derived from
+  a_bit_last: assert property (@(posedge clk) disable iff (!checking)
+    bit_last == &bit_count[47:9]);
+  c_bit_last: cover property (@(posedge clk) disable iff (!checking)
+    bit_last && !saturated);
 
   // ---------------------------------------------------------------------------
   // Clear and freeze

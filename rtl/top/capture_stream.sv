@@ -8,10 +8,10 @@ module capture_stream (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic         error_valid,
   input  logic         freeze,
   input  logic         flush,
   input  logic [15:0]  lane_error,
+  input  logic [11:0]  errored_quad,
   input  logic [511:0] error_mask,
   input  logic [27:0]  error_index,
   output logic [4:0]   dropped_increment,
@@ -27,7 +27,9 @@ module capture_stream (
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  occupancy;
-  logic [3:0]  next_lane;
+  logic [15:0] upper_lanes;
+  logic [15:0] upper_next;
+  logic        granted_below;
 
   logic [15:0] candidates;
   logic [15:0] candidates_upper;
@@ -37,6 +39,7 @@ module capture_stream (
   logic [63:0] beat;
   logic [4:0]  errored_words;
   logic        full;
+  logic        space;
   logic        push;
   logic        pop;
   logic        head_load;
@@ -48,12 +51,12 @@ module capture_stream (
   // ---------------------------------------------------------------------------
   // Round-robin selection
   // ---------------------------------------------------------------------------
-  // Lanes from next_lane upwards come first, then the rest from lane 0
-  always_comb begin
-    candidates = (error_valid && !freeze) ? lane_error : '0;
-    for (int l = 0; l < 16; l++)
-      candidates_upper[l] = candidates[l] && l >= next_lane;
-  end
+  // Lanes above the last one pushed come first, then the rest from lane 0.
+  // The freeze is left out of the candidates and blocks only the push, so
+  // the selection and the drop count start from registers. The lane flags
+  // are low in every cycle without a compared word.
+  assign candidates       = lane_error;
+  assign candidates_upper = candidates & upper_lanes;
 
   always_comb begin
     grant      = '0;
@@ -85,16 +88,20 @@ module capture_stream (
   // Push, pop and drops
   // ---------------------------------------------------------------------------
   // The FIFO counts the beat on cap_data as one of its entries, and a push
-  // into a full FIFO is dropped even when a beat leaves in that cycle
-  assign full = occupancy == 5'(DEPTH);
-  assign push = candidates != '0 && !full;
-  assign pop  = cap_valid && cap_ready;
+  // into a full FIFO is dropped even when a beat leaves in that cycle. The
+  // counts take no increment while frozen, so the drop count ignores the
+  // freeze.
+  assign full  = occupancy == 5'(DEPTH);
+  assign space = candidates != '0 && !full;
+  assign push  = space && !freeze;
+  assign pop   = cap_valid && cap_ready;
 
   always_comb begin
-    errored_words = '0;
-    for (int l = 0; l < 16; l++)
-      errored_words = errored_words + {4'b0, candidates[l]};
-    dropped_increment = errored_words - {4'b0, push};
+    errored_words = {2'b0, errored_quad[2:0]}
+                  + {2'b0, errored_quad[5:3]}
+                  + {2'b0, errored_quad[8:6]}
+                  + {2'b0, errored_quad[11:9]};
+    dropped_increment = errored_words - {4'b0, space};
   end
 
   always_ff @(posedge clk) begin
@@ -113,11 +120,21 @@ module capture_stream (
     end
   end
 
+  // Lanes above the granted one, kept as a mask so that the selection
+  // needs no compare
+  always_comb begin
+    granted_below = 1'b0;
+    for (int l = 0; l < 16; l++) begin
+      upper_next[l] = granted_below;
+      granted_below = granted_below || grant[l];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      next_lane <= '0;
+      upper_lanes <= '1;
     else if (push)
-      next_lane <= grant_lane + 4'd1;
+      upper_lanes <= upper_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -181,6 +198,11 @@ module capture_stream (
     cap_valid && !cap_ready && !flush |=> cap_valid && $stable(cap_data));
   c_data_held: cover property (@(posedge clk) disable iff (!rst_n)
     cap_valid && !cap_ready && !flush);
+
+  a_errored_words: assert property (@(posedge clk) disable iff (!rst_n)
+    errored_words == 5'($countones(lane_error)));
+  c_errored_words: cover property (@(posedge clk) disable iff (!rst_n)
+    $countones(lane_error) > 1);
 
   a_grant_onehot: assert property (@(posedge clk) disable iff (!rst_n)
     candidates != '0 |-> $onehot(grant) && (grant & candidates) == grant);

@@ -17,6 +17,7 @@ module error_compare (
   output logic [511:0] error_mask,
   output logic [255:0] error_partial,
   output logic [15:0]  lane_error,
+  output logic [11:0]  errored_quad,
   output logic [27:0]  error_index
 );
 
@@ -24,6 +25,7 @@ module error_compare (
   logic [511:0] mask_next;
   logic [255:0] partial_next;
   logic [15:0]  lane_error_next;
+  logic [11:0]  errored_quad_next;
 
   // ---------------------------------------------------------------------------
   // XOR and four 8-bit popcounts per lane
@@ -40,14 +42,31 @@ module error_compare (
       lane_error_next[l] = |mask_next[32*l +: 32];
   end
 
+  // Errored lanes in each group of four, so that the dropped count at edge 5
+  // starts from a short sum
+  always_comb begin
+    for (int q = 0; q < 4; q++)
+      errored_quad_next[3*q +: 3] = {2'b0, lane_error_next[4*q]}
+                                  + {2'b0, lane_error_next[4*q + 1]}
+                                  + {2'b0, lane_error_next[4*q + 2]}
+                                  + {2'b0, lane_error_next[4*q + 3]};
+  end
+
   // ---------------------------------------------------------------------------
   // Edge 4 registers
   // ---------------------------------------------------------------------------
+  // The errored flags are cleared with the valid, so the capture selection
+  // and the drop count need no valid gate
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      error_valid <= 1'b0;
-    else
-      error_valid <= compare_valid;
+    if (!rst_n || !compare_valid) begin
+      error_valid  <= 1'b0;
+      lane_error   <= '0;
+      errored_quad <= '0;
+    end else begin
+      error_valid  <= 1'b1;
+      lane_error   <= lane_error_next;
+      errored_quad <= errored_quad_next;
+    end
   end
 
   clock_gate u_mask_gate (
@@ -60,8 +79,15 @@ module error_compare (
   always_ff @(posedge mask_clk) begin
     error_mask    <= mask_next;
     error_partial <= partial_next;
-    lane_error    <= lane_error_next;
     error_index   <= compare_index;
   end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  a_flags_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    !error_valid |-> lane_error == '0 && errored_quad == '0);
+  c_flags_valid: cover property (@(posedge clk) disable iff (!rst_n)
+    !error_valid && $past(lane_error != '0));
 
 endmodule

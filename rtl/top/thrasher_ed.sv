@@ -121,6 +121,7 @@ module thrasher_ed (
   logic [511:0] error_mask;
   logic [255:0] error_partial;
   logic [15:0]  lane_error;
+  logic [11:0]  errored_quad;
   logic [27:0]  error_index;
   logic [4:0]   dropped_increment;
   logic         saturated;
@@ -324,6 +325,7 @@ module thrasher_ed (
     .error_mask    (error_mask),
     .error_partial (error_partial),
     .lane_error    (lane_error),
+    .errored_quad  (errored_quad),
     .error_index   (error_index)
   );
 
@@ -347,10 +349,10 @@ module thrasher_ed (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
-    .error_valid       (error_valid),
     .freeze            (count_freeze),
     .flush             (rate_write),
     .lane_error        (lane_error),
+    .errored_quad      (errored_quad),
     .error_mask        (error_mask),
     .error_index       (error_index),
     .dropped_increment (dropped_increment),
