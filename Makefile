@@ -194,3 +194,10 @@ ci:
 	$(MAKE) place check-placed check-floorplan check-selftest LEVEL=lane_group
 	$(MAKE) synth LEVEL=thrasher_ed
 	$(MAKE) early
+
+# Small picture of the placed top for the README, generated from its DEF
+.PHONY: picture
+picture:
+	mkdir -p doc/images
+	RENDER_WIDTH=720 RENDER_HEIGHT=340 $(PYTHON_EXE) flow/render.py build/thrasher_ed/place.def \
+	    doc/images/thrasher_ed_place.png $$(FLOW_LEVEL=thrasher_ed tclsh flow/lefs.tcl)

@@ -48,4 +48,6 @@ while not iterator.at_end():
     iterator.next()
 
 view.zoom_fit()
-view.save_image(png_file, 1600, 1000)
+width = int(os.environ.get("RENDER_WIDTH", "1600"))
+height = int(os.environ.get("RENDER_HEIGHT", "1000"))
+view.save_image(png_file, width, height)
