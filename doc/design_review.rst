@@ -17,7 +17,8 @@ architecture gets the same review, and its findings are added here.
 
 Every finding is listed below with its failing case, its severity, the fix
 now in the plan and the Interface Specification, and the test or run that
-covers it. Bench runs are named by their test name.
+covers it. R14 to R16 came from a later review of the plan, and their fixes
+are built in the RTL. Bench runs are named by their test name.
 
 ===  ========================================  ========  ========================================  ================================
 #    Failing case                              Severity  Fix                                       Test or run
@@ -96,29 +97,29 @@ R13  With RVT clock cells ``core_clk``         medium    Clock buffers and gates
      ``grp_clk`` reaches a FIFO at the                   mid-height in the partition.
      partition's north edge in about 343 ps,
      against 590 ps and 300 ps.
-R14  One lane takes a burst of 5 bit errors    high      An isolated missing flag does not stop    Bench run ``errors``, with a
-     in its marker while comparing. The lane             comparing. The block realigns only when   5-bit burst in one marker,
-     stays locked with 1 miss of 8, but its              a lane drops lock or one lane's flag is   counts match the model.
-     missing marker flag stops comparing on              missing on frame word 0 in 8 consecutive
-     all 16 lanes and forces a realignment.              frames.
-     At 1e-2 that is about 1,000 stops a
+R14  One lane takes a burst of 5 bit errors    high      In the RTL, an isolated missing flag      Bench run ``errors``, with a
+     in its marker while comparing. The lane             does not stop comparing, and the marker   5-bit burst in one marker,
+     stays locked with 1 miss of 8, but its              word is counted as received. The block    counts match the model.
+     missing marker flag stops comparing on              realigns only when a lane drops lock or
+     all 16 lanes and forces a realignment.              one lane's flag is missing on frame word
+     At 1e-2 that is about 1,000 stops a                 0 in 8 consecutive frames.
      second, and the errors in the gaps are
      never counted.
-R15  A FAST to SLOW change at 28 words of      high      Before every measurement, once every      Bench run ``rate_skew``, FAST to
-     skew, with the groups' word clocks                  lane is locked, a restart handshake       SLOW at 28 words of skew with
-     slowing at different times. A group that            empties all four FIFOs on both sides and  the groups switching at
-     slows 5 core cycles after another keeps             restarts reading at occupancy 2. It also  different times.
-     2 more words in its FIFO, the latencies             follows every single-domain reset,
-     differ by 3 words, and the lead becomes             overflow and underflow.
-     29 + 3 + 1 = 33 entries in a 32-entry
-     buffer, on every realignment after it.
-R16  The core reset falls while the AXI        high      The AXI response state is reset only by   Bench run ``resets``, with an
-     fabric runs. The core logic enters reset            ``axi_rst_n``. The ready outputs fall     access in every cycle around
-     about 2 core cycles later, the AXI copy             before the core logic enters reset, and   each reset and in the first
-     of the reset about 4, and an ``axi_clk``            every access already accepted is          cycle after it.
-     edge in between accepts a write that the            completed, with SLVERR if it would take
-     logic behind it cannot take. The AXI                effect during the reset.
-     slave is then reset and never responds,
+R15  A FAST to SLOW change at 28 words of      high      In the RTL, before every measurement and  Bench run ``rate_skew``, FAST to
+     skew, with the groups' word clocks                  once every lane is locked, a restart      SLOW at 28 words of skew with
+     slowing at different times. A group that            handshake empties all four FIFOs on both  the groups switching at
+     slows 5 core cycles after another keeps             sides and restarts reading at occupancy   different times.
+     2 more words in its FIFO, the latencies             2. It also follows every single-domain
+     differ by 3 words, and the lead becomes             reset, overflow and underflow, because
+     29 + 3 + 1 = 33 entries in a 32-entry               each of them holds its FIFO until the
+     buffer, on every realignment after it.              next handshake.
+R16  The core reset falls while the AXI        high      In the RTL, the AXI response state is     Bench run ``resets``, with an
+     fabric runs. The core logic enters reset            reset only by ``axi_rst_n``. An early     access in every cycle around
+     about 2 core cycles later, the AXI copy             copy of the core reset closes the ready   each reset and in the first
+     of the reset about 4, and an ``axi_clk``            outputs 8 core cycles before a late copy  cycle after it.
+     edge in between accepts a write that the            resets the core logic, and every access
+     logic behind it cannot take. The AXI                answered after the early copy gets
+     slave is then reset and never responds,             SLVERR.
      and the fabric, not being reset, waits
      forever.
 ===  ========================================  ========  ========================================  ================================
@@ -133,7 +134,9 @@ that a 32-entry buffer can hold (Design Plan, section 3.3). It holds only
 while the FIFO latencies of the four groups differ by at most one word, which
 the restart handshake of R15 restores before every measurement. Bench runs
 ``skew`` and ``rate_skew`` test it at 28 words of skew, and ``aperture`` with
-one group at its synchronizer's aperture. The east block needs 98.88 um of
-its 99 um width for four pattern macros with their 8 um logic channels
-(Design Plan, section 5.2). If the first synthesis needs wider channels, the
-die is widened rather than the channels narrowed.
+one group at its synchronizer's aperture. The east block needed 98.88 um of
+its 99 um width for four pattern macros with their 8 um logic channels. On
+the 0.432 um placement grid its channels came to 7.904 to 8.336 um and the
+block to 99.232 um, which still lies inside the die's core (Design Plan,
+section 5.3). If later work needs wider channels, the die is widened rather
+than the channels narrowed.

@@ -111,8 +111,8 @@ and 5 of its master, so it has a 25% duty cycle and its high phase is the
 core high phase. Its test enable is ``scan_mode``, so in ``shift`` it passes
 ``scan_clk`` and needs no test mux of its own.
 
-The divider keeps toggling through ``core_rst_n`` and is cleared only in the
-first cycle of that reset. ``axi_clk`` therefore runs while its domain is in
+The divider keeps toggling through ``core_rst_n`` and is cleared only on the
+first core edge after the early copy of that reset falls. ``axi_clk`` therefore runs while its domain is in
 reset and starts from a known phase afterwards. ``axi_clk`` is forwarded on
 port ``axi_clk_out``, and the AXI fabric is clocked from that pin. The fabric
 thus sees the phase of the block's own divider, also after a rate change,
@@ -189,17 +189,24 @@ Edge  Register                                           Logic in the cycle befo
       buffer's pins
 3     crossbar output register, 33 bits per logical      16:1 select across the top
       lane, in the east block
-4     error mask and four 8-bit partial popcounts        32-bit XOR with the pattern data, 8-bit
-                                                         popcounts
-5     error count register                               sum of the partial counts, 32-bit
-                                                         saturating add
+4     error mask and four 8-bit partial popcounts per    32-bit XOR with the pattern data, 8-bit
+      lane, with the 16 errored-lane flags and their     popcounts, a zero test per lane and a
+      count per four lanes registered beside them        3-bit sum per four lanes
+5     error, bit and dropped count registers, capture    sum of the partial counts, low-byte add
+      FIFO entry                                         whose carry picks the upper 24 bits or
+                                                         their successor, saturation, dropped
+                                                         words from the four lane counts,
+                                                         rotating capture select
 ====  =================================================  ========================================
 
 The pattern address register loads at edge 1, the 256x128 macro samples it at
 edge 2, and the pattern data register loads at edge 3 beside the crossbar
 output. The popcount is split at edge 4 because an XOR and a 32-bit popcount
 in one stage take about 847 ps of logic at SS, which does not fit 888.88 ps
-with OCV, setup and uncertainty.
+with OCV, setup and uncertainty. The errored-lane flags and their counts per
+four lanes are registered at edge 4 for the same reason, so that the capture
+select and the dropped count at edge 5 start from registers. A rate write
+freezes the counts through the enables of their clock gates alone.
 
 3.3 Deskew depth
 ----------------
@@ -221,34 +228,40 @@ A lead of 31 is the largest that 32 entries can hold, because the write at
 lead 31 reuses the entry read one cycle before. The budget therefore closes
 with no spare entry. It holds only while the four FIFO latencies differ by at
 most one word, which is why every measurement is preceded by the FIFO restart
-handshake of the Interface Specification, section 8.
+handshake of the Interface Specification, section 8. The correlator records
+delays of 0 to 30 words behind the first marker it sees, and starts every
+read one cycle after the latest lane writes its next marker, so the lead is
+the largest delay plus one, 31 at most.
 
 3.4 Lock and alignment time
 ---------------------------
 
-A hunt checks ``MARKER_OFFSETS`` bit offsets of every window in every cycle
-and moves to the next group of offsets once per 256-word frame. One hunt
-therefore lasts 32 / ``MARKER_OFFSETS`` frames and covers all 32 offsets at
-every word position. A lane locks at the end of the hunt, and its first marker
-flag follows within one more frame. The frame lasts 227.55 ns in FAST and
-317.75 ns in SLOW. The times from the start of a hunt are given below.
+A hunt checks ``MARKER_OFFSETS`` (M) bit offsets of every window in every
+cycle, taking the group of offsets from a counter that moves on once per
+256-word frame. After 3 cycles that refill the search pipeline, a hunt
+counts 32/M frames, so it covers all 32 offsets at every word position
+wherever it starts. A lane locks at the end of the hunt, 3 + 256 x 32/M
+cycles after its start, and its first marker flag follows within one more
+frame. The frame lasts 227.55 ns in FAST and 317.75 ns in SLOW. The times
+from the start of a hunt are given below.
 
-==================  ============  ==================  ==================  =====================
-``MARKER_OFFSETS``  Hunt frames   Lock, FAST (ns)     Lock, SLOW (ns)     First marker flag by
-==================  ============  ==================  ==================  =====================
-32                  1                227.6               317.7            frame 2
-16                  2                455.1               635.5            frame 3
-8                   4                910.2              1271.0            frame 5
-==================  ============  ==================  ==================  =====================
+=====  ============  ===============  ===============  =====================
+M      Hunt frames   Lock, FAST (ns)  Lock, SLOW (ns)  First flag by (cycle)
+=====  ============  ===============  ===============  =====================
+32     1                   230.2            321.5                       515
+16     2                   457.8            639.2                       771
+8      4                   912.9           1274.7                      1283
+=====  ============  ===============  ===============  =====================
 
-At 8 a lane locks after four marker periods, as the requirements ask, and the
-throughput is unchanged because the search is off the data path. After every
-lane is locked, alignment adds the FIFO restart handshake, one measurement
-frame and the wait for the next frame's markers, about two more frames.
+At 8 the hunt spans four marker periods, as the requirements ask, and the
+lock follows the 3 refill cycles later. The throughput is unchanged because
+the search is off the data path. After every lane is locked, alignment adds
+the FIFO restart handshake, one measurement frame and the wait for the next
+frame's markers, about two more frames.
 
-``MARKER_OFFSETS`` is planned at 32. It moves the partition's size more than
-any other choice, and is fixed at the first synthesis to the value among 8,
-16 and 32 whose partition comes nearest 20,000 cells.
+``MARKER_OFFSETS`` moves the partition's size more than any other choice. It
+was to be fixed at the first synthesis to the value among 8, 16 and 32 whose
+partition comes nearest 20,000 cells, and is set to 32 (section 5.1).
 
 
 4. Memories
@@ -284,47 +297,92 @@ abstract models, so figures that depend on it are estimates.
 ---------
 
 The customer's estimates are about 20,000 placed cells per partition and
-18,000 at the top, 98,000 in all, with 20 macros. The first floorplan is
-drawn from these and resized from the cell area of the first synthesis. The
-die is planned at 308 x 140 um (2.2:1).
+18,000 at the top, 98,000 in all, with 20 macros. The measured sizes below
+come from the flow's synthesis at commit eb1581b, except the three partition
+sizes that set ``MARKER_OFFSETS``, which come from a quick synthesis of the
+partition alone.
 
-A partition outline of 47 x 92 um holds 4324 um2. At 58% utilization it
-places 2508 um2 of cells, which is 20,000 cells of 0.125 um2 on average.
+==========================================  ==========  ======================  =================
+Item                                        Estimate    Measured                Synthesis
+==========================================  ==========  ======================  =================
+``lane_group``, ``MARKER_OFFSETS`` = 8                  7,863 cells             quick
+``lane_group``, ``MARKER_OFFSETS`` = 16                 8,221 cells             quick
+``lane_group``, ``MARKER_OFFSETS`` = 32                 8,899 cells             quick
+``lane_group`` as built, 32                 20,000      9,647 cells, 2,406      flow, eb1581b
+                                                        flops, 1,383.6 um2
+``thrasher_ed`` without its 24 macros and   18,000      26,048 cells            flow, eb1581b
+partitions
+all levels                                  98,000      about 64,600 cells      flow, eb1581b
+==========================================  ==========  ======================  =================
 
-5.2 Regions
+``MARKER_OFFSETS`` is therefore set to 32, the setting nearest the estimate.
+The block comes to about two thirds of the estimated cell count, and no
+logic is added to reach a size.
+
+5.2 Outlines
+------------
+
+The partition keeps the planned width of 47.088 um, so that each lane's strip
+of 11.772 um lies under its deskew buffer, and takes its height from its
+measured cell area at 58% utilization. Its core is inset 0.54 um on every
+side and its height is rounded up to a multiple of 0.54 um. The outline is
+derived below.
+
+==============================  ==========================
+Quantity                        Value
+==============================  ==========================
+cell area (measured)            1,383.6 um2
+core area at 58%                2,385.5 um2
+core width                      46.008 um
+core height                     51.85 um, rounded to 52.38
+outline                         47.088 x 53.46 um
+core area as built              2,409.9 um2, 57.4% used
+==============================  ==========================
+
+The top die is 309.744 x 140.94 um (2.2:1), with its core inset 1.08 um. Its
+width follows from the partition row and the east block. Its height follows
+from the ratio, which leaves the crossbar band taller than its logic needs.
+Partitions and macros are placed on a 0.432 um grid with a halo of 1.08 um.
+
+5.3 Regions
 -----------
 
-The regions of the first floorplan are listed below. Coordinates are in um
-from the die's south-west corner.
+The regions are listed below. Coordinates are in um from the die's south-west
+corner.
 
 =================  ==============================  =====================================================
 Region             Place                           Contents
 =================  ==============================  =====================================================
-Partition row      x 2 to 202, y 2 to 94           ``u_group0`` to ``u_group3``, each 47 x 92, all R0,
-                                                   at x 2, 53, 104 and 155, with 4 um channels
-Deskew row         x 2 to 202, y 96 to 114         four ``fakeregfile_32x46`` above each partition,
-                                                   one above each lane's quarter, with the deskew data
+Partition row      x 2.16 to 203.472,              ``u_group0`` to ``u_group3``, each 47.088 x 53.46,
+                   y 2.16 to 55.62                 all R0, at x 2.16, 53.568, 104.976 and 156.384,
+                                                   with 4.32 um channels
+Deskew row         x 7.776 to 203.072,             four ``fakeregfile_32x46`` above each partition,
+                   y 57.78 to 74.58                one at the east end of each lane's quarter with
+                                                   its pins to the west, and the deskew data
                                                    registers at their pins
-Crossbar band      x 2 to 205, y 115 to 138        clock control at the west end beside the PLL pins,
-                                                   AXI slave and register file in the north-west,
+Crossbar band      x 2.16 to 203.472,              clock control at the west end beside the PLL pins,
+                   y 74.58 to 138.78               AXI slave and register file in the north-west,
                                                    then deskew control, correlator and crossbar
-East block         x 207 to 306, y 2 to 138        four ``fakeram_256x128`` upright in y 24 to 108,
-                                                   each with an 8 um logic channel on its pin side for
-                                                   its four lanes' compare, counters and snapshot, and
-                                                   the capture FIFO below them beside the capture pins
+East block         x 208.656 to 307.888,           four ``fakeram_256x128`` upright in y 24.03 to
+                   y 2.16 to 138.78                108.03, at x 216.864, 241.488, 266.112 and
+                                                   291.168, each with a logic channel on its pin
+                                                   side for its four lanes' compare, counters and
+                                                   snapshot, and the capture FIFO below them beside
+                                                   the capture pins
 =================  ==============================  =====================================================
 
-The channels between partitions are 4 um, within the 12 um allowed. The
-deskew row is 18 um high for 16.80 um macros. Each lane's quarter of a
-partition is 11.75 um wide, which leaves 5.67 um beside the 6.08 um macro for
-its pin channel and the 33 data registers. The east block is 99 um wide and
-holds four macros of 16.72 um with 8 um channels, 98.88 um in all, so it
-closes with 0.12 um to spare.
+The channels between partitions are 4.32 um, within the 12 um allowed. The
+deskew row starts 2.16 um above the partitions and holds macros of 16.80 um.
+Each lane's quarter of a partition is 11.772 um wide, which leaves 5.69 um
+beside the 6.08 um macro for its pin channel and the 33 data registers. The
+east block's channels come to 7.904 to 8.336 um on the 0.432 um grid, and
+the block ends at the last macro's east edge, 99.232 um from its start and
+0.776 um inside the core.
 
-5.3 Partition layout
+5.4 Partition layout
 --------------------
 
-Each partition is split into four lane strips of about 12 um, one per lane.
+Each partition is split into four lane strips of 11.772 um, one per lane.
 The input registers lie along the south edge, where the interleaved pins
 spread each lane's 32 bits across the partition's whole width, and each
 lane's bits are gathered into its strip. The strip holds the lane's aligner,
@@ -334,7 +392,7 @@ and the FIFO read side and the output registers lie along the north edge
 under the deskew buffers. The crossbar is the only stage that crosses the
 top, from the deskew row to the east block.
 
-5.4 Pins
+5.5 Pins
 --------
 
 The pins are placed by side as below.
@@ -347,15 +405,18 @@ North   AXI4-Lite in the west half, scan in the east half            M5
 West    ``clk_a``, ``clk_b``, ``core_rst_n``, in the crossbar band   M4
 ======  ===========================================================  =====
 
+Each group's pins lie straight below the matching pins of its partition.
 Within each group the data pins run in index order, with ``grpN_clk`` and
-``grpN_rst_n`` between bits 63 and 64, and each group's pins lie under its
-partition. The deserializer interleaves its lanes bit by bit, as defined in
-the Interface Specification, section 1.1. The capture pins lie under the east
-block. All four partitions are placed R0, so their pins keep the customer's
-order. The partition's deserializer pins are on its south edge and all others
-on its north edge, on M5.
+``grpN_rst_n`` between bits 63 and 64, spread across the partition's width.
+The deserializer interleaves its lanes bit by bit, as defined in the
+Interface Specification, section 1.1. The capture pins are spread along the
+east block's south edge. All four partitions are placed R0, so their pins
+keep the customer's order. The partition's deserializer pins are on its
+south edge. Its north edge holds the outputs of lanes 0 and 1, then the core
+side and scan pins, then the outputs of lanes 2 and 3, so that each lane's
+outputs lie under its deskew buffer. Every partition pin is on M5.
 
-5.5 Routing layers
+5.6 Routing layers
 ------------------
 
 The layers are shared between the levels as below.
@@ -422,15 +483,15 @@ Top          2.5%       17.5 mV
 ===========  =========  ===============
 
 The macros are taken at 1.2 mW per ``fakeregfile_32x46`` and 3.5 mW per
-``fakeram_256x128``. Their densities over the regions that hold them are
-derived below.
+``fakeram_256x128``. Their densities over the regions that the placed macros
+span (section 5.3) are derived below.
 
-===========  ==============  ==========  ===========  =============
-Region       Macros          Power (mW)  Area (um2)   Density
-===========  ==============  ==========  ===========  =============
-Deskew row   16 x 1.2 mW     19.2        200 x 18     5.3 W/mm2
-East block   4 x 3.5 mW      14.0        99 x 84      1.7 W/mm2
-===========  ==============  ==========  ===========  =============
+============  ==============  ==========  =============  =============
+Region        Macros          Power (mW)  Area (um2)     Density
+============  ==============  ==========  =============  =============
+Deskew row    16 x 1.2 mW     19.2        195.3 x 16.8   5.9 W/mm2
+East block    4 x 3.5 mW      14.0        99.2 x 84      1.7 W/mm2
+============  ==============  ==========  =============  =============
 
 A deskew macro alone reaches 11.8 W/mm2 over its own 102 um2, so the row's
 straps are placed over the macros themselves.
