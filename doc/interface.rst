@@ -623,7 +623,10 @@ below.
   that the slave holds while the core is down, gets SLVERR and changes
   nothing. Accesses that reached the register file earlier are complete
   before the core logic enters reset.
-* ``cap_valid`` is low while the core logic is in reset.
+* ``cap_valid`` is low while the core logic is in reset, which begins at
+  most 12 core cycles after ``core_rst_n`` falls (two synchronizer stages
+  and the ten of the late copy). Until then a beat may still be offered and
+  taken.
 * ``axi_clk`` keeps running through the reset. Its divider is cleared on
   the first core edge after the early copy falls, so one ``axi_clk_out``
   period can last three core periods.

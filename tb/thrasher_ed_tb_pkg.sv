@@ -1,0 +1,1237 @@
+// =============================================================================
+// thrasher_ed_tb_pkg.sv
+// Bench steps and runs of Thrasher-ED
+// =============================================================================
+
+package thrasher_ed_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import thrasher_ed_model_pkg::*;
+  import axi_lite_master_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  localparam logic [15:0] CONTROL       = 16'h0000;
+  localparam logic [15:0] RATE          = 16'h0004;
+  localparam logic [15:0] STATUS        = 16'h0008;
+  localparam logic [15:0] LANE_LOCKED   = 16'h000C;
+  localparam logic [15:0] REALIGN_COUNT = 16'h0010;
+  localparam logic [15:0] LANE_INFO     = 16'h0040;
+  localparam logic [15:0] ERROR_COUNT   = 16'h0100;
+  localparam logic [15:0] BIT_COUNT_LO  = 16'h0140;
+  localparam logic [15:0] BIT_COUNT_HI  = 16'h0144;
+  localparam logic [15:0] DROPPED_COUNT = 16'h0148;
+  localparam logic [15:0] PATTERN       = 16'h4000;
+
+  localparam logic [31:0] ENABLE   = 32'h1;
+  localparam logic [31:0] SNAPSHOT = 32'h2;
+  localparam logic [31:0] CLEAR    = 32'h4;
+  localparam logic [31:0] RELOCK   = 32'h8;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  // ---------------------------------------------------------------------------
+  // Bench timing
+  // ---------------------------------------------------------------------------
+
+  // Outputs are sampled this long after a falling edge, once inputs driven on
+  // that edge have settled through any combinational ready path.
+  localparam real SETTLE_NS         = 0.02;
+  localparam real SHORTEST_PHASE_NS = 0.444;
+  localparam real CLK_B_NS          = 1.24121;
+  localparam real CORE_RESET_NS     = 40.0;
+  localparam int  AXI_RESET_CYCLES  = 16;
+  localparam int  GROUP_RESET_CYCLES = 16;
+  localparam int  AXI_PATIENCE      = 4000;
+  localparam int  RESET_ENTRY_CYCLES = 12;
+  localparam real WATCHDOG_NS       = 400000.0;
+
+  typedef enum int {KEEP, CLOSE, WITH_CLEAR} snapshot_kind;
+
+  class thrasher_ed_runs;
+    virtual thrasher_ed_tb_if bus;
+    virtual axi_lite_if       axi;
+    axi_lite_master           master;
+
+    function new(virtual thrasher_ed_tb_if bus, virtual axi_lite_if axi);
+      this.bus = bus;
+      this.axi = axi;
+      master = new(axi, SETTLE_NS, AXI_PATIENCE);
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // Failure and progress
+    // ---------------------------------------------------------------------------
+
+    task fail(string message);
+      if (!bus.finished) begin
+        bus.finished = 1'b1;
+        $display("[%0.3f ns] %s: %s", $realtime, bus.test_name, message);
+        $display("BENCH FAIL %s", bus.test_name);
+        $finish;
+      end
+    endtask
+
+    task note(string message);
+      $display("[%0.3f ns] %s", $realtime, message);
+    endtask
+
+    function real core_period();
+      return bus.sink_slow ? CLK_B_NS : bus.period_a;
+    endfunction
+
+    task axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             output logic [1:0] response, input int address_wait = 0, input int data_wait = 0);
+      master.write(address, data, strobe, response, address_wait, data_wait);
+    endtask
+
+    task axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+      master.read(address, data, response);
+    endtask
+
+    task write_register(logic [15:0] address, logic [31:0] data);
+      logic [1:0] response;
+      axi_write(address, data, 4'hF, response);
+      if (response !== OKAY)
+        fail($sformatf("write of %h to %h answered %b, expected OKAY", data, address, response));
+      if (address == CONTROL)
+        bus.control_value = data & ENABLE;
+    endtask
+
+    task read_register(logic [15:0] address, output logic [31:0] data);
+      logic [1:0] response;
+      axi_read(address, data, response);
+      if (response !== OKAY)
+        fail($sformatf("read of %h answered %b, expected OKAY", address, response));
+    endtask
+
+    task check_beat(logic [63:0] beat);
+      string problem;
+      problem = bus.capture.check_beat(bus.errors, beat);
+      if (problem != "")
+        fail({"capture: ", problem});
+      bus.beat_words.push_back(bus.capture.aligned_first + longint'(beat[63:36]));
+    endtask
+
+    task capture_lost();
+      bus.capture_known = 1'b0;
+    endtask
+
+    task capture_found(longint first);
+      bus.capture.begin_alignment(first);
+      bus.capture_known = 1'b1;
+      while (bus.beat_queue.size() > 0)
+        check_beat(bus.beat_queue.pop_front());
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Waiting
+    // ---------------------------------------------------------------------------
+
+    task wait_until(real moment);
+      if (moment > $realtime)
+        #(moment - $realtime);
+    endtask
+
+    task wait_core_cycles(int cycles);
+      #(cycles * core_period());
+    endtask
+
+    task wait_frames(int count);
+      #(count * FRAME_WORDS * core_period());
+    endtask
+
+
+    // ---------------------------------------------------------------------------
+    // Set-up of lanes, clocks and resets
+    // ---------------------------------------------------------------------------
+
+    task prepare(bit shuffle, int skew_most, real ppm_most);
+      bus.frames = new();
+      bus.frames.generate_frames();
+      bus.stored = bus.frames;
+      bus.errors = new();
+      bus.layout = new();
+      bus.counts = new();
+      bus.capture = new();
+      if (shuffle)
+        bus.layout.shuffle_order();
+      bus.layout.randomize_skew(skew_most);
+      follow_delay.shuffle();
+      bus.clk_a_start = 0.1 + bus.period_a * $urandom_range(999, 0) / 1000.0;
+      bus.clk_b_start = 0.1 + CLK_B_NS * $urandom_range(999, 0) / 1000.0;
+      for (int g = 0; g < GROUPS; g++) begin
+        int draw;
+        draw = $urandom_range(2000, 0);
+        bus.group_ppm[g] = ppm_most * (draw - 1000) / 1000.0;
+        bus.group_start[g] = bus.period_a * $urandom_range(999, 0) / 1000.0;
+        bus.group_launch[g] = 0.25 + 0.15 * $urandom_range(1000, 0) / 1000.0;
+      end
+    endtask
+
+    // The bench module starts every clock once this is set
+    task start_clocks();
+      bus.clocks_running = 1'b1;
+    endtask
+
+    task release_group(int g);
+      repeat (GROUP_RESET_CYCLES + 2) @(posedge bus.grp_clk[g]);
+      #(bus.period_a * $urandom_range(63, 0));
+      bus.grp_rst_n[g] = 1'b1;
+    endtask
+
+    task release_groups();
+      bus.group_running = '{default: 1'b1};
+      for (int g = 0; g < GROUPS; g++)
+        fork
+          automatic int k = g;
+          release_group(k);
+        join_none
+    endtask
+
+    task power_on(bit hold_groups = 1'b0);
+      start_clocks();
+      #(CORE_RESET_NS + 10.0);
+      bus.core_rst_n = 1'b1;
+      repeat (AXI_RESET_CYCLES + 2) @(posedge bus.axi_clk_out);
+      @(negedge bus.axi_clk_out);
+      axi.rst_n = 1'b1;
+      if (!hold_groups)
+        release_groups();
+    endtask
+
+    task load_patterns();
+      real started;
+      started = $realtime;
+      for (int l = 0; l < LANES; l++)
+        for (int w = 0; w < FRAME_WORDS; w++)
+          write_register(PATTERN + 16'(l << 10) + 16'(w << 2), bus.stored.word[l][w]);
+      note($sformatf("pattern memory loaded in %0.1f ns", $realtime - started));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Alignment and counts
+    // ---------------------------------------------------------------------------
+
+    function longint latest_aligned_word();
+      longint latest;
+      latest = bus.aligned_now[0];
+      for (int p = 1; p < LANES; p++)
+        if (bus.aligned_now[p] < latest)
+          latest = bus.aligned_now[p];
+      return latest;
+    endfunction
+
+    // The first compared frame is the one whose marker the latest lane sent
+    // last, which holds while the poll sees comparing within 200 words.
+    task wait_comparing(int frames_allowed);
+      logic [31:0] status;
+      logic [31:0] locked;
+      real         limit;
+      longint      latest;
+      longint      position;
+      limit = $realtime + frames_allowed * FRAME_WORDS * core_period();
+      forever begin
+        read_register(STATUS, status);
+        if (status[0])
+          break;
+        if ($realtime > limit) begin
+          logic [31:0] info;
+          string       lanes;
+          read_register(LANE_LOCKED, locked);
+          lanes = "";
+          for (int p = 0; p < LANES; p++) begin
+            read_register(LANE_INFO + 16'(4 * p), info);
+            lanes = {lanes, $sformatf(" %h", info)};
+          end
+          fail($sformatf("not comparing after %0d frames: STATUS %h, LANE_LOCKED %h, LANE_INFO%s", frames_allowed, status, locked, lanes));
+        end
+      end
+      latest = latest_aligned_word();
+      position = frame_word_of(latest);
+      if (position > 200)
+        fail($sformatf("comparing seen %0d words after the latest marker, too late to place the first frame", position));
+      bus.counts.begin_stretch(latest - position);
+      capture_found(latest - position);
+    endtask
+
+    task wait_not_comparing(int frames_allowed);
+      logic [31:0] status;
+      real         limit;
+      limit = $realtime + frames_allowed * FRAME_WORDS * core_period();
+      forever begin
+        read_register(STATUS, status);
+        if (!status[0])
+          break;
+        if ($realtime > limit)
+          fail($sformatf("still comparing after %0d frames", frames_allowed));
+      end
+    endtask
+
+    real    snapshot_time = 0.0;
+    longint snapshot_bits = 0;
+    longint snapshot_dropped = 0;
+    longint snapshot_errored = 0;
+
+    // Snapshot, then every count against the model
+    task snapshot_check(string where, snapshot_kind kind = KEEP);
+      logic [31:0] value;
+      longint      reported [LANES];
+      longint      expected [LANES];
+      longint      errored;
+      longint      words;
+      string       report;
+      write_register(CONTROL, bus.control_value | SNAPSHOT | (kind == WITH_CLEAR ? CLEAR : 32'h0));
+      snapshot_time = axi.write_accept_time;
+      for (int l = 0; l < LANES; l++) begin
+        read_register(ERROR_COUNT + 16'(4 * l), value);
+        reported[l] = longint'(value);
+      end
+      read_register(BIT_COUNT_LO, value);
+      snapshot_bits = longint'(value);
+      read_register(BIT_COUNT_HI, value);
+      snapshot_bits += longint'(value[15:0]) << 32;
+      read_register(DROPPED_COUNT, value);
+      snapshot_dropped = longint'(value);
+      if (snapshot_bits % 512 != 0)
+        fail($sformatf("%s: bit count %0d is not a whole number of compared cycles", where, snapshot_bits));
+      words = snapshot_bits / 512;
+      if (words < bus.counts.closed_words())
+        fail($sformatf("%s: bit count %0d went back below %0d compared words", where, snapshot_bits, bus.counts.closed_words()));
+      if (kind == CLOSE)
+        bus.counts.end_stretch(words);
+      if (!bus.counts.open && words != bus.counts.closed_words())
+        fail($sformatf("%s: %0d words compared while the block was not aligned (model %0d)", where, words, bus.counts.closed_words()));
+      bus.counts.expected(bus.errors, words, expected, errored);
+      snapshot_errored = errored;
+      report = "";
+      for (int l = 0; l < LANES; l++)
+        if (reported[l] != expected[l])
+          report = {report, $sformatf(" lane %0d reported %0d model %0d;", l, reported[l], expected[l])};
+      if (report != "")
+        fail($sformatf("%s: error counts after %0d compared words differ:%s", where, words, report));
+      note($sformatf("%s: %0d compared words, %0d errored words, error counts match (snapshot at %0.3f ns)", where, words, errored, snapshot_time));
+      if (kind == WITH_CLEAR) begin
+        bus.counts.clear_at(words);
+        bus.beat_words.delete();
+      end
+    endtask
+
+    // Dropped count against the errored words that left as beats
+    task check_dropped(string where);
+      longint delivered;
+      longint first;
+      longint last;
+      delivered = 0;
+      foreach (bus.beat_words[i]) begin
+        for (int s = 0; s < bus.counts.closed_first.size(); s++)
+          if (bus.beat_words[i] >= bus.counts.closed_first[s] && bus.beat_words[i] < bus.counts.closed_first[s] + bus.counts.closed_length[s])
+            delivered++;
+        if (bus.counts.open) begin
+          first = bus.counts.open_first;
+          last = first + snapshot_bits / 512 - bus.counts.closed_words();
+          if (bus.beat_words[i] >= first && bus.beat_words[i] < last)
+            delivered++;
+        end
+      end
+      if (snapshot_dropped != snapshot_errored - delivered)
+        fail($sformatf("%s: dropped count %0d, model %0d (%0d errored words, %0d beats)", where, snapshot_dropped,
+                       snapshot_errored - delivered, snapshot_errored, delivered));
+      note($sformatf("%s: %0d beats and %0d dropped for %0d errored words", where, delivered, snapshot_dropped, snapshot_errored));
+    endtask
+
+    task check_realigns(longint expected, string where);
+      logic [31:0] value;
+      read_register(REALIGN_COUNT, value);
+      if (longint'(value) != expected)
+        fail($sformatf("%s: REALIGN_COUNT %0d, expected %0d", where, value, expected));
+    endtask
+
+    task check_status(logic [31:0] mask, logic [31:0] expected, string where);
+      logic [31:0] value;
+      read_register(STATUS, value);
+      if ((value & mask) != expected)
+        fail($sformatf("%s: STATUS %h, expected %h under mask %h", where, value, expected, mask));
+    endtask
+
+    // Lane numbers, offsets and delays against the deserializer's view
+    task check_lane_map(string where);
+      logic [31:0] value;
+      longint      frame;
+      real         arrival [LANES];
+      real         earliest;
+      real         expected;
+      int          delay [LANES];
+      int          least;
+      read_register(LANE_LOCKED, value);
+      if (value != 32'h0000_FFFF)
+        fail($sformatf("%s: LANE_LOCKED %h, expected 0000ffff", where, value));
+      frame = latest_aligned_word() / FRAME_WORDS - 1;
+      earliest = 1.0e30;
+      for (int p = 0; p < LANES; p++) begin
+        arrival[p] = bus.marker_time[p][frame % 4];
+        if (arrival[p] < earliest)
+          earliest = arrival[p];
+      end
+      least = 99;
+      for (int p = 0; p < LANES; p++) begin
+        read_register(LANE_INFO + 16'(4 * p), value);
+        delay[p] = int'(value[13:9]);
+        if (delay[p] < least)
+          least = delay[p];
+        if (value[3:0] != 4'(bus.layout.logical[p]) || value[8:4] != 5'(bus.layout.offset(p)) || !value[16])
+          fail($sformatf("%s: LANE_INFO[%0d] %h holds lane %0d offset %0d locked %0d, expected lane %0d offset %0d locked 1",
+                         where, p, value, value[3:0], value[8:4], value[16], bus.layout.logical[p], bus.layout.offset(p)));
+        expected = (arrival[p] - earliest) / core_period();
+        if (delay[p] < expected - 1.5 || delay[p] > expected + 1.5)
+          fail($sformatf("%s: LANE_INFO[%0d] delay %0d words, expected %0.2f", where, p, delay[p], expected));
+      end
+      for (int p = 0; p < LANES; p++)
+        for (int q = 0; q < LANES; q++)
+          if (p / 4 == q / 4 && delay[p] - delay[q] != bus.layout.aligned_lag(p) - bus.layout.aligned_lag(q))
+            fail($sformatf("%s: delays of lanes %0d and %0d differ by %0d, expected %0d", where, p, q,
+                           delay[p] - delay[q], bus.layout.aligned_lag(p) - bus.layout.aligned_lag(q)));
+      if (least != 0)
+        fail($sformatf("%s: no lane has delay 0 (least %0d)", where, least));
+      note($sformatf("%s: lane map and delays match", where));
+    endtask
+
+    // Groups leave reset once the patterns are loaded, as a generator starts
+    // after its memory is written
+    task bring_up(bit slow);
+      power_on(1'b1);
+      load_patterns();
+      if (slow) begin
+        change_rate(1'b1);
+        wait_rate_settled();
+      end
+      release_groups();
+      write_register(CONTROL, ENABLE);
+      wait_comparing(24);
+      check_lane_map("aligned");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Rate changes
+    // ---------------------------------------------------------------------------
+
+    // Each group's word clock follows the write after its own fixed number of
+    // core cycles. The same delays in both directions undo the change of
+    // inter-group skew that a lagging group adds while the rates differ.
+    int follow_delay [GROUPS] = '{1, 2, 4, 6};
+
+    task change_rate(bit slow);
+      real old_period;
+      old_period = core_period();
+      write_register(RATE, {31'h0, slow});
+      bus.rate_slow = slow;
+      bus.capture_quiet_from = axi.write_accept_time + 4.0 * old_period;
+      bus.capture_quiet_until = axi.write_accept_time + 24.0 * old_period;
+      bus.capture_unsettled_until = axi.write_accept_time + 200.0;
+      capture_lost();
+      for (int g = 0; g < GROUPS; g++)
+        fork
+          automatic int k = g;
+          automatic real at = axi.write_accept_time + follow_delay[k] * old_period;
+          begin
+            wait_until(at);
+            bus.group_slow[k] = slow;
+          end
+        join_none
+    endtask
+
+    task wait_rate_settled();
+      logic [31:0] status;
+      real         limit;
+      limit = $realtime + 2000.0;
+      forever begin
+        read_register(STATUS, status);
+        if (!status[3])
+          break;
+        if ($realtime > limit)
+          fail($sformatf("RATE_BUSY still set 2 us after a rate write, STATUS %h", status));
+      end
+      if (status[4] != bus.rate_slow)
+        fail($sformatf("STATUS.CLOCK_SLOW is %0d after a change to rate %0d", status[4], bus.rate_slow));
+      bus.sink_slow = bus.rate_slow;
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Resets at their minimum lengths
+    // ---------------------------------------------------------------------------
+
+    task core_reset();
+      bus.core_rst_n = 1'b0;
+      bus.sink_slow = 1'b0;
+      bus.capture_unsettled_until = $realtime + CORE_RESET_NS + 100.0;
+      #(CORE_RESET_NS);
+      bus.core_rst_n = 1'b1;
+      capture_lost();
+      bus.rate_slow = 1'b0;
+      bus.control_value = '0;
+      bus.counts.clear_all();
+      bus.beat_words.delete();
+    endtask
+
+    task axi_reset();
+      @(negedge bus.axi_clk_out);
+      axi.rst_n = 1'b0;
+      repeat (AXI_RESET_CYCLES) @(negedge bus.axi_clk_out);
+      axi.rst_n = 1'b1;
+    endtask
+
+    task group_reset(int g);
+      @(negedge bus.grp_clk[g]);
+      bus.grp_rst_n[g] = 1'b0;
+      repeat (GROUP_RESET_CYCLES) @(negedge bus.grp_clk[g]);
+      bus.grp_rst_n[g] = 1'b1;
+    endtask
+
+    // Register reads alongside the run, any answer but DECERR
+    bit background_on = 1'b0;
+
+    task background_reads();
+      logic [31:0] value;
+      logic [1:0]  response;
+      logic [15:0] choice [4];
+      choice = '{STATUS, LANE_LOCKED, RATE, REALIGN_COUNT};
+      while (background_on) begin
+        axi_read(choice[$urandom_range(3, 0)], value, response);
+        if (response === DECERR || (axi.rst_n && response === 2'bxx))
+          fail($sformatf("background read answered %b", response));
+        #(bus.period_a * $urandom_range(8, 0));
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Runs
+    // ---------------------------------------------------------------------------
+
+    // Sustained traffic and the measured throughput
+    task run_sustained(bit slow, string figure);
+      real    first_time;
+      longint first_bits;
+      longint cycles;
+      logic [31:0] value;
+      prepare(1'b1, MAX_SKEW, 10.0);
+      bus.errors.set_ratio(1.0e-4);
+      bus.ready_percent = 90;
+      bus.capture.expect_every_cycle = 1'b0;
+      bring_up(slow);
+      wait_frames(1);
+      snapshot_check("first snapshot");
+      first_time = snapshot_time;
+      first_bits = snapshot_bits;
+      while ($realtime - first_time < 11.0 * FRAME_WORDS * core_period()) begin
+        #(core_period() * $urandom_range(3 * FRAME_WORDS, FRAME_WORDS / 2));
+        read_register(STATUS, value);
+        snapshot_check("snapshot in traffic");
+      end
+      cycles = longint'((snapshot_time - first_time) / core_period());
+      $display("FIGURE %s %0.3f", figure, real'(snapshot_bits - first_bits) / real'(cycles));
+      if (snapshot_bits - first_bits != 512 * cycles)
+        fail($sformatf("%0d bits compared in %0d core cycles, expected 512 per cycle", snapshot_bits - first_bits, cycles));
+      bus.errors.set_ratio(0.0);
+      bus.ready_percent = 100;
+      wait_core_cycles(300);
+      snapshot_check("quiet snapshot");
+      check_dropped("quiet snapshot");
+      check_realigns(0, "after sustained traffic");
+      check_status(32'h1F, {27'h0, slow, 4'b0001}, "after sustained traffic");
+    endtask
+
+    // Widest skew at the worst offsets and FIFO phases
+    task worst_skew_layout();
+      int early;
+      int late;
+      prepare(1'b1, MAX_SKEW, 0.0);
+      early = 4 * $urandom_range(1, 0) + $urandom_range(3, 0);
+      late = 4 * $urandom_range(3, 2) + $urandom_range(3, 0);
+      bus.layout.skew[early] = 0;
+      bus.layout.shift[early] = 1;
+      bus.layout.skew[late] = MAX_SKEW;
+      bus.layout.shift[late] = 0;
+      for (int g = 0; g < GROUPS; g++)
+        bus.group_ppm[g] = 0.0;
+      bus.group_start[early / 4] = bus.period_a - 0.02;
+      bus.group_start[late / 4] = 0.02;
+    endtask
+
+    task run_skew();
+      worst_skew_layout();
+      bus.errors.set_ratio(1.0e-4);
+      bring_up(1'b0);
+      repeat (4) begin
+        wait_frames(2);
+        snapshot_check("skew snapshot");
+      end
+      check_lane_map("after 8 frames");
+      check_realigns(0, "after 8 frames at the widest skew");
+    endtask
+
+    task run_aperture();
+      prepare(1'b1, MAX_SKEW, 10.0);
+      bus.group_aperture[2] = 1'b1;
+      bus.errors.set_ratio(1.0e-4);
+      bring_up(1'b0);
+      repeat (6) begin
+        wait_frames(5);
+        snapshot_check("aperture snapshot");
+        check_realigns(0, "group 2 at the aperture");
+      end
+    endtask
+
+    // Live rate switches: error counts and throughput survive every one
+    task run_switch();
+      longint  stretch_start;
+      prepare(1'b1, 20, 5.0);
+      bus.errors.set_ratio(1.0e-4);
+      bring_up(1'b0);
+      wait_frames(2);
+      snapshot_check("before the first switch");
+      background_on = 1'b1;
+      fork
+        background_reads();
+      join_none
+      for (int i = 1; i <= 100; i++) begin
+        wait_core_cycles($urandom_range(400, 0));
+        change_rate(!bus.rate_slow);
+        if (i == 1)
+          bus.errors.set_ratio(0.0);
+        wait_rate_settled();
+        if (i == 1 || i % 5 == 0 || i % 20 == 1 || i % 20 == 16)
+          snapshot_check($sformatf("switch %0d", i), CLOSE);
+        stretch_start = latest_aligned_word();
+        if (i % 20 == 0 || i % 20 == 15) begin
+          wait_comparing(24);
+          wait_frames(1);
+          snapshot_check($sformatf("comparing after switch %0d", i));
+        end
+        else
+          bus.counts.begin_stretch(stretch_start);
+      end
+      background_on = 1'b0;
+      bus.errors.set_ratio(1.0e-4);
+      wait_frames(2);
+      snapshot_check("after 100 switches");
+      note($sformatf("shortest axi_clk_out phases: high %0.4f ns, low %0.4f ns", bus.shortest_high, bus.shortest_low));
+    endtask
+
+    task run_rate_skew();
+      worst_skew_layout();
+      bus.errors.set_ratio(1.0e-4);
+      bring_up(1'b0);
+      wait_frames(2);
+      snapshot_check("fast, widest skew");
+      change_rate(1'b1);
+      wait_rate_settled();
+      snapshot_check("fast to slow", CLOSE);
+      wait_comparing(24);
+      check_lane_map("slow after the change");
+      wait_frames(3);
+      snapshot_check("slow, widest skew");
+      change_rate(1'b0);
+      wait_rate_settled();
+      snapshot_check("slow to fast", CLOSE);
+      wait_comparing(24);
+      check_lane_map("fast after the change");
+      wait_frames(3);
+      snapshot_check("fast again");
+    endtask
+
+    // Errors at a ratio of 1e-2, marker bursts below and at the loss of lock
+    task burst_markers(int lane, int count, int first_frame_ahead);
+      longint start;
+      logic [31:0] mask;
+      start = (latest_aligned_word() / FRAME_WORDS + first_frame_ahead) * FRAME_WORDS;
+      for (int f = 0; f < count; f++) begin
+        mask = 32'h0;
+        while (popcount(mask) < MARKER_TOLERANCE + 1)
+          mask[$urandom_range(31, 0)] = 1'b1;
+        bus.errors.add_burst(lane, start + f * FRAME_WORDS, mask);
+      end
+    endtask
+
+    task run_errors();
+      int lane;
+      prepare(1'b1, MAX_SKEW, 5.0);
+      master.stall_percent = 30;
+      bus.errors.set_ratio(1.0e-2);
+      bus.ready_percent = 100;
+      bring_up(1'b0);
+      burst_markers($urandom_range(15, 0), 1, 2);
+      wait_frames(5);
+      snapshot_check("ratio 1e-2 with one 5-bit marker burst");
+      check_realigns(0, "one errored marker");
+      lane = $urandom_range(15, 0);
+      burst_markers(lane, 7, 2);
+      wait_frames(10);
+      snapshot_check("seven errored markers in a row");
+      check_realigns(0, "seven errored markers in a row");
+      bus.errors.set_ratio(0.0);
+      wait_core_cycles(300);
+      snapshot_check("errors stopped");
+      check_dropped("errors stopped");
+      burst_markers((lane + 5) % LANES, 8, 2);
+      wait_frames(9);
+      wait_not_comparing(4);
+      snapshot_check("after the loss of lock", CLOSE);
+      check_realigns(1, "eight errored markers in a row");
+      capture_lost();
+      wait_comparing(24);
+      bus.errors.set_ratio(1.0e-3);
+      wait_frames(2);
+      snapshot_check("realigned");
+
+      // Stop with an errored word in the last compared cycle
+      bus.errors.set_ratio(1.0e-2);
+      wait_frames(1);
+      write_register(CONTROL, 32'h0);
+      wait_core_cycles(20);
+      snapshot_check("stopped in dense errors", CLOSE);
+    endtask
+
+    // A marker copy inside a stored frame, then a lane number seen twice
+    task run_dup_marker();
+      int          lane;
+      int          physical;
+      int          other;
+      pattern_set  clean;
+      logic [31:0] value;
+      prepare(1'b1, MAX_SKEW, 5.0);
+      lane = $urandom_range(15, 0);
+      clean = new();
+      clean.word = bus.frames.word;
+      bus.frames.plant_marker_copy(lane, $urandom_range(200, 60), $urandom_range(31, 1));
+      bus.stored = bus.frames;
+      for (int p = 0; p < LANES; p++)
+        if (bus.layout.logical[p] == lane)
+          physical = p;
+      power_on(1'b1);
+      load_patterns();
+      release_groups();
+      write_register(CONTROL, ENABLE);
+      for (int i = 0; i < 12; i++) begin
+        wait_frames(1);
+        check_status(32'h1, 32'h0, "marker copy in a stored frame");
+      end
+      read_register(LANE_LOCKED, value);
+      if (value[16 + physical] != 1'b1 || value[physical] != 1'b0)
+        fail($sformatf("LANE_LOCKED %h, expected dup set and lock clear on physical lane %0d", value, physical));
+      for (int p = 0; p < LANES; p++)
+        if (p != physical && (value[p] != 1'b1 || value[16 + p] != 1'b0))
+          fail($sformatf("LANE_LOCKED %h, expected lane %0d locked with no dup", value, p));
+      snapshot_check("marker copy");
+      if (snapshot_bits != 0)
+        fail("bits were compared with a marker copy in a frame");
+
+      // Clean frames again
+      write_register(CONTROL, 32'h0);
+      for (int w = 0; w < FRAME_WORDS; w++)
+        if (bus.frames.word[lane][w] != clean.word[lane][w])
+          write_register(PATTERN + 16'(lane << 10) + 16'(w << 2), clean.word[lane][w]);
+      bus.frames.word = clean.word;
+      write_register(CONTROL, ENABLE | RELOCK);
+      bus.errors.set_ratio(1.0e-4);
+      wait_comparing(24);
+      check_lane_map("after the copy was removed");
+      wait_frames(2);
+      snapshot_check("after the copy was removed");
+
+      // One lane number on two lanes
+      write_register(CONTROL, 32'h0);
+      wait_core_cycles(50);
+      snapshot_check("before the lane map error", CLOSE);
+      other = (physical + 1 + $urandom_range(13, 0)) % LANES;
+      bus.layout.logical[other] = bus.layout.logical[physical];
+      write_register(CONTROL, ENABLE | RELOCK);
+      for (int i = 0; i < 10; i++) begin
+        wait_frames(1);
+        check_status(32'h1, 32'h0, "one lane number on two lanes");
+      end
+      check_status(32'h4, 32'h4, "one lane number on two lanes");
+      snapshot_check("lane map error");
+      bus.layout.logical[other] = 0;
+      for (int l = 0; l < LANES; l++) begin
+        bit used;
+        used = 1'b0;
+        for (int p = 0; p < LANES; p++)
+          if (p != other && bus.layout.logical[p] == l)
+            used = 1'b1;
+        if (!used)
+          bus.layout.logical[other] = l;
+      end
+      write_register(CONTROL, ENABLE | CLEAR | RELOCK);
+      bus.counts.clear_all();
+      check_status(32'h4, 32'h0, "lane map error cleared");
+      wait_comparing(24);
+      check_lane_map("lane map repaired");
+      wait_frames(2);
+      snapshot_check("lane map repaired");
+    endtask
+
+    // Lock time of every lane after its group's reset, at worst offsets
+    real lock_released [GROUPS] = '{default: -1.0};
+
+    task release_at_position(int g, int position);
+      int     lane;
+      longint target;
+      lane = 4 * g + $urandom_range(3, 0);
+      target = (bus.aligned_now[lane] / FRAME_WORDS + 1) * FRAME_WORDS + position;
+      while (bus.aligned_now[lane] < target)
+        @(posedge bus.grp_clk[g]);
+      bus.grp_rst_n[g] = 1'b1;
+      lock_released[g] = $realtime;
+    endtask
+
+    task run_lock_time();
+      logic [31:0] value;
+      real         locked_at [LANES];
+      real         longest;
+      real         took;
+      int          pending;
+      prepare(1'b1, MAX_SKEW, 5.0);
+      for (int p = 0; p < LANES; p++)
+        bus.layout.shift[p] = (p % 2 == 0) ? 1 : 0;
+      power_on(1'b1);
+      load_patterns();
+      bus.group_running = '{default: 1'b1};
+      for (int round = 0; round < 2; round++) begin
+        bus.grp_rst_n = 4'h0;
+        lock_released = '{default: -1.0};
+        wait_core_cycles(40);
+        for (int g = 0; g < GROUPS; g++)
+          fork
+            automatic int k = g;
+            automatic int position = (k * 85 + round * 127) % FRAME_WORDS - 2;
+            release_at_position(k, position);
+          join_none
+        for (int p = 0; p < LANES; p++)
+          locked_at[p] = -1.0;
+        pending = LANES;
+        while (pending > 0) begin
+          read_register(LANE_LOCKED, value);
+          for (int p = 0; p < LANES; p++) begin
+            if (value[p] && lock_released[p / 4] < 0.0)
+              fail($sformatf("lane %0d locked while its group is held in reset", p));
+            if (value[p] && locked_at[p] < 0.0) begin
+              locked_at[p] = $realtime;
+              pending--;
+            end
+          end
+          if (pending > 0 && $realtime - lock_released[0] > 8.0 * FRAME_WORDS * bus.period_a && lock_released[0] > 0.0)
+            fail($sformatf("lanes not locked 8 frames after reset, LANE_LOCKED %h", value));
+        end
+        longest = 0.0;
+        for (int p = 0; p < LANES; p++) begin
+          took = (locked_at[p] - lock_released[p / 4]) / bus.period_a;
+          if (took > longest)
+            longest = took;
+        end
+        $display("FIGURE lock_cycles %0.0f", longest);
+        if (longest > 4.0 * FRAME_WORDS + 40.0)
+          fail($sformatf("a lane took %0.0f core cycles to lock, over four frames", longest));
+      end
+      bus.errors.set_ratio(1.0e-4);
+      write_register(CONTROL, ENABLE);
+      wait_comparing(24);
+      check_lane_map("after the lock time");
+      wait_frames(2);
+      snapshot_check("after the lock time");
+    endtask
+
+    // Many lanes erring at once under capture backpressure
+    task plan_wide_errors(longint first, longint last);
+      logic [31:0] mask;
+      for (longint n = first; n < last; n += 8)
+        for (int l = 0; l < LANES; l++)
+          if ($urandom_range(3, 0) != 0) begin
+            mask = 32'h0;
+            mask[$urandom_range(31, 0)] = 1'b1;
+            mask[$urandom_range(31, 0)] = 1'b1;
+            bus.errors.add_burst(l, n + (l == 0 ? 1 : 0), mask);
+          end
+    endtask
+
+    task run_capture();
+      longint start;
+      longint run_of_beats;
+      longint previous_index;
+      prepare(1'b1, MAX_SKEW, 5.0);
+      bus.ready_percent = 100;
+      power_on(1'b1);
+      load_patterns();
+      release_groups();
+      write_register(CONTROL, ENABLE);
+      wait_comparing(24);
+      start = (latest_aligned_word() / FRAME_WORDS + 1) * FRAME_WORDS;
+      plan_wide_errors(start, start + 40 * FRAME_WORDS);
+      wait_frames(3);
+      snapshot_check("capture, sink always ready");
+
+      // Stall long enough to fill the FIFO
+      bus.capture.expect_every_cycle = 1'b0;
+      bus.ready_percent = 0;
+      wait_frames(2);
+      previous_index = bus.capture.last_index;
+      run_of_beats = bus.capture.beats;
+      bus.ready_percent = 100;
+      wait_core_cycles(40);
+      note($sformatf("%0d beats left the stalled FIFO at once", bus.capture.beats - run_of_beats));
+      if (bus.capture.beats - run_of_beats < CAPTURE_DEPTH)
+        fail($sformatf("only %0d beats were held through the stall, expected a full FIFO of %0d", bus.capture.beats - run_of_beats, CAPTURE_DEPTH));
+      bus.ready_percent = 30;
+      wait_frames(3);
+      snapshot_check("capture, random backpressure");
+      bus.ready_percent = 100;
+      bus.errors.burst.delete();
+      wait_frames(1);
+      snapshot_check("capture drained");
+      check_dropped("capture drained");
+    endtask
+    // Each reset alone in traffic, all together, and inside transfers
+    task check_after_core_reset(string where);
+      logic [31:0] value;
+      read_register(RATE, value);
+      if (value != 32'h0)
+        fail($sformatf("%s: RATE reads %h after a core reset", where, value));
+      check_status(32'h1F, 32'h0, where);
+      snapshot_check(where);
+      if (snapshot_bits != 0 || snapshot_dropped != 0)
+        fail($sformatf("%s: counts not cleared by the core reset", where));
+    endtask
+
+    task run_resets();
+      logic [31:0] value;
+      logic [1:0]  response;
+      int          group;
+      prepare(1'b1, MAX_SKEW, 5.0);
+      master.stall_percent = 30;
+      bus.errors.set_ratio(1.0e-4);
+      bring_up(1'b0);
+      background_on = 1'b1;
+      fork
+        background_reads();
+      join_none
+      wait_frames(1);
+
+      // Core reset alone, with beats held in the capture FIFO and a write
+      // held ready across its end
+      bus.errors.set_ratio(1.0e-3);
+      bus.capture.expect_every_cycle = 1'b0;
+      bus.ready_percent = 10;
+      wait_core_cycles($urandom_range(255, 64));
+      fork
+        core_reset();
+        begin
+          #(CORE_RESET_NS - 4.0 * bus.period_a);
+          axi_write(CONTROL, ENABLE, 4'hF, response);
+        end
+      join
+      if (response !== OKAY && response !== SLVERR)
+        fail($sformatf("write across the end of a core reset answered %b", response));
+      read_register(CONTROL, value);
+      if (value != (response === OKAY ? ENABLE : 32'h0))
+        fail($sformatf("write answered %b across a core reset, CONTROL reads %h", response, value));
+      bus.ready_percent = 100;
+      bus.capture.expect_every_cycle = 1'b1;
+      bus.errors.set_ratio(1.0e-4);
+      write_register(CONTROL, 32'h0);
+      check_after_core_reset("core reset alone");
+      write_register(CONTROL, ENABLE);
+      wait_comparing(24);
+      wait_frames(1);
+      snapshot_check("after the core reset");
+
+      // AXI reset alone, the block keeps comparing
+      background_on = 1'b0;
+      fork
+        axi_reset();
+        begin
+          wait_core_cycles($urandom_range(20, 0));
+          axi_write(CONTROL, ENABLE | SNAPSHOT, 4'hF, response);
+        end
+        begin
+          #(AXI_RESET_CYCLES * 2.0 * bus.period_a - 2.0);
+          axi_read(STATUS, value, response);
+          if (response !== OKAY || !value[0])
+            fail($sformatf("first read after the AXI reset answered %b with STATUS %h", response, value));
+        end
+      join
+      snapshot_check("after the AXI reset");
+      check_realigns(0, "after the AXI reset");
+      background_on = 1'b1;
+      fork
+        background_reads();
+      join_none
+
+      // One group's reset: comparing stops and the block realigns
+      group = $urandom_range(3, 0);
+      group_reset(group);
+      wait_not_comparing(2);
+      check_realigns(1, "after a group reset");
+      write_register(CONTROL, ENABLE | SNAPSHOT);
+      counts_after_group_reset(group);
+      capture_lost();
+      wait_comparing(24);
+      wait_frames(1);
+      snapshot_check("realigned after the group reset");
+
+      // Every reset together, in the middle of a rate change
+      change_rate(1'b1);
+      wait_core_cycles($urandom_range(20, 10));
+      fork
+        core_reset();
+        axi_reset();
+        group_reset(0);
+        group_reset(1);
+        group_reset(2);
+        group_reset(3);
+      join
+      bus.group_slow = '{default: 1'b0};
+      check_after_core_reset("every reset together");
+      write_register(CONTROL, ENABLE);
+      wait_comparing(24);
+      check_lane_map("after every reset together");
+      wait_frames(1);
+      snapshot_check("after every reset together");
+
+      // Core reset in each cycle of a write's crossing into the core
+      background_on = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        fork
+          axi_write(CONTROL, ENABLE | SNAPSHOT, 4'hF, response);
+          begin
+            @(axi.write_accepted);
+            wait_until(axi.write_accept_time + k * bus.period_a + 0.1);
+            core_reset();
+          end
+        join
+        if (response !== OKAY && response !== SLVERR)
+          fail($sformatf("write with a core reset %0d cycles after it answered %b", k, response));
+        check_after_core_reset($sformatf("core reset %0d cycles into a write", k));
+      end
+
+      // AXI reset in each cycle of a read
+      for (int k = 0; k < 4; k++) begin
+        fork
+          axi_read(STATUS, value, response);
+          begin
+            @(axi.read_accepted);
+            wait_until(axi.read_accept_time + k * 2.0 * bus.period_a + 0.1);
+            axi.rst_n = 1'b0;
+            repeat (AXI_RESET_CYCLES) @(negedge bus.axi_clk_out);
+            axi.rst_n = 1'b1;
+          end
+        join
+        read_register(CONTROL, value);
+        if (value != 32'h0)
+          fail($sformatf("CONTROL reads %h after an AXI reset %0d cycles into a read", value, k));
+      end
+      write_register(CONTROL, ENABLE);
+      wait_comparing(24);
+      wait_frames(1);
+      snapshot_check("after the resets");
+    endtask
+
+    // The reset group's lanes may compare stale words while the lock loss
+    // crosses into the core, so only they are allowed a few extra errors.
+    task counts_after_group_reset(int group);
+      logic [31:0] value;
+      longint      reported [LANES];
+      longint      expected [LANES];
+      longint      errored;
+      longint      words;
+      bit          in_group [LANES];
+      for (int l = 0; l < LANES; l++)
+        in_group[l] = 1'b0;
+      for (int p = 4 * group; p < 4 * group + 4; p++)
+        in_group[bus.layout.logical[p]] = 1'b1;
+      for (int l = 0; l < LANES; l++) begin
+        read_register(ERROR_COUNT + 16'(4 * l), value);
+        reported[l] = longint'(value);
+      end
+      read_register(BIT_COUNT_LO, value);
+      snapshot_bits = longint'(value);
+      read_register(BIT_COUNT_HI, value);
+      snapshot_bits += longint'(value[15:0]) << 32;
+      if (snapshot_bits % 512 != 0)
+        fail($sformatf("bit count %0d after a group reset is not whole cycles", snapshot_bits));
+      words = snapshot_bits / 512;
+      bus.counts.end_stretch(words);
+      bus.counts.expected(bus.errors, words, expected, errored);
+      for (int l = 0; l < LANES; l++) begin
+        if (!in_group[l] && reported[l] != expected[l])
+          fail($sformatf("group %0d reset: lane %0d error count %0d, model %0d", group, l, reported[l], expected[l]));
+        if (in_group[l] && (reported[l] < expected[l] || reported[l] > expected[l] + 8 * 32))
+          fail($sformatf("group %0d reset: lane %0d error count %0d, model %0d plus at most 8 stale words", group, l, reported[l], expected[l]));
+        if (in_group[l] && reported[l] != expected[l])
+          note($sformatf("group %0d reset: lane %0d counted %0d stale error bits", group, l, reported[l] - expected[l]));
+      end
+      note($sformatf("group %0d reset: counts match after %0d compared words", group, words));
+      bus.counts.clear_all();
+      write_register(CONTROL, ENABLE | CLEAR);
+    endtask
+
+    // Register access rules
+    task expect_read(logic [15:0] address, logic [1:0] response, logic [31:0] data, string where);
+      logic [31:0] value;
+      logic [1:0]  answer;
+      axi_read(address, value, answer);
+      if (answer !== response || value !== data)
+        fail($sformatf("%s: read of %h answered %b with %h, expected %b with %h", where, address, answer, value, response, data));
+    endtask
+
+    task expect_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, logic [1:0] response, string where);
+      logic [1:0] answer;
+      axi_write(address, data, strobe, answer);
+      if (answer !== response)
+        fail($sformatf("%s: write of %h to %h answered %b, expected %b", where, data, address, answer, response));
+    endtask
+
+    function logic [15:0] pattern_address(int lane, int word);
+      return PATTERN + 16'(lane << 10) + 16'(word << 2);
+    endfunction
+
+    task run_registers();
+      logic [31:0] value;
+      logic [31:0] written;
+      logic [31:0] merged;
+      logic [1:0]  response;
+      logic [15:0] unmapped [10];
+      int          lane;
+      int          word;
+      prepare(1'b1, MAX_SKEW, 5.0);
+      master.stall_percent = 30;
+      bring_up(1'b0);
+
+      // Pattern memory while comparing
+      lane = $urandom_range(15, 0);
+      word = $urandom_range(255, 1);
+      expect_read(pattern_address(lane, word), SLVERR, 32'h0, "pattern read while comparing");
+      expect_write(pattern_address(lane, word), ~bus.stored.word[lane][word], 4'hF, SLVERR, "pattern write while comparing");
+
+      // Unmapped and read-only addresses
+      unmapped = '{16'h0014, 16'h0020, 16'h003C, 16'h0080, 16'h00FC, 16'h014C, 16'h0200, 16'h1000, 16'h8000, 16'hFFFC};
+      foreach (unmapped[i]) begin
+        expect_read(unmapped[i], DECERR, 32'h0, "unmapped read");
+        expect_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, DECERR, "unmapped write");
+      end
+      expect_write(STATUS, 32'h0, 4'hF, OKAY, "write to STATUS");
+      expect_write(LANE_LOCKED, 32'h0, 4'hF, OKAY, "write to LANE_LOCKED");
+      expect_write(ERROR_COUNT, 32'h1234, 4'hF, OKAY, "write to an error count");
+      expect_write(LANE_INFO, 32'h0, 4'hF, OKAY, "write to LANE_INFO");
+      check_status(32'h1F, 32'h1, "after writes to read-only registers");
+      snapshot_check("after writes to read-only registers");
+
+      // Byte strobes on CONTROL
+      expect_write(CONTROL, 32'h0, 4'hE, OKAY, "CONTROL write without byte 0");
+      expect_read(CONTROL, OKAY, ENABLE, "CONTROL after a write without byte 0");
+
+      // Read and write of CONTROL in one cycle return the value before the write
+      fork
+        axi_write(CONTROL, 32'h0, 4'hF, response);
+        axi_read(CONTROL, value, response);
+      join
+      if (axi.write_accept_time == axi.read_accept_time) begin
+        if (value != ENABLE)
+          fail($sformatf("read in the cycle of a CONTROL write returned %h, expected the old value %h", value, ENABLE));
+      end
+      else
+        note("the CONTROL read and write were accepted in different cycles");
+      bus.control_value = '0;
+      expect_read(CONTROL, OKAY, 32'h0, "CONTROL after it was cleared");
+      wait_core_cycles(20);
+      snapshot_check("comparing stopped", CLOSE);
+
+      // Pattern words with byte strobes, beside the other lanes of the row
+      written = $urandom();
+      merged = bus.stored.word[lane][word];
+      merged[7:0] = written[7:0];
+      merged[23:16] = written[23:16];
+      expect_write(pattern_address(lane, word), written, 4'b0101, OKAY, "pattern write with strobes");
+      expect_read(pattern_address(lane, word), OKAY, merged, "pattern word after a strobed write");
+      for (int l = 4 * (lane / 4); l < 4 * (lane / 4) + 4; l++)
+        if (l != lane)
+          expect_read(pattern_address(l, word), OKAY, bus.stored.word[l][word], "pattern word beside a strobed write");
+
+      // Read and write of one pattern word in one cycle
+      fork
+        axi_write(pattern_address(lane, word), bus.stored.word[lane][word], 4'hF, response);
+        axi_read(pattern_address(lane, word), value, response);
+      join
+      if (axi.write_accept_time == axi.read_accept_time && value != merged)
+        fail($sformatf("pattern read in the cycle of its write returned %h, expected the old value %h", value, merged));
+      expect_read(pattern_address(lane, word), OKAY, bus.stored.word[lane][word], "pattern word restored");
+
+      // Address and data phases in either order
+      expect_write(RATE, 32'h0, 4'hF, OKAY, "RATE write, data first");
+      axi_write(CONTROL, RELOCK, 4'hF, response, 3, 0);
+      if (response !== OKAY)
+        fail($sformatf("CONTROL write with data first answered %b", response));
+      axi_write(CONTROL, RELOCK, 4'hF, response, 0, 3);
+      if (response !== OKAY)
+        fail($sformatf("CONTROL write with address first answered %b", response));
+
+      // Rate writes during a change and of the current value
+      change_rate(1'b1);
+      expect_write(RATE, 32'h0, 4'hF, SLVERR, "RATE write during a change");
+      wait_rate_settled();
+      expect_read(RATE, OKAY, 32'h1, "RATE after a refused write");
+      expect_write(RATE, 32'h1, 4'hF, OKAY, "RATE write of the current value");
+      check_status(32'h18, 32'h10, "after a RATE write of the current value");
+      change_rate(1'b0);
+      wait_rate_settled();
+
+      // Snapshot with clear, then counts since the clear; dense errors make
+      // sure the word compared in the clearing cycle is errored
+      bus.errors.set_ratio(1.0e-2);
+      write_register(CONTROL, ENABLE);
+      wait_comparing(24);
+      wait_frames(1);
+      snapshot_check("snapshot and clear in one write", WITH_CLEAR);
+      wait_frames(1);
+      snapshot_check("counts since the clear");
+      check_realigns(0, "counts since the clear");
+      write_register(CONTROL, ENABLE | CLEAR);
+      for (int l = 0; l < LANES; l++) begin
+        longint expected [LANES];
+        longint errored;
+        bus.counts.expected(bus.errors, snapshot_bits / 512, expected, errored);
+        read_register(ERROR_COUNT + 16'(4 * l), value);
+        if (longint'(value) != expected[l])
+          fail($sformatf("CLEAR changed the snapshot of lane %0d: %0d, expected %0d", l, value, expected[l]));
+      end
+      check_status(32'h7, 32'h1, "after CLEAR");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run selection
+    // ---------------------------------------------------------------------------
+
+    task run(string name);
+      case (name)
+        "workload":   run_sustained(1'b0, "bits_per_cycle");
+        "slow":       run_sustained(1'b1, "slow_bits_per_cycle");
+        "skew":       run_skew();
+        "aperture":   run_aperture();
+        "switch":     run_switch();
+        "resets":     run_resets();
+        "errors":     run_errors();
+        "dup_marker": run_dup_marker();
+        "lock_time":  run_lock_time();
+        "capture":    run_capture();
+        "registers":  run_registers();
+        "rate_skew":  run_rate_skew();
+        default:      fail($sformatf("no run named '%s'", name));
+      endcase
+    endtask
+  endclass
+
+endpackage
