@@ -136,7 +136,7 @@ endif
 # -----------------------------------------------------------------------------
 # Project checks
 # -----------------------------------------------------------------------------
-.PHONY: check-placed check-floorplan check-selftest bench early formal ci
+.PHONY: check-placed check-floorplan check-selftest bench covers early formal ci
 CHECK_STAGE ?= place
 
 check-placed: $(OUT)/$(CHECK_STAGE).odb
@@ -189,8 +189,13 @@ early: build/lane_group/place.odb build/thrasher_ed/synth.v
 formal:
 	sby -f -j 2 --prefix build/formal/count_bank formal/count_bank.sby prove cover
 
+# Every RTL cover hit by the bench, misses listed in signoff/pending
+covers:
+	JOBS=$(THREADS) python3 tests/check_covers.py
+
 ci:
 	$(MAKE) bench
+	$(MAKE) covers
 	$(MAKE) place check-placed check-floorplan check-selftest LEVEL=lane_group
 	$(MAKE) synth LEVEL=thrasher_ed
 	$(MAKE) early

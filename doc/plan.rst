@@ -298,9 +298,9 @@ abstract models, so figures that depend on it are estimates.
 
 The customer's estimates are about 20,000 placed cells per partition and
 18,000 at the top, 98,000 in all, with 20 macros. The measured sizes below
-come from the flow's synthesis at commit eb1581b, except the three partition
-sizes that set ``MARKER_OFFSETS``, which come from a quick synthesis of the
-partition alone.
+come from the flow's synthesis at the commit named in the table, except the
+three partition sizes that set ``MARKER_OFFSETS``, which come from a quick
+synthesis of the partition alone.
 
 ==========================================  ==========  ======================  =================
 Item                                        Estimate    Measured                Synthesis
@@ -310,9 +310,9 @@ Item                                        Estimate    Measured                
 ``lane_group``, ``MARKER_OFFSETS`` = 32                 8,899 cells             quick
 ``lane_group`` as built, 32                 20,000      9,647 cells, 2,406      flow, eb1581b
                                                         flops, 1,383.6 um2
-``thrasher_ed`` without its 24 macros and   18,000      26,048 cells            flow, eb1581b
-partitions
-all levels                                  98,000      about 64,600 cells      flow, eb1581b
+``thrasher_ed`` without its 24 macros and   18,000      26,434 cells            flow, eb1581b
+partitions                                              26,048 cells            flow, c07a13d
+all levels                                  98,000      about 64,600 cells      flow, c07a13d
 ==========================================  ==========  ======================  =================
 
 ``MARKER_OFFSETS`` is therefore set to 32, the setting nearest the estimate.

@@ -10,7 +10,7 @@ largest setting and so the one nearest the estimate of 20,000 cells (8 gave
 7,863 and 16 gave 8,221 in a first synthesis of the partition alone). The
 partition outline was resized from its cell area at 58% to 47.088 x 53.46 um,
 keeping the planned width so that each lane's strip lies under its deskew
-buffer. The top synthesized to 26,048 cells besides its 24 macros and
+buffer. The top synthesized to 26,434 cells besides its 24 macros and
 partitions, and its die to 309.744 x 140.94 um. The partition placed at
 +41.5 ps and the top at -195.5 ps::
 

@@ -137,16 +137,43 @@ def main():
     except (ValueError, OSError) as problem:
         sys.exit(f"FAIL: {merged} is unreadable: {problem}")
 
+    listed = pending_covers()
     missed = 0
+    stale = 0
     for module, name, path in covers:
         hits = counts.get((module, name))
-        if not hits:
-            missed += 1
         state = "not in the coverage file" if hits is None else f"{hits} hits"
+        if f"{module}.{name}" in listed:
+            if hits:
+                stale += 1
+                state += ", but listed as a miss in signoff/pending"
+            else:
+                state += ", listed as a miss in signoff/pending"
+        elif not hits:
+            missed += 1
         print(f"{module:24} {name:32} {state}")
+    failed_runs = sum(1 for _, passed, _ in results if not passed)
+    if failed_runs:
+        sys.exit(f"FAIL: {failed_runs} of {len(results)} runs did not pass")
     if missed:
         sys.exit(f"FAIL: {missed} of {len(covers)} cover properties were never hit")
-    print(f"PASS: all {len(covers)} cover properties were hit")
+    if stale:
+        sys.exit(f"FAIL: {stale} covers listed as misses in signoff/pending are hit: remove their rows")
+    print(f"PASS: {len(covers) - len(listed)} of {len(covers)} cover properties hit, "
+          f"{len(listed)} listed as misses")
+
+
+# Covers that stand as listed misses: rows 'covers MODULE.COVER reason'
+def pending_covers():
+    listed = set()
+    pending = ROOT / "signoff" / "pending"
+    if not pending.exists():
+        return listed
+    for line in pending.read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "covers":
+            listed.add(words[1])
+    return listed
 
 
 if __name__ == "__main__":
