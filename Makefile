@@ -173,10 +173,11 @@ check-selftest: $(OUT)/place.odb
 	@echo "check-selftest: both checks fail on the damaged copy of $(LEVEL)"
 
 # Sign-off groups that need only the sources, one output folder per level
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS   ?= 12
 bench:
-	signoff run signoff/lane_group.toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/bench_lane_group
-	signoff run signoff/thrasher_ed.toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/bench_thrasher_ed
+	signoff run signoff/lane_group.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/bench_lane_group
+	signoff run signoff/thrasher_ed.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/bench_thrasher_ed
 
 # Constraints of every level before routing: the partition on its placed
 # database, the top on its netlist
