@@ -26,12 +26,27 @@ trees, routing, GDS and the sign-off runs of every mode are the next stage.
 The targets below give the measured figure where one exists, with the run
 that made it.
 
+Verification stands as follows, at commit dbb039c:
+
+* The bench's twelve runs pass on the RTL in the sign-off `bench` check of
+  both levels (the partition is tested where it stands, in the top's bench).
+* The cover check reaches 35 of the 36 RTL covers. `c_marker_realign` is not
+  reached and stands in `signoff/pending` with its reason.
+* The sign-off `mutants` check is below its bars on the first draw: 23 of 30
+  (13 of 20 in control logic) at the top and 16 of 30 in the partition. Both
+  stand in `signoff/pending` until the survivors get better tests.
+* The count bank's carry, saturation, snapshot and clear properties are
+  proved unbounded on smtbmc with z3 (`make formal`, outside CI).
+* Gate simulation, equivalence, crossings and every layout, timing and deck
+  check of the sign-off command have not been run yet.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, mode `fast`, placed, ideal clocks | within about 5% of 888.88 ps | `lane_group` +41.5 ps, `thrasher_ed` -0.8 ps | runs 3 and 4, commits 9fda11b and c07a13d |
 | Setup and hold in `fast`, `slow`, `shift`, routed | met | not run | open |
-| Throughput, FAST | 576 Gb/s (512 bits a cycle) | 512 bits a cycle, 576 Gb/s | sign-off bench, run `workload` |
-| Throughput, SLOW | 412.5 Gb/s | 512 bits a cycle, 412.5 Gb/s | sign-off bench, run `slow` |
+| Throughput, FAST | 576 Gb/s (512 bits a cycle) | 512 bits a cycle, 576 Gb/s | sign-off bench run `workload`, commit 79a5c25 |
+| Throughput, SLOW | 412.5 Gb/s | 512 bits a cycle, 412.5 Gb/s | sign-off bench run `slow`, commit 79a5c25 |
+| Live rate switches | 100, no `core_clk` phase under 444 ps, counts intact | 100, shortest `axi_clk_out` high phase 444.4 ps, counts intact | bench run `switch`, commit 79a5c25 |
 | `core_clk` skew and insertion | 100 ps, 590 ps | no tree yet | open |
 | `grp_clk` skew and insertion | 80 ps, 300 ps | no tree yet | open |
 | `axi_clk` insertion | 420 ps | no tree yet | open |
@@ -51,17 +66,21 @@ installed (`$FLOW_HOME/platforms/asap7`).
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-groups `lock`, `design` and `bench` on both levels, takes the partition
-through placement with the project's checks of the placed design and of the
-floorplan and scan settings (and shows both checks failing on a damaged
-copy), and runs `signoff run --early` on both levels.
+checks `lock`, `design`, `bench` and `mutants` on both levels and the cover
+check, takes the partition through placement with the project's checks of
+the placed design and of the floorplan and scan settings (and shows both
+checks failing on a damaged copy), and runs `signoff run --early` on both
+levels. It takes longer than the 20 minutes aimed at, about 18 minutes
+without the mutant check and about half an hour with it, mostly in building
+the bench with Verilator.
 
 | Command | What it does |
 |---|---|
 | `make place LEVEL=lane_group` | synthesis, floorplan, power grid and placement of the partition |
 | `make place LEVEL=thrasher_ed` | the same for the top, after the partition's abstract |
 | `make formal` | proof of the counter and snapshot unit on smtbmc with z3 |
-| `make bench` | the sign-off bench groups of both levels |
+| `make bench` | the sign-off `lock`, `design`, `bench` and `mutants` checks of both levels |
+| `make covers` | every RTL cover reached by the bench, misses as listed in `signoff/pending` |
 | `make early` | the early sign-off of both levels |
 | `make picture` | the layout picture above |
 
