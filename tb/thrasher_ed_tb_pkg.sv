@@ -573,6 +573,29 @@ package thrasher_ed_tb_pkg;
       end
       check_lane_map("after 8 frames");
       check_realigns(0, "after 8 frames at the widest skew");
+      rotate_lanes();
+    endtask
+
+    // Fifteen more lane orders, each logical lane number one above the last
+    // and each offset two bits on. Every logical lane then passes every
+    // crossbar input, and every lane locks in every group of four offsets.
+    task rotate_lanes();
+      for (int k = 1; k < LANES; k++) begin
+        write_register(CONTROL, 32'h0);
+        wait_core_cycles(20);
+        snapshot_check($sformatf("before lane order %0d", k), CLOSE);
+        capture_lost();
+        for (int p = 0; p < LANES; p++) begin
+          bus.layout.logical[p] = (bus.layout.logical[p] + 1) % LANES;
+          bus.layout.shift[p] = (bus.layout.shift[p] + 30) % 32;
+        end
+        write_register(CONTROL, ENABLE | RELOCK);
+        wait_comparing(24);
+        check_lane_map($sformatf("lane order %0d", k));
+        wait_frames(1);
+        snapshot_check($sformatf("lane order %0d", k));
+      end
+      check_realigns(0, "after every lane order");
     endtask
 
     task run_aperture();
@@ -838,12 +861,74 @@ package thrasher_ed_tb_pkg;
         if (longest > 4.0 * FRAME_WORDS + 40.0)
           fail($sformatf("a lane took %0.0f core cycles to lock, over four frames", longest));
       end
+      check_marker_misses();
+      check_idle_relock();
       bus.errors.set_ratio(1.0e-4);
       write_register(CONTROL, ENABLE);
       wait_comparing(24);
       check_lane_map("after the lock time");
       wait_frames(2);
       snapshot_check("after the lock time");
+    endtask
+
+    task wait_all_locked(string where);
+      logic [31:0] value;
+      real         limit;
+      limit = $realtime + 3.0 * FRAME_WORDS * core_period();
+      forever begin
+        read_register(LANE_LOCKED, value);
+        if (value[15:0] == 16'hFFFF)
+          break;
+        if ($realtime > limit)
+          fail($sformatf("%s: lanes not locked again after three frames, LANE_LOCKED %h", where, value));
+      end
+    endtask
+
+    // Seven missed markers on every lane, one accepted, then eight more. A
+    // lane must keep its lock until the eighth miss in a row and then drop it.
+    task check_marker_misses();
+      logic [31:0] value;
+      longint      eighth;
+      bit          dropped [LANES];
+      for (int l = 0; l < LANES; l++) begin
+        burst_markers(l, 7, 2);
+        burst_markers(l, 8, 10);
+      end
+      eighth = (latest_aligned_word() / FRAME_WORDS + 17) * FRAME_WORDS;
+      dropped = '{default: 1'b0};
+      while (latest_aligned_word() < eighth + 2 * FRAME_WORDS) begin
+        read_register(LANE_LOCKED, value);
+        for (int p = 0; p < LANES; p++)
+          if (!value[p]) begin
+            if (bus.aligned_now[p] < eighth)
+              fail($sformatf("lane %0d dropped lock before its eighth missed marker in a row (word %0d, eighth at %0d)",
+                             p, bus.aligned_now[p], eighth));
+            dropped[p] = 1'b1;
+          end
+      end
+      for (int p = 0; p < LANES; p++)
+        if (!dropped[p])
+          fail($sformatf("lane %0d kept its lock after eight missed markers in a row", p));
+      wait_all_locked("after eight missed markers");
+      note("every lane kept lock through seven missed markers and dropped it at the eighth");
+    endtask
+
+    // CONTROL.RELOCK while ENABLE is 0 still reaches every lane
+    task check_idle_relock();
+      logic [31:0] value;
+      logic [15:0] seen_low;
+      real         limit;
+      write_register(CONTROL, RELOCK);
+      limit = axi.write_accept_time + 200.0 * core_period();
+      seen_low = '0;
+      while (seen_low != 16'hFFFF && $realtime < limit) begin
+        read_register(LANE_LOCKED, value);
+        seen_low |= ~value[15:0];
+      end
+      if (seen_low != 16'hFFFF)
+        fail($sformatf("lanes %h never dropped lock after CONTROL.RELOCK with ENABLE at 0", ~seen_low));
+      wait_all_locked("after a relock while idle");
+      note("CONTROL.RELOCK with ENABLE at 0 made every lane hunt again");
     endtask
 
     // Many lanes erring at once under capture backpressure
@@ -933,6 +1018,7 @@ package thrasher_ed_tb_pkg;
           #(CORE_RESET_NS - 4.0 * bus.period_a);
           axi_write(CONTROL, ENABLE, 4'hF, response);
         end
+        check_overflow_drop();
       join
       if (response !== OKAY && response !== SLVERR)
         fail($sformatf("write across the end of a core reset answered %b", response));
@@ -1038,6 +1124,23 @@ package thrasher_ed_tb_pkg;
       wait_comparing(24);
       wait_frames(1);
       snapshot_check("after the resets");
+    endtask
+
+    // The FIFO write sides run on through a core reset into an overflow, so
+    // every lane is still hunting when the core logic leaves reset.
+    task check_overflow_drop();
+      logic [31:0] value;
+      real         released;
+      wait (!bus.core_rst_n);
+      wait (bus.core_rst_n);
+      released = $realtime;
+      read_register(LANE_LOCKED, value);
+      if ($realtime - released > 150.0 * core_period())
+        fail($sformatf("LANE_LOCKED read %0.1f ns after a core reset, too late to see the overflow's lock loss",
+                       $realtime - released));
+      if (value[15:0] != 16'h0)
+        fail($sformatf("LANE_LOCKED %h right after a core reset in traffic, expected every lane hunting after the FIFO overflow", value));
+      note($sformatf("every lane hunting %0.1f ns after the core reset", $realtime - released));
     endtask
 
     // The reset group's lanes may compare stale words while the lock loss
