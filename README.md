@@ -26,15 +26,16 @@ trees, routing, GDS and the sign-off runs of every mode are the next stage.
 The targets below give the measured figure where one exists, with the run
 that made it.
 
-Verification stands as follows, at commit dbb039c:
+Verification stands as follows, at commit 2964324 (the CI run of that commit):
 
 * The bench's twelve runs pass on the RTL in the sign-off `bench` check of
   both levels (the partition is tested where it stands, in the top's bench).
 * The cover check reaches 35 of the 36 RTL covers. `c_marker_realign` is not
   reached and stands in `signoff/pending` with its reason.
-* The sign-off `mutants` check is below its bars on the first draw: 23 of 30
-  (13 of 20 in control logic) at the top and 16 of 30 in the partition. Both
-  stand in `signoff/pending` until the survivors get better tests.
+* The sign-off `mutants` check passes its control-logic bar on both levels
+  and misses the bar of 85% over all modules by one mutant: 25 of 30 at the
+  top and 25 of 30 in the partition. Both stand in `signoff/pending` with
+  their survivors until these get better tests or are shown unreachable.
 * The count bank's carry, saturation, snapshot and clear properties are
   proved unbounded on smtbmc with z3 (`make formal`, outside CI).
 * Gate simulation, equivalence, crossings and every layout, timing and deck
