@@ -71,9 +71,10 @@ checks `lock`, `design`, `bench` and `mutants` on both levels and the cover
 check, takes the partition through placement with the project's checks of
 the placed design and of the floorplan and scan settings (and shows both
 checks failing on a damaged copy), and runs `signoff run --early` on both
-levels. It takes longer than the 20 minutes aimed at, about 18 minutes
-without the mutant check and about half an hour with it, mostly in building
-the bench with Verilator.
+levels. It takes longer than the 20 minutes aimed at: 23 and 26 minutes in
+two runs from a fresh clone, at commits 2964324 and dbb039c, mostly in the
+mutant check and in building the bench with Verilator (about 4 minutes a
+build).
 
 | Command | What it does |
 |---|---|
