@@ -681,9 +681,34 @@ package thrasher_ed_tb_pkg;
       end
     endtask
 
+    // Markers at the error limit, all bits in the sync field
+    task limit_markers(int count, int first_frame_ahead);
+      longint start;
+      logic [31:0] mask;
+      start = (latest_aligned_word() / FRAME_WORDS + first_frame_ahead) * FRAME_WORDS;
+      for (int l = 0; l < LANES; l++)
+        for (int f = 0; f < count; f++) begin
+          mask = 32'h0;
+          while (popcount(mask) < MARKER_TOLERANCE)
+            mask[$urandom_range(31, 8)] = 1'b1;
+          bus.errors.add_burst(l, start + f * FRAME_WORDS, mask);
+        end
+    endtask
+
     task run_errors();
       int lane;
+      int swap;
       prepare(1'b1, MAX_SKEW, 5.0);
+
+      // Lane number with bit 1 set on physical lane 2, offset below 24
+      for (int p = 0; p < LANES; p++)
+        if (bus.layout.logical[p] % 4 >= 2 && bus.layout.logical[2] % 4 < 2) begin
+          swap = bus.layout.logical[p];
+          bus.layout.logical[p] = bus.layout.logical[2];
+          bus.layout.logical[2] = swap;
+        end
+      bus.layout.shift[2] = $urandom_range(31, 9);
+
       master.stall_percent = 30;
       bus.errors.set_ratio(1.0e-2);
       bus.ready_percent = 100;
@@ -701,6 +726,10 @@ package thrasher_ed_tb_pkg;
       wait_core_cycles(300);
       snapshot_check("errors stopped");
       check_dropped("errors stopped");
+      limit_markers(8, 2);
+      wait_frames(11);
+      snapshot_check("eight markers at the error limit on every lane");
+      check_realigns(0, "eight markers at the error limit on every lane");
       burst_markers((lane + 5) % LANES, 8, 2);
       wait_frames(9);
       wait_not_comparing(4);
@@ -728,14 +757,14 @@ package thrasher_ed_tb_pkg;
       pattern_set  clean;
       logic [31:0] value;
       prepare(1'b1, MAX_SKEW, 5.0);
-      lane = $urandom_range(15, 0);
+
+      // Copy on lane 2 of a group
+      physical = 4 * $urandom_range(GROUPS - 1, 0) + 2;
+      lane = bus.layout.logical[physical];
       clean = new();
       clean.word = bus.frames.word;
       bus.frames.plant_marker_copy(lane, $urandom_range(200, 60), $urandom_range(31, 1));
       bus.stored = bus.frames;
-      for (int p = 0; p < LANES; p++)
-        if (bus.layout.logical[p] == lane)
-          physical = p;
       power_on(1'b1);
       load_patterns();
       release_groups();
@@ -813,6 +842,73 @@ package thrasher_ed_tb_pkg;
       lock_released[g] = $realtime;
     endtask
 
+    // Hunts without a marker, each exactly one frame long
+    localparam int  LOST_FRAMES = 24;
+
+    // Lock is seen by polling LANE_LOCKED, so a whole number of frames is
+    // judged within this many core cycles either way.
+    localparam real LOCK_JITTER = 24.0;
+
+    real clean_lock [LANES];
+
+    task check_lost_hunts();
+      logic [31:0] value;
+      real         locked_at [LANES];
+      real         took;
+      real         remainder;
+      longint      first;
+      int          pending;
+      bus.grp_rst_n = 4'h0;
+      lock_released = '{default: -1.0};
+      wait_core_cycles(40);
+
+      // Offset of the last lock held through the reset
+      for (int p = 0; p < LANES; p++) begin
+        read_register(LANE_INFO + 16'(4 * p), value);
+        if (value[16] != 1'b0 || value[8:4] != 5'(bus.layout.offset(p)))
+          fail($sformatf("LANE_INFO[%0d] %h in its group's reset, expected offset %0d of the last lock and no lock",
+                         p, value, bus.layout.offset(p)));
+      end
+
+      // One sync field bit flipped in every marker
+      first = latest_aligned_word() / FRAME_WORDS;
+      for (int l = 0; l < LANES; l++)
+        for (longint f = first; f < first + LOST_FRAMES + 2; f++)
+          bus.errors.add_burst(l, f * FRAME_WORDS, 32'h0001_0000);
+      for (int g = 0; g < GROUPS; g++)
+        fork
+          automatic int k = g;
+          automatic int position = (k * 61 + 40) % FRAME_WORDS;
+          release_at_position(k, position);
+        join_none
+
+      for (int p = 0; p < LANES; p++)
+        locked_at[p] = -1.0;
+      pending = LANES;
+      while (pending > 0) begin
+        read_register(LANE_LOCKED, value);
+        for (int p = 0; p < LANES; p++)
+          if (value[p] && locked_at[p] < 0.0) begin
+            locked_at[p] = $realtime;
+            pending--;
+          end
+        if (pending > 0 && lock_released[0] > 0.0 &&
+            $realtime - lock_released[0] > (LOST_FRAMES + 8.0) * FRAME_WORDS * bus.period_a)
+          fail($sformatf("lanes not locked %0d frames after reset with lost markers, LANE_LOCKED %h",
+                         LOST_FRAMES + 8, value));
+      end
+
+      // Lock moves by whole hunts
+      for (int p = 0; p < LANES; p++) begin
+        took = (locked_at[p] - lock_released[p / 4]) / bus.period_a - clean_lock[p];
+        remainder = took - FRAME_WORDS * $floor(took / FRAME_WORDS + 0.5);
+        if (took < (LOST_FRAMES - 2) * FRAME_WORDS || remainder > LOCK_JITTER || remainder < -LOCK_JITTER)
+          fail($sformatf("lane %0d locked %0.0f core cycles later with lost markers, not a whole number of frames",
+                         p, took));
+      end
+      note("lanes with lost markers locked whole hunts later");
+    endtask
+
     task run_lock_time();
       logic [31:0] value;
       real         locked_at [LANES];
@@ -860,7 +956,10 @@ package thrasher_ed_tb_pkg;
         $display("FIGURE lock_cycles %0.0f", longest);
         if (longest > 4.0 * FRAME_WORDS + 40.0)
           fail($sformatf("a lane took %0.0f core cycles to lock, over four frames", longest));
+        for (int p = 0; p < LANES; p++)
+          clean_lock[p] = (locked_at[p] - lock_released[p / 4]) / bus.period_a;
       end
+      check_lost_hunts();
       check_marker_misses();
       check_idle_relock();
       bus.errors.set_ratio(1.0e-4);
