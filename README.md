@@ -32,7 +32,8 @@ Verification stands as follows, from the sign-off runs of the commit that adds t
   both levels (the partition is tested where it stands, in the top's bench).
 * The cover check reaches 35 of the 36 RTL covers. `c_marker_realign` is not
   reached and stands in `signoff/pending` with its reason.
-* The sign-off `mutants` check passes on the partition. At the top it
+* The sign-off `mutants` check passes on the partition, with 29 of 30
+  caught and 19 of 20 in control logic. At the top it
   passes the control-logic bar and misses the bar of 85% over all modules
   by one mutant, 25 of 30, and stands in `signoff/pending` with its five
   survivors, which are equivalent by reasoning or not visible at the ports
