@@ -26,18 +26,18 @@ trees, routing, GDS and the sign-off runs of every mode are the next stage.
 The targets below give the measured figure where one exists, with the run
 that made it.
 
-Verification stands as follows, from the sign-off runs of the commit that adds the partition's last mutant checks:
+Verification stands as follows, from the sign-off runs of commit f6257f0:
 
 * The bench's twelve runs pass on the RTL in the sign-off `bench` check of
   both levels (the partition is tested where it stands, in the top's bench).
 * The cover check reaches 35 of the 36 RTL covers. `c_marker_realign` is not
   reached and stands in `signoff/pending` with its reason.
 * The sign-off `mutants` check passes on the partition, with 29 of 30
-  caught and 19 of 20 in control logic. At the top it
-  passes the control-logic bar and misses the bar of 85% over all modules
-  by one mutant, 25 of 30, and stands in `signoff/pending` with its five
-  survivors, which are equivalent by reasoning or not visible at the ports
-  in functional mode.
+  caught and 19 of 20 in control logic. At the top it passes the
+  control-logic bar and misses the bar of 85% over all modules by one
+  mutant, 25 of 30, and stands in `signoff/pending` with its five survivors,
+  which are equivalent by reasoning or not visible at the ports in
+  functional mode.
 * The count bank's carry, saturation, snapshot and clear properties are
   proved unbounded on smtbmc with z3 (`make formal`, outside CI).
 * Gate simulation, equivalence, crossings and every layout, timing and deck
