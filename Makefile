@@ -290,8 +290,10 @@ SIGNOFF_THREADS ?= 8
 PROJECT_CHECKS  := four-state targets flat-timing clock-report
 .PHONY: signoff signoff-lane_group signoff-thrasher_ed project-checks
 signoff:
-	$(MAKE) signoff-lane_group signoff-thrasher_ed
-	$(MAKE) -k project-checks
+	status=0; \
+	$(MAKE) signoff-lane_group signoff-thrasher_ed || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
 
 signoff-lane_group:
 	$(MAKE) gds abstract views LEVEL=lane_group THREADS=$(SIGNOFF_THREADS)
@@ -299,8 +301,11 @@ signoff-lane_group:
 
 signoff-thrasher_ed:
 	$(MAKE) gds LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS)
-	signoff run signoff/thrasher_ed.toml -j $(SIGNOFF_THREADS) --out build/signoff/thrasher_ed
-	$(MAKE) eco views LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS)
+	@# Extracted parasitics time the ECO, and the run after it gives the verdict.
+	-signoff run signoff/thrasher_ed.toml --only parasitics,slack -j $(SIGNOFF_THREADS) \
+	    --out build/signoff/thrasher_ed_pre_eco
+	$(MAKE) eco views LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS) \
+	    ECO_SPEF=build/signoff/thrasher_ed_pre_eco/parasitics/SS.spef
 	signoff run signoff/thrasher_ed.toml -j $(SIGNOFF_THREADS) --out build/signoff/thrasher_ed
 
 project-checks: $(PROJECT_CHECKS)

@@ -120,9 +120,11 @@ at commits 2f5c847 and 7db0332, mostly in the mutant and coverage checks and in 
 the bench with Verilator.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with their
-hand-off views, runs `signoff run` on the partition and then on the top,
-applies the top's ECO with that run's parasitics, runs `signoff run` on the
-top again, and then runs the project's own checks. It takes hours, runs
+hand-off views, runs `signoff run` on the partition, extracts and times the
+top with `signoff run --only parasitics,slack`, applies the top's ECO with
+those parasitics, runs `signoff run` on the whole top, and then runs the
+project's own checks. It runs every step even where a check fails, and
+fails at the end if any did. It takes hours, runs
 outside CI and has not yet been run whole.
 
 | Command | What it does |
