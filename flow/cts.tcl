@@ -119,6 +119,10 @@ set ::clock_tree_built 1
 read_sdc $out_dir/scan.sdc
 estimate_parasitics -placement
 
+if {[info exists cts(balance_max)]} {
+    source flow/balance.tcl
+}
+
 detailed_placement
 
 # -----------------------------------------------------------------------------

@@ -70,10 +70,12 @@ set pdn(connects)                 {{M5   M6}
                                    {M6   M7    0.078}
                                    {M7   M8    0.078}
                                    {M8   M9    0.114}}
-#                                 master             halo       connects
-set pdn(macro_grids)              {{lane_group        {0 0 0 0}  {{M6 M7 0.078}}}
-                                   {fakeregfile_32x46 {2 2 2 2}  {{M4 M5}}}
-                                   {fakeram_256x128   {2 2 2 2}  {{M4 M5}}}}
+# The macro grids' halo equals the placement halo. At 2 um the rows just
+# outside the placement halo had no via to the straps over their length.
+#                                 master             halo                   connects
+set pdn(macro_grids)              {{lane_group        {0 0 0 0}              {{M6 M7 0.078}}}
+                                   {fakeregfile_32x46 {1.08 1.08 1.08 1.08}  {{M4 M5}}}
+                                   {fakeram_256x128   {1.08 1.08 1.08 1.08}  {{M4 M5}}}}
 
 # =============================================================================
 # Scan
@@ -106,6 +108,15 @@ set cts(cluster_size)             20
 set cts(cluster_diameter)         50
 set cts(setup_margin)             5
 set cts(hold_margin)              5
+# Skew balancing of core_clk after the tree (ps, placement parasitics). A
+# partition's pin counts with its own tree's planned insertion.
+set cts(core_clock_or)            u_clock_control.u_or.u_or
+set cts(partition_insertion)      110
+set cts(balance_max)              590
+set cts(balance_skew)             70
+set cts(balance_step)             15
+set cts(balance_cell)             BUFx12f_ASAP7_75t_L
+set cts(balance_rounds)           6
 
 # Hold is repaired in the main mode at the fast corner, then in shift,
 # whose ports and lockups see other clock arrivals, at both corners.
@@ -126,6 +137,13 @@ set route(iterations)             64
 set eco(margin)                   10
 set eco(paths)                    200
 set eco(rounds)                   20
+# Hold cells at FF. The platform bars the xp cells for repair, and the
+# delay cell is named here on purpose.
+set eco(hold_cell)                HB1xp67_ASAP7_75t_R
+set eco(hold_margin)              5
+set eco(hold_paths)               1000
+set eco(hold_rounds)              4
+set eco(hold_setup_guard)         150
 
 # =============================================================================
 # Finish

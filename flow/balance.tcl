@@ -1,0 +1,216 @@
+# =============================================================================
+# balance.tcl
+# core_clk skew balancing after the tree
+# =============================================================================
+
+# The tree builder pads the register tree and the clk_b branch with delay
+# chains that it sizes from its own latency estimate, and leaves the
+# registers behind clock gates up to 130 ps from the rest. Here the chains
+# are shortened and the early leaves delayed, by the arrivals that timing
+# gives with placement parasitics.
+
+set block [ord::get_db_block]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The input that a clock cell passes on, or nothing at the end of the tree
+proc clock_input {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+        return [$inst findITerm A]
+    }
+    if {[string match ICG* $master]} {
+        return [$inst findITerm CLK]
+    }
+    return ""
+}
+
+# The buffer leaves the net, and its loads join its input net.
+proc bypass {inst} {
+    set source [[$inst findITerm A] getNet]
+    set net    [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $source
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+# -----------------------------------------------------------------------------
+# PLL branches
+# -----------------------------------------------------------------------------
+# The OR passes one PLL clock at a time, so no delay between the pins and
+# the OR balances anything.
+set removed 0
+foreach pin {A B} {
+    set net [[[$block findInst $cts(core_clock_or)] findITerm $pin] getNet]
+    while {[set driver [net_driver $net]] ne ""} {
+        set inst  [$driver getInst]
+        set input [clock_input $inst]
+        if {$input eq ""} {
+            break
+        }
+        set upper [$input getNet]
+        if {[string match delaybuf_* [$inst getName]]} {
+            bypass $inst
+            incr removed
+        }
+        set net $upper
+    }
+}
+puts "balance: $removed delay buffers taken off the PLL branches"
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Rounds
+# -----------------------------------------------------------------------------
+# Each round times every core_clk sink, a partition's pin with the planned
+# insertion of its own tree, and takes the clock cells above it. A delay
+# buffer comes out where its whole cone stays in the window, and a leaf
+# whose cone is early gets delay cells ahead of it.
+set low [expr {$cts(balance_max) - $cts(balance_skew)}]
+set balance_master [[ord::get_db] findMaster $cts(balance_cell)]
+
+# The memories are no registers to timing, so their clock pins are named.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $kit(macros)} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+            lappend memory_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+set added 0
+for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
+    array unset cone_min
+    array unset cone_max
+    array unset parent
+    set leaves {}
+    set sinks 0
+    set earliest 1e9
+    set latest   -1e9
+    foreach pin [concat [all_registers -clock_pins] $memory_clock_pins] {
+        if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            continue
+        }
+        set time [get_property $pin arrival_max_rise]
+        if {$time eq "" || abs($time) > 1e6} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] getName] in $flow(blocks)} {
+            set time [expr {$time + $cts(partition_insertion)}]
+        }
+        incr sinks
+        set earliest [expr {min($earliest, $time)}]
+        set latest   [expr {max($latest, $time)}]
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq ""} {
+            continue
+        }
+        set name [[$driver getInst] getName]
+        lappend leaves $name
+        while {$name ne ""} {
+            set inst [$block findInst $name]
+            if {[clock_input $inst] eq ""} {
+                break
+            }
+            if {![info exists cone_min($name)] || $time < $cone_min($name)} {
+                set cone_min($name) $time
+            }
+            if {![info exists cone_max($name)] || $time > $cone_max($name)} {
+                set cone_max($name) $time
+            }
+            if {![info exists parent($name)]} {
+                set upper [net_driver [[clock_input $inst] getNet]]
+                set parent($name) [expr {$upper eq "" ? "" : [[$upper getInst] getName]}]
+            }
+            set name $parent($name)
+        }
+    }
+    puts [format "balance: round %d  %d sinks  arrivals %.1f to %.1f ps" $round $sinks $earliest $latest]
+
+    # Late cones lose one delay buffer a round, the outermost first. A
+    # buffer above or below one already taken waits for the next round.
+    set changes 0
+    set taken {}
+    array unset below
+    set by_lateness {}
+    foreach name [array names cone_max delaybuf_*] {
+        lappend by_lateness [list $name $cone_max($name)]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $by_lateness] {
+        set name [lindex $entry 0]
+        if {$cone_max($name) <= $cts(balance_max) || $cone_min($name) - $cts(balance_step) < $low} {
+            continue
+        }
+        set line {}
+        for {set up $name} {$up ne ""} {set up $parent($up)} {
+            lappend line $up
+            if {![info exists parent($up)]} {
+                break
+            }
+        }
+        set clash [info exists below($name)]
+        foreach other $taken {
+            if {$other in $line} {
+                set clash 1
+            }
+        }
+        if {$clash} {
+            continue
+        }
+        foreach other $line {
+            set below($other) 1
+        }
+        lappend taken $name
+        bypass [$block findInst $name]
+        incr removed
+        incr changes
+    }
+
+    # Early leaves get delay cells, short of pushing their cones out of the window.
+    foreach name [lsort -unique $leaves] {
+        if {$name in $taken || ![info exists cone_min($name)] || $cone_min($name) >= $low} {
+            continue
+        }
+        set short [expr {int(ceil(($low - $cone_min($name)) / $cts(balance_step)))}]
+        set room  [expr {int(floor(($cts(balance_max) - $cone_max($name)) / $cts(balance_step)))}]
+        set count [expr {min($short, $room)}]
+        set inst  [$block findInst $name]
+        set input [clock_input $inst]
+        lassign [$inst getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+            set buffer [odb::dbInst_create $block $balance_master delaybuf_balance_$added]
+            set net    [odb::dbNet_create $block delaybuf_balance_net_$added]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [$input getNet]
+            $input disconnect
+            $input connect $net
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set input [$buffer findITerm A]
+            incr added
+            incr changes
+        }
+    }
+    estimate_parasitics -placement
+    if {$changes == 0} {
+        break
+    }
+}
+puts "balance: $removed delay buffers removed, $added added"
