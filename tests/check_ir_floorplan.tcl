@@ -8,7 +8,9 @@ set sources_file $::env(SOURCES)
 set limits_file  $::env(LIMITS)
 set out_dir      $::env(OUT_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set check_name   check_ir_floorplan
 source flow/settings/thrasher_ed.tcl
+source tests/ir_inputs.tcl
 
 # -----------------------------------------------------------------------------
 # Estimated power
@@ -22,102 +24,18 @@ set density(band)       1.7
 set density(east)       1.7
 set density(partition)  1.7
 
-proc fail {message} {
-    puts "check_ir_floorplan: FAIL: $message"
-    exit 1
-}
-
-proc read_lines {path} {
-    if {![file readable $path]} {
-        fail "cannot read $path"
-    }
-    set stream [open $path]
-    set lines [split [read $stream] "\n"]
-    close $stream
-    return $lines
-}
-
 # -----------------------------------------------------------------------------
-# Limits
+# Limits and feed points
 # -----------------------------------------------------------------------------
-foreach line [read_lines $limits_file] {
-    if {[regexp {^ir_drop_pct\s*=\s*([0-9.]+)} $line -> value]} {
-        set budget_pct $value
-    }
-    if {[regexp {^macro_mw\.(\S+)\s*=\s*([0-9.]+)} $line -> master value]} {
-        set macro_mw($master) $value
-    }
-}
-if {![info exists budget_pct] || [array size macro_mw] == 0} {
-    fail "no ir_drop_pct or macro_mw in $limits_file"
-}
-
-# -----------------------------------------------------------------------------
-# Feed points
-# -----------------------------------------------------------------------------
-set net ""
-foreach line [read_lines $sources_file] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#" || $line eq {[power]}} {
-        continue
-    }
-    if {[regexp {^sources\.(\w+)\s*=\s*\[$} $line -> net]} {
-        set points($net) {}
-    } elseif {[regexp {^\["(\w+)",\s*([-0-9.]+),\s*([-0-9.]+)\],?$} $line -> layer x y] && $net ne ""} {
-        lappend points($net) [list $layer $x $y]
-    } elseif {$line eq "\]"} {
-        set net ""
-    } else {
-        fail "unread line in $sources_file: $line"
-    }
-}
-foreach net {VDD VSS} {
-    if {![info exists points($net)] || [llength $points($net)] == 0} {
-        fail "no feed point for $net in $sources_file"
-    }
-}
+read_limits $limits_file
+read_feed_points $sources_file
 
 read_db $odb_file
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Every point must lie on a wire of its own net, since the solver would
-# quietly move it to the nearest node.
 foreach net {VDD VSS} {
-    set wires {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia]} {
-                lappend wires [list [[$box getTechLayer] getName] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    set stream [open $out_dir/$net.vsrc w]
-    set missed 0
-    foreach point $points($net) {
-        lassign $point layer x y
-        set px [expr {round($x * $dbu)}]
-        set py [expr {round($y * $dbu)}]
-        set size 0
-        foreach wire $wires {
-            lassign $wire on x0 y0 x1 y1
-            if {$on eq $layer && $x0 <= $px && $px <= $x1 && $y0 <= $py && $py <= $y1} {
-                set size [expr {min($x1 - $x0, $y1 - $y0) / double($dbu)}]
-                break
-            }
-        }
-        if {$size == 0} {
-            puts "check_ir_floorplan: $net point $point lies on no $layer wire of $net"
-            incr missed
-            continue
-        }
-        puts $stream [format "%.3f, %.3f, %.3f, %g" $x $y $size [expr {$net eq "VDD" ? $supply : 0}]]
-    }
-    close $stream
-    if {$missed > 0} {
-        fail "$missed feed points of $net lie on no wire of $net"
-    }
+    write_feed_points $block $net [expr {$net eq "VDD" ? $supply : 0}] $out_dir/$net.vsrc
 }
 
 # -----------------------------------------------------------------------------
