@@ -107,7 +107,9 @@ set cts(memory_buffer)            BUFx12f_ASAP7_75t_L
 set cts(cluster_size)             20
 set cts(cluster_diameter)         50
 set cts(setup_margin)             5
-set cts(hold_margin)              5
+# Hold is repaired on placement parasitics, and the routed top came out
+# up to 26 ps shorter at FF, so the top repairs with 15 ps in hand.
+set cts(hold_margin)              15
 # Skew balancing of core_clk after the tree (ps, placement parasitics). A
 # partition's pin counts with its own tree's planned insertion.
 set cts(core_clock_or)            u_clock_control.u_or.u_or
