@@ -86,6 +86,19 @@ module thrasher_ed_tb;
     resets_acted = 1'b1;
   end
 
+  // A group word clock starts only when its group is released, and its reset
+  // synchronizer keeps its random start value over the first two edges, so
+  // the assertions are held off again until every group clock has had them.
+  initial begin
+    wait (resets_acted);
+    for (int g = 0; g < GROUPS; g++)
+      wait (bus.group_running[g]);
+    $assertoff(0, dut);
+    for (int g = 0; g < GROUPS; g++)
+      repeat (2) @(negedge bus.grp_clk[g]);
+    $asserton(0, dut);
+  end
+
   // ---------------------------------------------------------------------------
   // PLL clocks
   // ---------------------------------------------------------------------------
@@ -258,7 +271,9 @@ module thrasher_ed_tb;
     if ($realtime > bus.capture_unsettled_until && bus.sink_previous_valid && !bus.sink_previous_ready
         && (valid !== 1'b1 || data !== bus.sink_previous_data))
       runs.fail($sformatf("capture beat %h changed while held by cap_ready low", bus.sink_previous_data));
-    ready = ($urandom_range(99, 0) < bus.ready_percent);
+    // Nothing is taken before the core reset has acted, because a gate-level
+    // run can start with cap_valid high.
+    ready = ($urandom_range(99, 0) < bus.ready_percent) && resets_acted;
     bus.cap_ready = ready;
     if (valid === 1'b1 && ready) begin
       bus.beats_total++;
@@ -267,7 +282,7 @@ module thrasher_ed_tb;
       else
         bus.beat_queue.push_back(data);
     end
-    bus.sink_previous_valid = valid === 1'b1;
+    bus.sink_previous_valid = valid === 1'b1 && resets_acted;
     bus.sink_previous_ready = ready;
     bus.sink_previous_data = data;
   endtask
