@@ -177,12 +177,14 @@ endif
 # -----------------------------------------------------------------------------
 # ECO
 # -----------------------------------------------------------------------------
-# Threshold swaps on the finished database, timed by the parasitics of the
-# last sign-off run, then a new GDS
-ECO_SPEF ?= build/signoff/$(LEVEL)/parasitics/SS.spef
+# Threshold swaps at SS and hold cells at FF on the finished database, timed
+# by the parasitics of the last sign-off run, then a new GDS
+ECO_SPEF      ?= build/signoff/$(LEVEL)/parasitics/SS.spef
+ECO_SPEF_HOLD ?= $(dir $(ECO_SPEF))FF.spef
 .PHONY: eco
-eco: $(ECO_SPEF)
+eco: $(ECO_SPEF) $(ECO_SPEF_HOLD)
 	FLOW_ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
+	FLOW_ECO_SPEF_HOLD=$(ECO_SPEF_HOLD) $(OPENROAD) -log $(OUT)/eco_hold.log flow/eco_hold.tcl
 	rm -f $(OUT)/final.gds
 	$(MAKE) gds LEVEL=$(LEVEL)
 
@@ -304,9 +306,11 @@ signoff-thrasher_ed:
 	@# Extracted parasitics time the ECO, and the run after it gives the verdict.
 	-signoff run signoff/thrasher_ed.toml --only parasitics,slack -j $(SIGNOFF_THREADS) \
 	    --out build/signoff/thrasher_ed_pre_eco
+	status=0; \
 	$(MAKE) eco views LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS) \
-	    ECO_SPEF=build/signoff/thrasher_ed_pre_eco/parasitics/SS.spef
-	signoff run signoff/thrasher_ed.toml -j $(SIGNOFF_THREADS) --out build/signoff/thrasher_ed
+	    ECO_SPEF=build/signoff/thrasher_ed_pre_eco/parasitics/SS.spef || status=1; \
+	signoff run signoff/thrasher_ed.toml -j $(SIGNOFF_THREADS) --out build/signoff/thrasher_ed || status=1; \
+	exit $$status
 
 project-checks: $(PROJECT_CHECKS)
 	$(MAKE) scan-shift LEVEL=lane_group NETLIST=build/lane_group/final.v
