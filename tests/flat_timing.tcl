@@ -253,6 +253,29 @@ foreach side $checks {
     }
 }
 
+# Partition scan inputs
+# The partition's timing view times scan_in against grp_clk, which shift does
+# not clock, so the top's sign-off leaves these pins unconstrained in shift.
+# Here they are timed through the partitions' netlists, and listed apart.
+if {$mode eq "shift"} {
+    set scan_pins [get_pins [lmap partition $partitions {string cat $partition /scan_in*}]]
+    foreach side $checks {
+        set worst ""
+        foreach end [find_timing_paths -through $scan_pins -path_delay $side \
+                         -group_path_count 1000 -endpoint_path_count 1] {
+            set slack [expr {[$end slack] * 1e9}]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst eq ""} {
+            give_up "no timed path through the partitions' scan inputs in $mode"
+        }
+        puts [format "flat_timing: %-5s %-2s %-5s through the partitions' scan inputs  worst %9.4f ns" \
+            $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+    }
+}
+
 # =============================================================================
 # Summary row
 # =============================================================================
