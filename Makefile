@@ -289,8 +289,9 @@ ci:
 # the top's levels check reads the partition's run. The project's own
 # scripts then run on the final databases, all of them even where one fails.
 SIGNOFF_THREADS ?= 8
-PROJECT_CHECKS  := four-state targets flat-timing clock-report
-.PHONY: signoff signoff-lane_group signoff-thrasher_ed project-checks
+PROJECT_CHECKS  := four-state targets flat-timing clock-report scan-shift-lane_group scan-shift-thrasher_ed
+.PHONY: signoff signoff-lane_group signoff-thrasher_ed project-checks scan-shift-lane_group \
+        scan-shift-thrasher_ed
 signoff:
 	status=0; \
 	$(MAKE) signoff-lane_group signoff-thrasher_ed || status=1; \
@@ -313,7 +314,11 @@ signoff-thrasher_ed:
 	exit $$status
 
 project-checks: $(PROJECT_CHECKS)
+
+scan-shift-lane_group:
 	$(MAKE) scan-shift LEVEL=lane_group NETLIST=build/lane_group/final.v
+
+scan-shift-thrasher_ed:
 	$(MAKE) scan-shift LEVEL=thrasher_ed NETLIST=build/thrasher_ed/final.v \
 	    PARTITION_NETLIST=build/lane_group/final.v
 

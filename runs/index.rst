@@ -21,6 +21,11 @@ Run  Commit    Level        Stage       WNS (ps)  TNS (ps)  Hold      Overflow  
 8    0a30324   thrasher_ed  groute      \-        \-        \-        14952     \-     24745
 9    2f5c847   thrasher_ed  route       -106.9    -4768     +4.2      0         \-     24745
 10   8bba041   thrasher_ed  eco         -19.5     -78       -26.2     0         5852   24652
+11   202deb4   thrasher_ed  route       \-        \-        \-        \-        \-     \-
+12   85bf53f   lane_group   finish      +21.8     0         +2.0      \-        0      1760
+13   85bf53f   thrasher_ed  route       -32.1     -1694     -59.5     0         \-     24714
+14   85bf53f   thrasher_ed  eco         +1.6      0         -13.2     0         1      24714
+15   85bf53f   thrasher_ed  route       -32.1     -1694     -59.5     0         \-     24714
 ===  ========  ===========  ==========  ========  ========  ========  ========  =====  ===========
 
 Runs 5 to 7 give the flow's own figures after filler, from OpenRCX
@@ -28,8 +33,27 @@ extraction, and run 7 was then signed off (``runs/signoff.csv``). Run 8
 stopped in global routing and run 9 in detailed routing, whose figures are
 those of global routing. Run 10 gives the sign-off run's figures after the
 ECO, with hold at FF and the sign-off routing check's marker count (the
-router's own report was empty). The records that follow give the cause and the fix
+router's own report was empty).
+
+Runs 11 to 15 are ``make signoff`` runs. Run 11, from a clean clone at
+202deb4, built and signed off the partition (SIGNOFF PASS) and was killed
+by the kernel for memory in the top's detailed route, while two other top
+routes ran beside it. Runs 12 to 14 are one ``make signoff`` in the working
+build: it rebuilt the partition's stages from the tree on and the top from
+the floorplan on, and the partition's sign-off figures are those of run 7.
+It began at 27f3c5e, and the hold margin, the hold ECO, the bench fix and
+the flat timing change were each committed before the step that reads
+them, so that its inputs are those of 85bf53f.
+Run 13 gives the sign-off timing run ahead of the ECO, and run 14 the
+sign-off run after the ECO's threshold swaps and 390 hold cells, with its
+one routing marker. Run 15 is a second ``make signoff`` from a clean clone
+at the same commit: its partition signed off again (SIGNOFF PASS), and its
+top reached the ECO with the same timing figures as run 13 to the last
+digit, which shows the flow repeats exactly at six threads. Its ECO and
+sign-off had not ended when this table was written. Area at the top is
+the design area before the ECO. The records that follow give the cause and the fix
 behind each change: "First placement of both levels" (runs 1 and 2),
 "Supply pins of repair buffers" (run 3), "Count and capture paths of the
 top" (run 4), "Clock tree of the top" (trial trees on run 4's database),
-"Partition to GDS" (runs 5 to 7) and "Routing the top" (runs 8 on).
+"Partition to GDS" (runs 5 to 7), "Routing the top" (runs 8 to 10) and
+"Closing the top, pass two" (runs 11 on).
