@@ -120,8 +120,11 @@ placement halo.
 6. Result
 =========
 
-The sign-off runs of run 10 and run 14 compare as follows. Run 14 was
-signed off twice, the second time with the pending list brought up to date.
+The sign-off runs of run 10 and run 14 compare as follows. Run 14's
+database was signed off three times: by ``make signoff``, again with the
+pending list brought up to date (SIGNOFF FAIL only on ``record``, since
+``runs/signoff.csv`` then held no row of the top), and once more with
+``--record``, which gave SIGNOFF OPEN and wrote the top's figures.
 
 =====================================  =====================  =====================
 Item                                   Run 10                 Run 14
