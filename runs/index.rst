@@ -49,8 +49,10 @@ sign-off run after the ECO's threshold swaps and 390 hold cells, with its
 one routing marker. Run 15 is a second ``make signoff`` from a clean clone
 at the same commit: its partition signed off again (SIGNOFF PASS), and its
 top reached the ECO with the same timing figures as run 13 to the last
-digit, which shows the flow repeats exactly at six threads. Its ECO and
-sign-off had not ended when this table was written. Area at the top is
+digit, which shows the flow repeats exactly at six threads. Its ECO also
+made 328 threshold swaps and 390 hold cells and ended its route with one
+violation, as in run 14. Its last sign-off run was stopped unfinished so
+that this pass could land, and it read the pending list of 85bf53f. Area at the top is
 the design area before the ECO. The records that follow give the cause and the fix
 behind each change: "First placement of both levels" (runs 1 and 2),
 "Supply pins of repair buffers" (run 3), "Count and capture paths of the
