@@ -255,8 +255,8 @@ foreach side $checks {
 
 # Partition scan inputs
 # The partition's timing view times scan_in against grp_clk, which shift does
-# not clock, so the top's sign-off leaves these pins unconstrained in shift.
-# Here they are timed through the partitions' netlists, and listed apart.
+# not clock, so these paths are timed here through the partitions' netlists
+# and listed apart.
 if {$mode eq "shift"} {
     set scan_pins [get_pins [lmap partition $partitions {string cat $partition /scan_in*}]]
     foreach side $checks {

@@ -59,7 +59,7 @@ hierarchy gives the top's setup 36.2 ps worse than the model does.
 | Setup and hold, `lane_group`, modes `fast`, `slow`, `shift`, SS/TT/FF | met | setup +21.8 ps, hold +2.0 ps, SIGNOFF PASS | run 7, sign-off |
 | Setup, `thrasher_ed`, every mode and corner | met | +1.6 ps at SS in `fast`, after the ECO's threshold swaps | run 14, sign-off |
 | Hold, `thrasher_ed`, every mode and corner | met | -13.2 ps at FF (6 endpoints in `fast`, 24 in `shift`), -2.5 ps at TT in `shift`, met at SS | run 14, sign-off |
-| Flat timing across the hierarchy | met | setup -36.2 ps at SS, hold -13.2 ps at FF in `fast`, -92.1 ps at SS in `shift` on scan flops' D pins | run 14, `make flat-timing` |
+| Flat timing across the hierarchy | met | setup -36.2 ps at SS, hold -13.2 ps at FF in `fast`, -92.1 ps at SS in `shift`, the worst of them on scan flops' D pins | run 14, `make flat-timing` |
 | Throughput, FAST | 576 Gb/s (512 bits a cycle) | 512 bits a cycle, 576 Gb/s | sign-off bench run `workload` |
 | Throughput, SLOW | 412.5 Gb/s | 512 bits a cycle, 412.5 Gb/s | sign-off bench run `slow` |
 | Live rate switches | 100, no `core_clk` phase under 444 ps, counts intact | 100, shortest `axi_clk_out` high phase 444.4 ps, counts intact | bench run `switch` |
@@ -125,8 +125,9 @@ and the cover check, takes the partition through placement with the
 project's checks of the placed design and of the floorplan and scan
 settings (and shows both checks failing on a damaged copy), and runs
 `signoff run --early` on both levels. It took 21 minutes from a fresh clone
-at commits 2f5c847 and 7db0332, mostly in the mutant and coverage checks and in building
-the bench with Verilator.
+at commits 2f5c847 and 7db0332, and 24 minutes at a8f6dc3 beside other runs,
+mostly in the mutant and coverage checks and in building the bench with
+Verilator.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with their
 hand-off views, runs `signoff run` on the partition, extracts and times the
