@@ -145,8 +145,13 @@ $(OUT)/route.odb: $(OUT)/route.inputs.sha
 $(OUT)/finish.inputs.sha: $(OUT)/route.odb FORCE
 	@$(STAMP) $@ finish $(SETTINGS) flow/finish.tcl $(COMMON) $(call checkpoint,route)
 
+# The finished database is kept as finish.* too, since the ECO rewrites
+# final.* and always starts again from the routed design.
+FINISH_FILES = odb def v sdc
+
 $(OUT)/final.odb: $(OUT)/finish.inputs.sha
 	$(OPENROAD) -log $(OUT)/finish.log flow/finish.tcl
+	for ext in $(FINISH_FILES); do cp $(OUT)/final.$$ext $(OUT)/finish.$$ext; done
 
 # -----------------------------------------------------------------------------
 # GDS
@@ -177,14 +182,30 @@ endif
 # -----------------------------------------------------------------------------
 # ECO
 # -----------------------------------------------------------------------------
-# Threshold swaps at SS and hold cells at FF on the finished database, timed
-# by the parasitics of the last sign-off run, then a new GDS
+# On the finished database, timed by the parasitics of a sign-off run on it:
+# clock leaves split where a sink's clock slew is over the limit (TT), slew
+# repair and threshold swaps (SS), hold cells in each rate and test mode
+# (FF), then one new route and a new GDS. Each session loads one corner.
+# The ECO starts from the routed design (finish.*) on every run, so that a
+# second run does not add to the first.
 ECO_SPEF      ?= build/signoff/$(LEVEL)/parasitics/SS.spef
+ECO_SPEF_TT   ?= $(dir $(ECO_SPEF))TT.spef
 ECO_SPEF_HOLD ?= $(dir $(ECO_SPEF))FF.spef
-.PHONY: eco
-eco: $(ECO_SPEF) $(ECO_SPEF_HOLD)
+ECO_HOLD_MODES = $(shell sed -n 's/^set eco(hold_modes) *{\(.*\)}/\1/p' $(SETTINGS))
+.PHONY: eco eco-base
+eco-base:
+	test -f $(OUT)/finish.odb
+	for ext in $(FINISH_FILES); do cp $(OUT)/finish.$$ext $(OUT)/final.$$ext; done
+	rm -f $(OUT)/final.gds $(OUT)/eco_cells.txt $(OUT)/eco_nets.txt $(OUT)/eco_parasitics.spef
+
+eco: $(ECO_SPEF) $(ECO_SPEF_TT) $(ECO_SPEF_HOLD) eco-base
+	FLOW_ECO_SPEF=$(ECO_SPEF_TT) $(OPENROAD) -log $(OUT)/eco_clock.log flow/eco_clock.tcl
 	FLOW_ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
-	FLOW_ECO_SPEF_HOLD=$(ECO_SPEF_HOLD) $(OPENROAD) -log $(OUT)/eco_hold.log flow/eco_hold.tcl
+	for mode in $(ECO_HOLD_MODES); do \
+	    FLOW_ECO_MODE=$$mode FLOW_SDC_DIR=$(SDC_DIR) FLOW_ECO_SPEF_HOLD=$(ECO_SPEF_HOLD) \
+	        $(OPENROAD) -log $(OUT)/eco_hold_$$mode.log flow/eco_hold.tcl || exit 1; \
+	done
+	$(OPENROAD) -log $(OUT)/eco_route.log flow/eco_route.tcl
 	rm -f $(OUT)/final.gds
 	$(MAKE) gds LEVEL=$(LEVEL)
 
@@ -288,7 +309,7 @@ ci:
 # Each level is built to GDS and judged whole, the partition first, since
 # the top's levels check reads the partition's run. The project's own
 # scripts then run on the final databases, all of them even where one fails.
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 6
 PROJECT_CHECKS  := four-state targets flat-timing clock-report scan-shift-lane_group scan-shift-thrasher_ed
 .PHONY: signoff signoff-lane_group signoff-thrasher_ed project-checks scan-shift-lane_group \
         scan-shift-thrasher_ed
@@ -303,6 +324,8 @@ signoff-lane_group:
 	signoff run signoff/lane_group.toml -j $(SIGNOFF_THREADS) --out build/signoff/lane_group
 
 signoff-thrasher_ed:
+	$(MAKE) finish LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) eco-base LEVEL=thrasher_ed
 	$(MAKE) gds LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS)
 	@# Extracted parasitics time the ECO, and the run after it gives the verdict.
 	-signoff run signoff/thrasher_ed.toml --only parasitics,slack -j $(SIGNOFF_THREADS) \

@@ -1,9 +1,10 @@
 # =============================================================================
 # eco.tcl
-# Threshold swaps on the finished database
+# Data slew repair and threshold swaps on the finished database, at SS
 # =============================================================================
 
 source flow/open.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
 open_stage final $cts(setup_corner)
 
@@ -13,7 +14,7 @@ open_stage final $cts(setup_corner)
 
 # The sign-off run's own parasitics, since the flow's extraction timed the
 # top's worst path 114 ps better than sign-off did
-read_spef $::env(FLOW_ECO_SPEF)
+eco_read_parasitics $::env(FLOW_ECO_SPEF)
 
 set eco_report $out_dir/eco_report.txt
 file delete $eco_report
@@ -22,6 +23,13 @@ tee -file $eco_report -append {report_tns -max -digits 1}
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
+
+# Drivers of pins over the slew target at SS get a stronger master. They
+# change their footprint, so they are legalized before the new route.
+set resized [eco_fix_slew $eco(slew_target) $eco(slew_rounds)]
+puts "ECO: [llength $resized] drivers upsized for slew at SS"
+eco_note_cells $resized
+
 set swaps 0
 for {set round 0} {$round < $eco(rounds)} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count $eco(paths) \
@@ -30,7 +38,7 @@ for {set round 0} {$round < $eco(rounds)} {incr round} {
     foreach end $ends {
         foreach pin [[$end path] pins] {
             set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL" || [string match "clkbuf_*" [$inst getName]] || [string match "delaybuf_*" [$inst getName]]} {
+            if {$inst eq "NULL" || [eco_drives_clock $inst]} {
                 continue
             }
             set name [[$inst getMaster] getName]
@@ -54,6 +62,7 @@ puts "ECO: $swaps threshold swaps"
 tee -file $eco_report -append {report_worst_slack -max -digits 1}
 tee -file $eco_report -append {report_tns -max -digits 1}
 tee -file $eco_report -append {report_worst_slack -min -digits 1}
+tee -file $eco_report -append {report_check_types -max_slew -violators}
 
 # The swapped database replaces the finished one, with its DEF and netlist
 write_def $out_dir/final.def

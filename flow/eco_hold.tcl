@@ -1,19 +1,28 @@
 # =============================================================================
 # eco_hold.tcl
-# Hold buffers and incremental routing on the finished database
+# Hold cells on the finished database, in one mode at FF
 # =============================================================================
+# The rate modes time the scan inputs with the test enable held low, and the
+# test mode times the AXI inputs against its own input delays, so each mode
+# in eco(hold_modes) has a session of its own. The cells are placed by
+# eco_route.tcl, which routes the design again.
 
 source flow/open.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
-open_stage final $cts(hold_corner)
+set mode $::env(FLOW_ECO_MODE)
+read_db $out_dir/final.odb
+read_libs $cts(hold_corner)
+read_sdc $::env(FLOW_SDC_DIR)/${level}_$mode.sdc
+apply_layer_limits
 
 # Existing nets keep the parasitics of the sign-off extraction. Extraction
 # in this session would drop the router's patches from the database.
-read_spef $::env(FLOW_ECO_SPEF_HOLD)
+eco_read_parasitics $::env(FLOW_ECO_SPEF_HOLD)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set eco_report $out_dir/eco_hold_report.txt
+set eco_report $out_dir/eco_hold_report_$mode.txt
 file delete $eco_report
 proc report {args} {
     global eco_report
@@ -40,20 +49,13 @@ proc short_endpoints {} {
 }
 
 set names [short_endpoints]
-if {[llength $names] == 0} {
-    puts "ECO: no hold endpoint within $eco(hold_margin) ps, database unchanged"
-    exit
-}
 
 # -----------------------------------------------------------------------------
-# Room for the buffers
+# Hold cells
 # -----------------------------------------------------------------------------
-remove_fillers
-set_global_routing_layer_adjustment $floorplan(signal_layers) $route(adjustment)
-global_route -start_incremental
-
 set inserted 0
 set guarded {}
+set cells {}
 for {set round 0} {$round < $eco(hold_rounds) && [llength $names] > 0} {incr round} {
     foreach name $names {
         set pin [get_pins $name]
@@ -63,10 +65,19 @@ for {set round 0} {$round < $eco(hold_rounds) && [llength $names] > 0} {incr rou
             continue
         }
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        eco_note_nets [list [[sta::sta_to_db_pin $pin] getNet]]
         lassign [$inst getLocation] x y
+        set cell_name eco_hold_${mode}_$inserted
         insert_buffer -buffer_cell $eco(hold_cell) -load_pins $pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+            -buffer_name $cell_name -net_name eco_hold_net_${mode}_$inserted
+        # The tool may append to the names given, so the cell is found
+        # as the endpoint's new driver.
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $eco(hold_cell)} {
+            error "no hold cell ahead of $name"
+        }
+        lappend cells [$driver getInst]
         incr inserted
     }
     set names {}
@@ -76,51 +87,29 @@ for {set round 0} {$round < $eco(hold_rounds) && [llength $names] > 0} {incr rou
         }
     }
 }
-puts "ECO: $inserted hold cells, [llength [lsort -unique $guarded]] endpoints held by the setup guard"
+eco_note_cells $cells
+puts "ECO: $inserted hold cells in $mode, [llength [lsort -unique $guarded]] endpoints held by the setup guard"
 foreach name [lsort -unique $guarded] {
     puts "ECO: setup guard: $name"
 }
 
-# -----------------------------------------------------------------------------
-# Legalization of the new cells only
-# -----------------------------------------------------------------------------
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+# Drivers of pins over the slew target at FF get a stronger master, in the
+# first mode only. Resizing comes after the hold cells, since the resizer
+# refuses to insert while resized nets wait for new estimates (EST-0104).
+set resized {}
+if {$mode eq [lindex $eco(hold_modes) 0]} {
+    set resized [eco_fix_slew $eco(slew_target) $eco(slew_rounds)]
+    puts "ECO: [llength $resized] drivers upsized for slew at FF"
+    eco_note_cells $resized
 }
 
-# Existing wires left pins of untouched nets without an access point
-# (DRT-1231), so every signal net is routed again on its guides.
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+if {$inserted == 0 && [llength $resized] == 0} {
+    puts "ECO: no hold endpoint within $eco(hold_margin) ps in $mode, database unchanged"
+    exit
 }
 
-# -----------------------------------------------------------------------------
-# Routing
-# -----------------------------------------------------------------------------
-global_route -end_incremental
-detailed_route -output_drc $out_dir/eco_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
-
-set fillers {}
-foreach vt {L R SL} {
-    foreach name $finish(fillers) {
-        lappend fillers ${name}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# New nets carry no parasitics here, so these figures are estimates.
+# Nets that the ECO made or changed carry placement estimates, so these
+# figures are estimates.
 report report_worst_slack -min -digits 1
 report report_tns -min -digits 1
 report report_worst_slack -max -digits 1

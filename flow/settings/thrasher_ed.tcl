@@ -142,10 +142,25 @@ set eco(rounds)                   20
 # Hold cells at FF. The platform bars the xp cells for repair, and the
 # delay cell is named here on purpose.
 set eco(hold_cell)                HB1xp67_ASAP7_75t_R
-set eco(hold_margin)              5
+# The ECO of run 14 left every endpoint that it could treat at 5 ps or
+# more by the earlier parasitics, and its new route took the worst to
+# -13.2 ps, so the margin is wider than that change.
+set eco(hold_margin)              15
 set eco(hold_paths)               1000
 set eco(hold_rounds)              4
 set eco(hold_setup_guard)         150
+# Hold is timed in each mode whose constraints differ for hold: the rate
+# modes share their hold paths, and shift times the scan inputs and the
+# AXI inputs against the test clock.
+set eco(hold_modes)               {fast shift}
+# Clock leaves whose sinks see more than this at TT (the clock slew limit is
+# 60 ps) are split in two, or get a stronger driver at a partition pin.
+set eco(clock_slew)               45
+# Data pins over this at SS or FF (the library's limit is 320 ps) get a
+# stronger driver, in up to the given rounds. The target leaves room for
+# the new route, which moves every wire.
+set eco(slew_target)              260
+set eco(slew_rounds)              3
 
 # =============================================================================
 # Finish

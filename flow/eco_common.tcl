@@ -1,0 +1,192 @@
+# =============================================================================
+# eco_common.tcl
+# Procedures shared by the ECO sessions on the finished database
+# =============================================================================
+# Every session of the ECO loads one corner and the parasitics of the
+# sign-off run on the routed design. Cells that an ECO session adds, moves or
+# resizes are listed in eco_cells.txt; the last session legalizes only those
+# and routes the design again.
+
+set eco_cells_file $out_dir/eco_cells.txt
+
+proc eco_note_cells {insts} {
+    global eco_cells_file
+    set file [open $eco_cells_file a]
+    foreach inst $insts {
+        puts $file [$inst getName]
+    }
+    close $file
+}
+
+proc eco_noted_cells {} {
+    global eco_cells_file
+    if {![file exists $eco_cells_file]} {
+        return {}
+    }
+    set file [open $eco_cells_file]
+    set names [lsort -unique [split [string trim [read $file]] \n]]
+    close $file
+    return [lsearch -all -inline -not -exact $names {}]
+}
+
+# A cell that drives a clock net is the tree's: clock buffers, clock gates
+# and the clock multiplexer.
+proc eco_drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Worst transition at a pin, in the library's time unit (ps)
+proc eco_pin_slew {pin} {
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value]} {
+            set slew [expr {max($slew, $value)}]
+        }
+    }
+    return $slew
+}
+
+# -----------------------------------------------------------------------------
+# Drive strengths
+# -----------------------------------------------------------------------------
+# Masters of one function and threshold flavour differ only in their drive:
+# AND3x1_ASAP7_75t_R, AND3x2_ASAP7_75t_R, BUFx12f_ASAP7_75t_L, INVxp67_...
+proc eco_drive_of {name} {
+    if {![regexp {^([A-Za-z0-9]+?)x([0-9]*)(p([0-9]+))?f?_ASAP7_75t_(R|L|SL)$} $name \
+              -> family whole - fraction flavour]} {
+        return {}
+    }
+    set drive [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : "0.$fraction")}]
+    return [list ${family}_$flavour $drive]
+}
+
+proc eco_pin_names {master} {
+    return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+}
+
+# The next stronger master of the same function, flavour and pins: the
+# smallest with at least twice the drive, else the strongest there is.
+proc eco_stronger {master} {
+    set key [eco_drive_of [$master getName]]
+    if {$key eq ""} {
+        return NULL
+    }
+    lassign $key family drive
+    set pins [eco_pin_names $master]
+    set candidates {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set other_key [eco_drive_of [$other getName]]
+            if {$other_key eq "" || [lindex $other_key 0] ne $family} {
+                continue
+            }
+            set other_drive [lindex $other_key 1]
+            if {$other_drive > $drive && [eco_pin_names $other] eq $pins} {
+                lappend candidates [list $other_drive $other]
+            }
+        }
+    }
+    if {[llength $candidates] == 0} {
+        return NULL
+    }
+    set candidates [lsort -real -index 0 $candidates]
+    foreach candidate $candidates {
+        if {[lindex $candidate 0] >= 2 * $drive} {
+            return [lindex $candidate 1]
+        }
+    }
+    return [lindex $candidates end 1]
+}
+
+# -----------------------------------------------------------------------------
+# Data slew
+# -----------------------------------------------------------------------------
+# The routed nets' extracted parasitics stay in place when a driver is
+# resized, so each round times the same wires with the stronger driver.
+# Input pins whose transition is over the target (ps) get their driver
+# upsized. Returns the cells that were resized.
+proc eco_fix_slew {target rounds} {
+    set block [ord::get_db_block]
+    set resized {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set drivers [dict create]
+        foreach pin [get_pins -hierarchical *] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[eco_pin_slew $pin] <= $target} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+        set changed 0
+        dict for {name inst} $drivers {
+            if {[eco_drives_clock $inst] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set master [eco_stronger [$inst getMaster]]
+            if {$master eq "NULL"} {
+                puts "ECO: slew: no stronger master for $name ([[$inst getMaster] getName])"
+                continue
+            }
+            puts "ECO: slew: $name [[$inst getMaster] getName] -> [$master getName]"
+            $inst swapMaster $master
+            lappend resized $inst
+            incr changed
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+    return [lsort -unique $resized]
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# A net whose pins an earlier ECO session changed keeps a stale network in
+# the sign-off SPEF, which timed a leaf buffer beside a split leaf at 145 ps.
+# Such nets are dropped from a copy of the SPEF and, like the nets that the
+# ECO made, take the placement estimate.
+set eco_nets_file $out_dir/eco_nets.txt
+
+proc eco_note_nets {nets} {
+    global eco_nets_file
+    set file [open $eco_nets_file a]
+    foreach net $nets {
+        if {![string match eco_hold_net_* [$net getName]] && ![string match clknet_eco_* [$net getName]]} {
+            puts $file [$net getName]
+        }
+    }
+    close $file
+}
+
+proc eco_read_parasitics {spef} {
+    global eco_nets_file out_dir
+    estimate_parasitics -placement
+    if {[file exists $eco_nets_file] && [file size $eco_nets_file] > 0} {
+        set filtered $out_dir/eco_parasitics.spef
+        exec $::env(PYTHON_EXE) flow/spef_drop.py $spef $eco_nets_file $filtered >@ stdout
+        set spef $filtered
+    }
+    read_spef $spef
+}

@@ -1,0 +1,80 @@
+# =============================================================================
+# eco_route.tcl
+# Legalization of the ECO's cells and a new route of the finished database
+# =============================================================================
+# Only the cells in eco_cells.txt may move. Existing wires left pins of
+# untouched nets without an access point (DRT-1231) in an incremental route,
+# so every signal and clock net is routed again, globally and in detail.
+# The database is never written after an extraction in the same session,
+# which would drop the router's patches.
+
+source flow/open.tcl
+source flow/eco_common.tcl
+set ::clock_tree_built 1
+open_stage final $cts(setup_corner)
+
+set block [ord::get_db_block]
+set names [eco_noted_cells]
+if {[llength $names] == 0} {
+    puts "ECO: no cell added or changed, database unchanged"
+    exit
+}
+
+set moving {}
+set listed [dict create]
+foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "ECO cell $name is not in the database"
+    }
+    lappend moving $inst
+    dict set listed [$inst getName] 1
+}
+puts "ECO: [llength $moving] cells to legalize"
+
+# -----------------------------------------------------------------------------
+# Legalization of the listed cells only
+# -----------------------------------------------------------------------------
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $listed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $moving {
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
+        error "ECO cell [$inst getName] is not placed"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set_global_routing_layer_adjustment $floorplan(signal_layers) $route(adjustment)
+global_route -congestion_report_file $out_dir/eco_route_congestion.rpt -congestion_iterations 50
+detailed_route -output_drc $out_dir/eco_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
+
+set fillers {}
+foreach vt {L R SL} {
+    foreach name $finish(fillers) {
+        lappend fillers ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+save_stage final $out_dir/final.sdc
