@@ -87,7 +87,7 @@ define timing_summary
 	exit $$failed
 endef
 
-FLAT_HEADER  := mode,corner,setup_ns,hold_ns,setup_tns_ns,failing_endpoints,parasitics,clocks
+FLAT_HEADER  := mode,corner,setup_ns,hold_ns,setup_tns_ns,failing_endpoints,parasitics,clocks,scan_d_hold_ns,scan_d_failing
 CLOCK_HEADER := mode,corner,clock,sinks,source,count,insertion_min_ps,insertion_max_ps,skew_ps,limits,result
 
 flat-timing:
@@ -102,10 +102,19 @@ clock-report:
 # Seen to fail
 # =============================================================================
 # Flat timing must miss with clk_a at half its period and must stop on a
-# partition netlist with a cell of no library.
+# partition netlist with a cell of no library. In shift, early group data
+# misses hold only on scan D pins, which pass as held by SE, and must miss
+# once scan_en is left free or the kit's scan flops load D at SE = 1. The
+# shift cases take the partition after its tree, as the placed one has no
+# scan flops.
 FLAT_CASES := $(TIMING)/flat_cases
+flat_shift = env $(TIMING_ENV) $(DEV_ENV) CLOCK_TREE_BUILT=0 MODE=shift CORNER=SS OUT_DIR=$(FLAT_CASES) \
+                 TOP_NETLIST=$(TIMING)/dev/thrasher_ed_place.v BLOCK_NETLIST=$(TIMING)/dev/lane_group_cts.v \
+                 MODE_SDC=tests/cases/$(1).sdc $(2) \
+                 $(STA) tests/flat_timing.tcl > $(FLAT_CASES)/$(3).log 2>&1; test $$? -eq $(4)
 
-flat-timing-selftest: $(TIMING)/dev/thrasher_ed_place.v $(TIMING)/dev/lane_group_place.v
+flat-timing-selftest: $(TIMING)/dev/thrasher_ed_place.v $(TIMING)/dev/lane_group_place.v \
+                      $(TIMING)/dev/lane_group_cts.v
 	rm -rf $(FLAT_CASES)
 	mkdir -p $(FLAT_CASES)
 	env $(TIMING_ENV) $(DEV_ENV) CLOCK_TREE_BUILT=0 MODE=fast CORNER=SS OUT_DIR=$(FLAT_CASES) \
@@ -123,7 +132,18 @@ flat-timing-selftest: $(TIMING)/dev/thrasher_ed_place.v $(TIMING)/dev/lane_group
 	    TOP_SPEF_SS= BLOCK_SPEF_SS= \
 	    $(STA) tests/flat_timing.tcl > $(FLAT_CASES)/no_spef.log 2>&1; test $$? -eq 2
 	grep -q "a sign-off run needs" $(FLAT_CASES)/no_spef.log
+	$(call flat_shift,flat_shift_early_data,,early_data,0)
+	grep -Eq "^flat_timing: shift SS hold  on scan D pins held by SE +worst +-[0-9.]+ ns  failing endpoints [1-9]" \
+	    $(FLAT_CASES)/early_data.log
+	$(call flat_shift,flat_shift_no_scan_en,,no_scan_en,1)
+	grep -Eq "^flat_timing: shift SS [0-9]+ scan D pins, 0 shown to load SI, [1-9][0-9]* with SE not at 1" \
+	    $(FLAT_CASES)/no_scan_en.log
+	tclsh tests/cases/flat_scan_mux_swapped.tcl $(FLOW_HOME) $(FLAT_CASES)/swapped_home
+	$(call flat_shift,flat_shift_early_data,FLOW_HOME=$(FLAT_CASES)/swapped_home,mux_swapped,1)
+	grep -Eq "^flat_timing: shift SS [0-9]+ scan D pins, 0 shown to load SI, 0 with SE not at 1, [1-9]" \
+	    $(FLAT_CASES)/mux_swapped.log
 	@echo "flat-timing-selftest: tight clock, broken link and missing SPEF each fail"
+	@echo "flat-timing-selftest: shift hold on scan D pins passes held by SE, and fails with scan_en free or the scan mux swapped"
 
 # The partition's built tree gives group clock figures that meet their
 # targets, so a delay buffer on one of its leaves, or a tightened target,

@@ -233,21 +233,23 @@ file delete $report
 set fields(max) -
 set fields(min) -
 set tns(max) -
-set failing 0
+set misses(max) 0
+set misses(min) 0
 
 foreach side $checks {
     set worst [expr {[sta::worst_slack_cmd $side] * 1e9}]
     set total [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
-    set misses [sta::endpoint_violation_count $side]
+    set misses($side) [sta::endpoint_violation_count $side]
     set fields($side) [format %.4f $worst]
     set tns($side) [format %.4f $total]
-    incr failing $misses
     puts [format "flat_timing: %-5s %-2s %-5s worst %9.4f ns  tns %10.4f ns  failing endpoints %d" \
-        $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst $total $misses]
+        $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst $total $misses($side)]
 
     report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 >> $report
-    if {$misses} {
+
+    # Shift hold misses are listed by class below
+    if {$misses($side) && !($mode eq "shift" && $side eq "min")} {
         puts "flat_timing: worst misses of $mode $corner [expr {$side eq "max" ? "setup" : "hold"}]"
         report_checks -path_delay $side -group_path_count 10 -slack_max 0 -format end -digits 1
     }
@@ -277,10 +279,236 @@ if {$mode eq "shift"} {
 }
 
 # =============================================================================
+# Shift hold on scan data pins
+# =============================================================================
+# A scan flop whose SE is held at 1 loads SI, so hold on its D pin is a false
+# path inside scan_clk. Such a pin is set apart only when sta shows SE at a
+# constant 1 and the cell's next state ignores D at SE = 1. Any other pin
+# stays judged.
+set scan_hold -
+set scan_misses -
+
+# Liberty expression as a Tcl expression over the array value. Anything
+# unexpected, such as a postfix ' or an implied AND, is left unproven.
+proc liberty_expression {text} {
+    set result ""
+    set operand 0
+    foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|\S} $text] {
+        if {[regexp {^([A-Za-z_][A-Za-z0-9_]*|[01])$} $token]} {
+            if {$operand} {
+                error "implied AND in '$text'"
+            }
+            append result [expr {[string is integer $token] ? $token : "\$value($token)"}]
+            set operand 1
+            continue
+        }
+        switch -- $token {
+            ! { append result "!" }
+            * - & { append result " && " }
+            + - | { append result " || " }
+            ^ { append result " ^ " }
+            ( { append result "(" }
+            ) { append result ")" }
+            default { error "'$token' in '$text'" }
+        }
+        set operand [expr {$token eq ")"}]
+    }
+    return $result
+}
+
+# Whether every output of the cell that follows its flop's state takes SI
+# and ignores D once SE = 1. sta gives the output's function (IQN) and the
+# cell's Liberty file, and the ff group's next_state is read from that file
+# because sta keeps it out of Tcl.
+proc loads_scan_input {cell} {
+    set name [$cell name]
+    if {[info exists ::loads_si($name)]} {
+        return $::loads_si($name)
+    }
+    set ::loads_si($name) 0
+
+    set file [get_property $cell filename]
+    if {![info exists ::liberty_text($file)]} {
+        set channel [open $file]
+        if {[string match *.gz $file]} {
+            zlib push gunzip $channel
+        }
+        set ::liberty_text($file) [read $channel]
+        close $channel
+    }
+    set text $::liberty_text($file)
+    if {![regexp -indices "\\n\\s*cell\\s*\\(\\s*\"?$name\"?\\s*\\)" $text header]} {
+        puts "flat_timing: no cell $name in $file"
+        return 0
+    }
+    set body [string range $text [lindex $header 0] end]
+    if {[regexp -indices {\n\s*cell\s*\(} [string range $body 1 end] next]} {
+        set body [string range $body 0 [lindex $next 0]]
+    }
+    if {![regexp {\n\s*ff\s*\(\s*"?(\w+)"?\s*,\s*"?(\w+)"?\s*\)\s*\{([^\}]*)\}} $body -> state inverse group]
+        || ![regexp {next_state\s*:\s*"([^"]+)"} $group -> next_state]} {
+        puts "flat_timing: no ff next_state for $name in $file"
+        return 0
+    }
+
+    set inputs {}
+    set outputs {}
+    set ports [$cell liberty_port_iterator]
+    while {[$ports has_next]} {
+        set port [$ports next]
+        switch [sta::liberty_port_direction $port] {
+            input { lappend inputs [$port name] }
+            output { lappend outputs [list [$port name] [$port function]] }
+        }
+    }
+    $ports finish
+    if {"D" ni $inputs || "SE" ni $inputs || "SI" ni $inputs} {
+        return 0
+    }
+
+    if {[catch {
+        set next_expression [liberty_expression $next_state]
+        set others [lsearch -all -inline -not -exact $inputs SE]
+        set followers 0
+        foreach output $outputs {
+            lassign $output pin function
+            if {![regexp "\\m($state|$inverse)\\M" $function]} {
+                continue
+            }
+            incr followers
+            set output_expression [liberty_expression $function]
+
+            # Output after the edge, by SI, for every input with SE = 1
+            array unset seen
+            for {set pattern 0} {$pattern < (1 << [llength $others])} {incr pattern} {
+                array unset value
+                set value(SE) 1
+                set bit 0
+                foreach input $others {
+                    set value($input) [expr {($pattern >> $bit) & 1}]
+                    incr bit
+                }
+                set next [expr $next_expression]
+                set value($state) $next
+                set value($inverse) [expr {!$next}]
+                lappend seen($value(SI)) [expr $output_expression]
+            }
+            foreach scan_input {0 1} {
+                if {[llength [lsort -unique $seen($scan_input)]] != 1} {
+                    error "$pin depends on more than SI"
+                }
+            }
+            if {[lindex $seen(0) 0] == [lindex $seen(1) 0]} {
+                error "$pin does not follow SI"
+            }
+        }
+        if {!$followers} {
+            error "no output follows $state"
+        }
+    } reason]} {
+        puts "flat_timing: $name not shown to load SI at SE = 1: $reason"
+        return 0
+    }
+    set ::loads_si($name) 1
+    return 1
+}
+
+if {$mode eq "shift"} {
+    set held(count) 0
+    set held(worst) ""
+    set held(failing) {}
+    set judged(count) 0
+    set judged(worst) ""
+    set judged(failing) {}
+    set judged(ranked) {}
+    set scan_data_pins 0
+    set se_open {}
+    set cell_open {}
+
+    foreach end [sta::endpoints] {
+        set slack [get_property $end slack_min]
+        if {![string is double -strict $slack] || [string match -nocase *inf* $slack]} {
+            continue
+        }
+        set slack [expr {[sta::time_ui_sta $slack] * 1e9}]
+
+        set class judged
+        if {![$end is_top_level_port] && [$end port_name] eq "D"} {
+            set instance [$end instance]
+            set cell [$instance liberty_cell]
+            if {$cell ne "NULL" && [$cell find_liberty_port SE] ne "NULL" && [$cell find_liberty_port SI] ne "NULL"} {
+                incr scan_data_pins
+                set select [$instance find_pin SE]
+                set level [expr {$select eq "NULL" ? "open" : [sta::pin_sim_logic_value $select]}]
+                if {$level ne "1"} {
+                    lappend se_open "[get_full_name $end] (SE $level)"
+                } elseif {![loads_scan_input $cell]} {
+                    lappend cell_open "[get_full_name $end] ([$cell name])"
+                } else {
+                    set class held
+                }
+            }
+        }
+
+        incr ${class}(count)
+        if {[set ${class}(worst)] eq "" || $slack < [set ${class}(worst)]} {
+            set ${class}(worst) $slack
+        }
+        if {$slack < 0} {
+            lappend ${class}(failing) $end
+        }
+        if {$class eq "judged"} {
+            lappend judged(ranked) [list $slack $end]
+        }
+    }
+
+    if {[llength $held(failing)] + [llength $judged(failing)] != $misses(min)} {
+        give_up "hold split counts [llength $held(failing)] + [llength $judged(failing)] failing endpoints where sta counts $misses(min)"
+    }
+
+    puts [format "flat_timing: %-5s %-2s %d scan D pins, %d shown to load SI, %d with SE not at 1, %d on cells not shown" \
+        $mode $corner $scan_data_pins $held(count) [llength $se_open] [llength $cell_open]]
+    foreach name [lrange [concat $se_open $cell_open] 0 2] {
+        puts "flat_timing: still judged $name"
+    }
+    foreach class {held judged} label {"on scan D pins held by SE" "on every other endpoint"} \
+            verdict {excluded judged} {
+        set worst [set ${class}(worst)]
+        puts [format "flat_timing: %-5s %-2s hold  %-26s worst %9s ns  failing endpoints %d (%s)" \
+            $mode $corner $label [expr {$worst eq "" ? "-" : [format %.4f $worst]}] \
+            [llength [set ${class}(failing)]] $verdict]
+    }
+
+    if {[llength $held(failing)]} {
+        puts "flat_timing: worst excluded misses of $mode $corner hold"
+        report_checks -path_delay min -to $held(failing) -group_path_count 5 -format end -digits 1
+    }
+    if {[llength $judged(failing)]} {
+        puts "flat_timing: worst misses of $mode $corner hold"
+        report_checks -path_delay min -to $judged(failing) -group_path_count 10 -format end -digits 1
+    }
+    if {$judged(count)} {
+        set worst_ends [lmap entry [lrange [lsort -real -index 0 $judged(ranked)] 0 2] {lindex $entry 1}]
+        set channel [open $report a]
+        puts $channel "Worst hold paths on endpoints other than scan D pins held by SE"
+        close $channel
+        report_checks -path_delay min -to $worst_ends -group_path_count 3 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 >> $report
+    }
+
+    set fields(min) [expr {$judged(worst) eq "" ? "-" : [format %.4f $judged(worst)]}]
+    set misses(min) [llength $judged(failing)]
+    set scan_hold [expr {$held(worst) eq "" ? "-" : [format %.4f $held(worst)]}]
+    set scan_misses [llength $held(failing)]
+}
+set failing [expr {$misses(max) + $misses(min)}]
+
+# =============================================================================
 # Summary row
 # =============================================================================
 set row [join [list $mode $corner $fields(max) $fields(min) $tns(max) $failing \
-    [expr {$with_spef ? "spef" : "no_spef"}] [expr {$::clock_tree_built ? "propagated" : "ideal"}]] ,]
+    [expr {$with_spef ? "spef" : "no_spef"}] [expr {$::clock_tree_built ? "propagated" : "ideal"}] \
+    $scan_hold $scan_misses] ,]
 set file [open $out_dir/$tag.csv w]
 puts $file $row
 close $file
