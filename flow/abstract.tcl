@@ -23,12 +23,20 @@ if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 }
 
+# The clock pins see the top's tree, not an ideal edge. The model's arcs
+# are characterized at one slew there.
+set_input_transition $abstract(clock_slew) [get_ports $abstract(clock_ports)]
+
+# Extraction alone leaves the timer on pin loads, which made the model's
+# arcs 30 to 76 ps short at SS, so the wires are read back from a SPEF.
+set name ${level}_[string tolower $corner]
 if {$stage in {place scan cts}} {
     estimate_parasitics -placement
 } elseif {$stage eq "groute"} {
     estimate_parasitics -global_routing
 } else {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/${name}_abstract.spef
+    read_spef $out_dir/${name}_abstract.spef
 }
-set name ${level}_[string tolower $corner]
 write_timing_model -library_name $name -cell_name $level $out_dir/$name.lib
