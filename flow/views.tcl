@@ -11,32 +11,45 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
+# Constraints of one mode
+# -----------------------------------------------------------------------------
+# The script runs itself once for each mode with VIEWS_MODE set, after the
+# parasitics are written, because OpenSTA cannot drop one mode's SDC before
+# the next is read. The mode's SDC is evaluated on the routed layout at SS,
+# so that the port budgets name the register nearest the mean clock arrival
+# as their reference pin and the written file needs no helper.
+if {[info exists ::env(VIEWS_MODE)]} {
+    set mode $::env(VIEWS_MODE)
+    set sdc  $views_dir/${level}_$mode.sdc
+    read_libs SS
+    read_spef $views_dir/${level}_ss.spef
+    set ::clock_tree_built 1
+    read_sdc [file dirname $::env(FLOW_SDC)]/${level}_$mode.sdc
+    write_sdc -no_timestamp -digits 3 $sdc.tmp
+
+    set stream [open $sdc.tmp]
+    set text [read $stream]
+    close $stream
+
+    # write_sdc names the SS library of a derated cell. Any library is
+    # matched instead, so that the file reads at every corner.
+    regsub -all {\[get_lib_cells \{[^/\}]+/} $text "\[get_lib_cells \{*/" text
+    set rule [string repeat = 77]
+    set stream [open $sdc w]
+    puts $stream "# $rule\n# [file tail $sdc]\n# Hand-off constraints of mode $mode, from flow/views.tcl\n# $rule\n"
+    puts $stream "# Port budgets count from a register clock pin of this layout (-reference_pin)."
+    puts $stream "# Clocks must be propagated for them to hold.\n"
+    puts -nonewline $stream $text
+    close $stream
+    file delete $sdc.tmp
+    exit
+}
+
+# -----------------------------------------------------------------------------
 # Netlists
 # -----------------------------------------------------------------------------
 write_verilog $views_dir/$level.v
 write_verilog -include_pwr_gnd $views_dir/${level}_pg.v
-
-# -----------------------------------------------------------------------------
-# Constraints by mode
-# -----------------------------------------------------------------------------
-# The common file is inlined in place of the line that sources it.
-foreach mode {fast slow shift} {
-    set stream [open constraints/${level}_$mode.sdc]
-    set text [read $stream]
-    close $stream
-    set stream [open constraints/${level}_common.sdc]
-    set common [read $stream]
-    close $stream
-
-    set pattern "source \\\[file join \\\[file dirname \\\[info script\\\]\\\] ${level}_common.sdc\\\]\n"
-    set merged [regsub -- $pattern $text [string map {\\ \\\\ & \\&} $common]]
-    if {$merged eq $text} {
-        error "views.tcl: constraints/${level}_$mode.sdc does not source ${level}_common.sdc"
-    }
-    set stream [open $views_dir/${level}_$mode.sdc w]
-    puts -nonewline $stream $merged
-    close $stream
-}
 
 # -----------------------------------------------------------------------------
 # Pin order
@@ -100,5 +113,20 @@ foreach corner {ss tt ff} {
     write_spef $spef
     if {![file exists $spef] || [file size $spef] == 0} {
         error "views.tcl: no parasitics written to $spef"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Constraints by mode
+# -----------------------------------------------------------------------------
+foreach mode {fast slow shift} {
+    set log $views_dir/views_$mode.log
+    if {[catch {exec env VIEWS_MODE=$mode openroad -no_init -no_splash -threads $::env(FLOW_THREADS) \
+                    -exit -log $log flow/views.tcl >@ stdout 2>@ stderr} result]} {
+        error "views.tcl: constraints of mode $mode not written ($result), see $log"
+    }
+    set sdc $views_dir/${level}_$mode.sdc
+    if {![file exists $sdc] || [file size $sdc] == 0} {
+        error "views.tcl: no constraints written to $sdc"
     }
 }
