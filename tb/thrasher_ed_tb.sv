@@ -15,6 +15,12 @@ module thrasher_ed_tb;
   axi_lite_if       axi (.clk(bus.axi_clk_out));
   thrasher_ed_runs  runs;
 
+  // The test clock and mode stay out of the bench interface. Verilator
+  // re-evaluates every clock mux that a virtual interface member feeds,
+  // which slows each run about threefold and can leave time 0 unsettled.
+  logic scan_clk  = 1'b0;
+  logic scan_mode = 1'b0;
+
   thrasher_ed dut (
     .clk_a       (bus.clk_a),
     .clk_b       (bus.clk_b),
@@ -53,8 +59,8 @@ module thrasher_ed_tb;
     .axi_rresp   (axi.rresp),
     .axi_rvalid  (axi.rvalid),
     .axi_rready  (axi.rready),
-    .scan_clk    (bus.scan_clk),
-    .scan_mode   (bus.scan_mode),
+    .scan_clk    (scan_clk),
+    .scan_mode   (scan_mode),
     .scan_en     (bus.scan_en),
     .scan_in     (bus.scan_in),
     .scan_out    (bus.scan_out)
@@ -193,6 +199,42 @@ module thrasher_ed_tb;
       #(bus.group_launch[g]);
       bus.grp_data[g] = next_data;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test clocking
+  // ---------------------------------------------------------------------------
+
+  // scan_mode rises before scan_clk starts and falls after it has stopped,
+  // because the test muxes need a static select while any clock runs
+  initial begin
+    wait (bus.test_clocking);
+    scan_mode = 1'b1;
+    while (bus.test_clocking) begin
+      #(SCAN_CLK_NS / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_CLK_NS / 2.0);
+      scan_clk = 1'b0;
+    end
+    #(SCAN_CLK_NS);
+    scan_mode = 1'b0;
+  end
+
+  // Deserializer words launched from scan_clk
+  longint       scan_count = 0;
+  logic [31:0]  scan_word = '0;
+  logic [127:0] scan_data [GROUPS] = '{default: '0};
+
+  always @(posedge scan_clk) begin
+    scan_count++;
+    for (int p = 0; p < LANES; p++) begin
+      scan_word = bus.layout.pin_word(bus.frames, bus.errors, p, scan_count);
+      for (int b = 0; b < 32; b++)
+        scan_data[p / 4][4 * b + p % 4] = scan_word[b];
+    end
+    #(SCAN_LAUNCH_NS);
+    for (int g = 0; g < GROUPS; g++)
+      bus.grp_data[g] = scan_data[g];
   end
 
   // ---------------------------------------------------------------------------

@@ -24,8 +24,6 @@ interface thrasher_ed_tb_if;
   logic         cap_valid;
   logic         cap_ready = 1'b0;
   logic         axi_clk_out;
-  logic         scan_clk = 1'b0;
-  logic         scan_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
@@ -62,6 +60,9 @@ interface thrasher_ed_tb_if;
   // Deserializer bookkeeping per physical lane
   longint       aligned_now [LANES] = '{default: 0};
   real          marker_time [LANES][4] = '{default: '{default: 0.0}};
+
+  // Every register on scan_clk, with the PLL and group clocks stopped
+  bit           test_clocking = 1'b0;
 
   // Rate the bench has asked for, and the source that feeds the core
   bit           rate_slow = 1'b0;

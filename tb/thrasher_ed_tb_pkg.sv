@@ -51,6 +51,9 @@ package thrasher_ed_tb_pkg;
   localparam int  AXI_PATIENCE      = 4000;
   localparam int  RESET_ENTRY_CYCLES = 12;
   localparam real WATCHDOG_NS       = 400000.0;
+  localparam real SCAN_CLK_NS       = 5.0;
+  localparam real SCAN_LAUNCH_NS    = 0.3;
+  localparam int  SCAN_RESET_CYCLES = 32;
 
   typedef enum int {KEEP, CLOSE, WITH_CLEAR} snapshot_kind;
 
@@ -213,6 +216,56 @@ package thrasher_ed_tb_pkg;
         for (int w = 0; w < FRAME_WORDS; w++)
           write_register(PATTERN + 16'(l << 10) + 16'(w << 2), bus.stored.word[l][w]);
       note($sformatf("pattern memory loaded in %0.1f ns", $realtime - started));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Test clocking
+    // ---------------------------------------------------------------------------
+
+    // With scan_mode at 1 and scan_en at 0 every register runs from scan_clk,
+    // the groups through their own test muxes, so every lane must lock with
+    // clk_a, clk_b and the group clocks stopped. The 40 ns core reset is
+    // sized for the PLL clocks, so it is held for 32 scan_clk cycles here.
+    task check_test_clocking();
+      logic [31:0] value;
+      real         limit;
+      bus.test_clocking = 1'b1;
+
+      // Resets released under scan_clk
+      #(SCAN_RESET_CYCLES * SCAN_CLK_NS);
+      bus.core_rst_n = 1'b1;
+      repeat (AXI_RESET_CYCLES + 2) @(negedge bus.axi_clk_out);
+      axi.rst_n = 1'b1;
+      bus.grp_rst_n = 4'hF;
+
+      // Lock of every lane, seen over AXI on scan_clk
+      limit = $realtime + 3.0 * FRAME_WORDS * SCAN_CLK_NS;
+      forever begin
+        read_register(LANE_LOCKED, value);
+        if (value[15:0] == 16'hFFFF)
+          break;
+        if ($realtime > limit)
+          fail($sformatf("lanes not locked three frames into test clocking, LANE_LOCKED %h", value));
+      end
+      for (int p = 0; p < LANES; p++) begin
+        read_register(LANE_INFO + 16'(4 * p), value);
+        if (!value[16] || value[8:4] != 5'(bus.layout.offset(p)))
+          fail($sformatf("test clocking: LANE_INFO[%0d] %h holds offset %0d locked %0d, expected offset %0d locked 1",
+                         p, value, value[8:4], value[16], bus.layout.offset(p)));
+      end
+      note("every lane locked from scan_clk with the group clocks stopped");
+
+      // Back to the PLL clocks, with every domain reset first
+      bus.core_rst_n = 1'b0;
+      axi.rst_n = 1'b0;
+      bus.grp_rst_n = 4'h0;
+      #(SCAN_RESET_CYCLES * SCAN_CLK_NS);
+      bus.test_clocking = 1'b0;
+      #(4.0 * SCAN_CLK_NS);
+
+      // The PLL clocks start from these times, which must not lie in the past
+      bus.clk_a_start += $realtime;
+      bus.clk_b_start += $realtime;
     endtask
 
     // ---------------------------------------------------------------------------
@@ -956,6 +1009,7 @@ package thrasher_ed_tb_pkg;
       prepare(1'b1, MAX_SKEW, 5.0);
       for (int p = 0; p < LANES; p++)
         bus.layout.shift[p] = (p % 2 == 0) ? 1 : 0;
+      check_test_clocking();
       power_on(1'b1);
       load_patterns();
       bus.group_running = '{default: 1'b1};
