@@ -183,13 +183,11 @@ endif
 # ECO
 # -----------------------------------------------------------------------------
 # On the finished database, timed by the parasitics of a sign-off run on it:
-# clock leaves split where a sink's clock slew is over the limit (TT), slew
-# repair and threshold swaps (SS), hold cells in each rate and test mode
-# (FF), then one new route and a new GDS. Each session loads one corner.
+# slew repair and threshold swaps (SS), hold cells in each rate and test
+# mode (FF), then one new route and a new GDS. Each session loads one corner.
 # The ECO starts from the routed design (finish.*) on every run, so that a
 # second run does not add to the first.
 ECO_SPEF      ?= build/signoff/$(LEVEL)/parasitics/SS.spef
-ECO_SPEF_TT   ?= $(dir $(ECO_SPEF))TT.spef
 ECO_SPEF_HOLD ?= $(dir $(ECO_SPEF))FF.spef
 ECO_HOLD_MODES = $(shell sed -n 's/^set eco(hold_modes) *{\(.*\)}/\1/p' $(SETTINGS))
 .PHONY: eco eco-base
@@ -198,8 +196,7 @@ eco-base:
 	for ext in $(FINISH_FILES); do cp $(OUT)/finish.$$ext $(OUT)/final.$$ext; done
 	rm -f $(OUT)/final.gds $(OUT)/eco_cells.txt $(OUT)/eco_nets.txt $(OUT)/eco_parasitics.spef
 
-eco: $(ECO_SPEF) $(ECO_SPEF_TT) $(ECO_SPEF_HOLD) eco-base
-	FLOW_ECO_SPEF=$(ECO_SPEF_TT) $(OPENROAD) -log $(OUT)/eco_clock.log flow/eco_clock.tcl
+eco: $(ECO_SPEF) $(ECO_SPEF_HOLD) eco-base
 	FLOW_ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
 	for mode in $(ECO_HOLD_MODES); do \
 	    FLOW_ECO_MODE=$$mode FLOW_SDC_DIR=$(SDC_DIR) FLOW_ECO_SPEF_HOLD=$(ECO_SPEF_HOLD) \

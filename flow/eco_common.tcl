@@ -164,16 +164,16 @@ proc eco_fix_slew {target rounds} {
 # Parasitics
 # -----------------------------------------------------------------------------
 # A net whose pins an earlier ECO session changed keeps a stale network in
-# the sign-off SPEF, which timed a leaf buffer beside a split leaf at 145 ps.
-# Such nets are dropped from a copy of the SPEF and, like the nets that the
-# ECO made, take the placement estimate.
+# the sign-off SPEF, and in a trial one such clock net timed its load
+# buffer at 145 ps. Such nets are dropped from a copy of the SPEF and, like
+# the nets that the ECO made, take the placement estimate.
 set eco_nets_file $out_dir/eco_nets.txt
 
 proc eco_note_nets {nets} {
     global eco_nets_file
     set file [open $eco_nets_file a]
     foreach net $nets {
-        if {![string match eco_hold_net_* [$net getName]] && ![string match clknet_eco_* [$net getName]]} {
+        if {![string match eco_hold_net_* [$net getName]]} {
             puts $file [$net getName]
         }
     }

@@ -153,9 +153,6 @@ set eco(hold_setup_guard)         150
 # modes share their hold paths, and shift times the scan inputs and the
 # AXI inputs against the test clock.
 set eco(hold_modes)               {fast shift}
-# Clock leaves whose sinks see more than this at TT (the clock slew limit is
-# 60 ps) are split in two, or get a stronger driver at a partition pin.
-set eco(clock_slew)               45
 # Data pins over this at SS or FF (the library's limit is 320 ps) get a
 # stronger driver, in up to the given rounds. The target leaves room for
 # the new route, which moves every wire.

@@ -87,10 +87,13 @@ Verification stands as follows:
   branches over all runs (90% needed), and runs in CI.
 * The cover check reaches 35 of the 36 RTL covers. `c_marker_realign` is not
   reached and stands in `signoff/pending` with its reason.
-* The sign-off `mutants` check passes on the partition (29 of 30 caught, 20
-  of 20 in control logic). At the top it catches 25 of 30 (26 needed) and
-  18 of 20 in control logic, and stands in `signoff/pending` with its five
-  survivors.
+* The sign-off `mutants` check passes on both levels: 29 of 30 caught on
+  the partition (20 of 20 in control logic) and 26 of 30 at the top (18 of
+  20 in control logic). The top's fifth catch comes from the `lock_time`
+  run's first phase, which runs the design on the test clock alone and
+  needs every lane locked, and which a group clock mux stuck on the PLL side
+  fails. The top's four survivors are equivalent by reasoning, given in the
+  run record "Closing the top, pass three".
 * The count bank's carry, saturation, snapshot and clear properties are
   proved unbounded on smtbmc with z3 (`make formal`, outside CI).
 * The scan shift simulation flushes every chain of both levels' final
@@ -145,7 +148,7 @@ the machine's memory, as happened to run 11.
 | `make gds LEVEL=lane_group` | the partition from synthesis to GDS |
 | `make abstract LEVEL=lane_group` | the partition's LEF and its Liberty at SS, TT and FF, each written in a session of its own |
 | `make gds LEVEL=thrasher_ed` | the top from synthesis to GDS, after the partition |
-| `make eco LEVEL=thrasher_ed` | threshold swaps at SS and hold cells at FF on the finished top, timed by the sign-off SPEF, a new route where cells were added, and a new GDS |
+| `make eco LEVEL=thrasher_ed` | on the finished top, timed by the sign-off SPEF: slew repair and threshold swaps at SS, hold cells at FF in `fast` and `shift`, then legalization of the changed cells, a new route and a new GDS; it starts again from the routed top each time |
 | `make views LEVEL=...` | GDS, LEF, Liberty, netlists, SPEF per corner, per-mode SDC and the pin order, with a manifest |
 | `make signoff` | both levels rebuilt, signed off and checked |
 | `make scan-shift LEVEL=...` | a pseudo-random flush of every scan chain |
