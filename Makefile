@@ -307,9 +307,10 @@ ci:
 # the top's levels check reads the partition's run. The project's own
 # scripts then run on the final databases, all of them even where one fails.
 SIGNOFF_THREADS ?= 6
-PROJECT_CHECKS  := four-state targets flat-timing clock-report scan-shift-lane_group scan-shift-thrasher_ed
+PROJECT_CHECKS  := four-state targets flat-timing clock-report scan-shift-lane_group scan-shift-thrasher_ed \
+                   views-sdc-lane_group views-sdc-thrasher_ed
 .PHONY: signoff signoff-lane_group signoff-thrasher_ed project-checks scan-shift-lane_group \
-        scan-shift-thrasher_ed
+        scan-shift-thrasher_ed views-sdc-lane_group views-sdc-thrasher_ed
 signoff:
 	status=0; \
 	$(MAKE) signoff-lane_group signoff-thrasher_ed || status=1; \
@@ -341,6 +342,12 @@ scan-shift-lane_group:
 scan-shift-thrasher_ed:
 	$(MAKE) scan-shift LEVEL=thrasher_ed NETLIST=build/thrasher_ed/final.v \
 	    PARTITION_NETLIST=build/lane_group/final.v
+
+views-sdc-lane_group:
+	$(MAKE) views-sdc LEVEL=lane_group
+
+views-sdc-thrasher_ed:
+	$(MAKE) views-sdc LEVEL=thrasher_ed
 
 # Small picture of the finished top for the README, generated from its DEF
 .PHONY: picture

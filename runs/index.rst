@@ -26,6 +26,9 @@ Run  Commit    Level        Stage       WNS (ps)  TNS (ps)  Hold      Overflow  
 13   85bf53f   thrasher_ed  route       -32.1     -1694     -59.5     0         \-     24714
 14   85bf53f   thrasher_ed  eco         +1.6      0         -13.2     0         1      24714
 15   85bf53f   thrasher_ed  route       -32.1     -1694     -59.5     0         \-     24714
+16   1ab8c0e   thrasher_ed  eco         -76.9     -14430    -47.3     0         0      24714
+17   e7c1798   thrasher_ed  route       -56.2     -1074     -11.9     0         \-     24697
+18   da56307   thrasher_ed  eco         -43.7     -2748     -49.4     0         0      24697
 ===  ========  ===========  ==========  ========  ========  ========  ========  =====  ===========
 
 Runs 5 to 7 give the flow's own figures after filler, from OpenRCX
@@ -52,10 +55,25 @@ top reached the ECO with the same timing figures as run 13 to the last
 digit, which shows the flow repeats exactly at six threads. Its ECO also
 made 328 threshold swaps and 390 hold cells and ended its route with one
 violation, as in run 14. Its last sign-off run was stopped unfinished so
-that this pass could land, and it read the pending list of 85bf53f. Area at the top is
-the design area before the ECO. The records that follow give the cause and the fix
+that this pass could land, and it read the pending list of 85bf53f.
+
+Run 16 is ``make signoff-thrasher_ed`` in the working build at 1ab8c0e, on
+run 14's routed top, with an ECO that also split long clock leaves; its
+figures are those of its sign-off run. Run 17 rebuilt the top from its
+floorplan in a second build folder, after the partition's timing views
+were written with their extracted wires (e7c1798), and gives the sign-off
+timing run ahead of the ECO. Its stages ran as ``make groute`` and then
+``make signoff-thrasher_ed``, which was stopped in its timing run ahead of
+the ECO so that the ECO could change, and that timing run was made again by
+hand. Run 18 is
+``make eco views`` of da56307 on run 17 and its sign-off run with
+``--record``; the stage scripts and stage settings of da56307 are those of
+e7c1798. The partition was signed off again on run 18's build with the
+testbench of da56307 (SIGNOFF PASS). Area at the top is the design area
+before the ECO. The records that follow give the cause and the fix
 behind each change: "First placement of both levels" (runs 1 and 2),
 "Supply pins of repair buffers" (run 3), "Count and capture paths of the
 top" (run 4), "Clock tree of the top" (trial trees on run 4's database),
-"Partition to GDS" (runs 5 to 7), "Routing the top" (runs 8 to 10) and
-"Closing the top, pass two" (runs 11 on).
+"Partition to GDS" (runs 5 to 7), "Routing the top" (runs 8 to 10),
+"Closing the top, pass two" (runs 11 to 15) and "Closing the top, pass
+three" (runs 16 on).
