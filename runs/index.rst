@@ -67,7 +67,9 @@ timing run ahead of the ECO. Its stages ran as ``make groute`` and then
 the ECO so that the ECO could change, and that timing run was made again by
 hand. Run 18 is
 ``make eco views`` of da56307 on run 17 and its sign-off run with
-``--record``; the stage scripts and stage settings of da56307 are those of
+``--record``, made after the pending list took run 18's misses (a first
+sign-off run beside the partition's own run lacked the partition's run for
+its levels check and power); the stage scripts and stage settings of da56307 are those of
 e7c1798. The partition was signed off again on run 18's build with the
 testbench of da56307 (SIGNOFF PASS). Area at the top is the design area
 before the ECO. The records that follow give the cause and the fix
