@@ -5,6 +5,8 @@
 # Only the cells in eco_cells.txt may move. Existing wires left pins of
 # untouched nets without an access point (DRT-1231) in an incremental route,
 # so every signal and clock net is routed again, globally and in detail.
+# The clock nets' new routes moved some register clocks by up to 74 ps in
+# run 18, which the sessions before this one could not time.
 # The database is never written after an extraction in the same session,
 # which would drop the router's patches.
 
