@@ -99,8 +99,8 @@ set finish(fillers)               {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILL
 # =============================================================================
 # Timing views
 # =============================================================================
-# Before the ECO, the top gave three partitions' core_clk pins 21 to 52 ps
-# of slew at SS and u_group2 92 ps, on a leaf whose driver the ECO makes
-# stronger. The views are characterized between those figures.
+# Run 13's routed top gave three partitions' core_clk pins 21 to 52 ps of
+# slew at SS, and u_group2 92 ps. The views are characterized between those
+# figures.
 set abstract(clock_ports)         {core_clk grp_clk}
 set abstract(clock_slew)          30

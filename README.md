@@ -135,9 +135,9 @@ and the cover check, takes the partition through placement with the
 project's checks of the placed design and of the floorplan and scan
 settings (and shows both checks failing on a damaged copy), and runs
 `signoff run --early` on both levels. It took 21 minutes from a fresh clone
-at commits 2f5c847 and 7db0332, and 24 minutes at a8f6dc3 beside other runs,
-mostly in the mutant and coverage checks and in building the bench with
-Verilator.
+at commits 2f5c847 and 7db0332, 24 minutes at a8f6dc3 beside other runs
+and 23 minutes at 7dd5e77, mostly in the mutant and coverage checks and in
+building the bench with Verilator.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with their
 hand-off views, runs `signoff run` on the partition, extracts and times the
