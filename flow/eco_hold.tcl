@@ -5,7 +5,7 @@
 # The rate modes time the scan inputs with the test enable held low, and the
 # test mode times the AXI inputs against its own input delays, so each mode
 # in eco(hold_modes) has a session of its own. The cells are placed by
-# eco_route.tcl, which routes the design again.
+# eco_route.tcl, which routes the signal nets again.
 
 source flow/open.tcl
 source flow/eco_common.tcl
@@ -64,9 +64,13 @@ for {set round 0} {$round < $eco(hold_rounds) && [llength $names] > 0} {incr rou
             lappend guarded $name
             continue
         }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        eco_note_nets [list [[sta::sta_to_db_pin $pin] getNet]]
-        lassign [$inst getLocation] x y
+        # The cell goes to the endpoint pin itself, since a memory's
+        # origin can lie far from its address pins.
+        set iterm [sta::sta_to_db_pin $pin]
+        eco_note_nets [list [$iterm getNet]]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set cell_name eco_hold_${mode}_$inserted
         insert_buffer -buffer_cell $eco(hold_cell) -load_pins $pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

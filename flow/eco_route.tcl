@@ -2,11 +2,14 @@
 # eco_route.tcl
 # Legalization of the ECO's cells and a new route of the finished database
 # =============================================================================
-# Only the cells in eco_cells.txt may move. Existing wires left pins of
-# untouched nets without an access point (DRT-1231) in an incremental route,
-# so every signal and clock net is routed again, globally and in detail.
-# The clock nets' new routes moved some register clocks by up to 74 ps in
-# run 18, which the sessions before this one could not time.
+# Only the cells in eco_cells.txt may move. Existing signal wires left pins
+# of untouched nets without an access point (DRT-1231) in an incremental
+# route, so every signal net is routed again, globally and in detail. The
+# clock nets keep their wires: a new route of them moved some register
+# clocks by up to 74 ps in run 18, which the sessions before this one could
+# not time. Only a clock net on a pin of a cell in the list loses its wire.
+# The detailed router leaves a net with wires alone in its first passes and
+# touches it later only where a violation lies.
 # The database is never written after an extraction in the same session,
 # which would drop the router's patches.
 
@@ -58,11 +61,29 @@ foreach inst $moving {
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+set touched [dict create]
+foreach inst $moving {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set touched [$net getName] 1
+        }
     }
 }
+set kept 0
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+        incr kept
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+puts "ECO: $kept clock nets keep their wires, $rerouted nets lose theirs"
 set_global_routing_layer_adjustment $floorplan(signal_layers) $route(adjustment)
 global_route -congestion_report_file $out_dir/eco_route_congestion.rpt -congestion_iterations 50
 detailed_route -output_drc $out_dir/eco_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1

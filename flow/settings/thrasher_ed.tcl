@@ -144,8 +144,8 @@ set eco(rounds)                   20
 set eco(hold_cell)                HB1xp67_ASAP7_75t_R
 # The ECO of run 14 left every endpoint that it could treat at 5 ps or
 # more by the earlier parasitics, and its new route took the worst to
-# -13.2 ps, so the margin is wider than that change.
-set eco(hold_margin)              15
+# -13.2 ps, a change of 18.2 ps, so the margin is wider than that change.
+set eco(hold_margin)              20
 set eco(hold_paths)               1000
 set eco(hold_rounds)              4
 set eco(hold_setup_guard)         150
