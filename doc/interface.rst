@@ -563,6 +563,14 @@ overflow   the write side sees 8 or more words in the FIFO    writing stops unti
                                                               lanes drop lock
 =========  =================================================  ==================================
 
+An underflow itself leaves the lanes locked. The write side writes on into
+the stopped FIFO, however, so an overflow follows and the group's lanes drop
+lock, unless a handshake empties the FIFO first. With the group clock
+running, the overflow comes about 6 core cycles after ``fifo_error`` rises.
+A group clock that stops and returns before the next handshake overflows
+the FIFO on its ninth edge after its return, and the lanes drop lock on the
+tenth.
+
 After its own reset each side also waits for the next handshake. A reset of
 either side returns that side to its idle level, and the other side
 completes the handshake by levels, so no reset alone can hang it.

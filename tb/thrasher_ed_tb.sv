@@ -146,6 +146,8 @@ module thrasher_ed_tb;
   // In aperture mode the group's rising edge falls within 2 ps of a clk_a
   // rising edge, on a side drawn afresh each cycle, which stands in for a
   // synchronizer flop that resolves either way.
+  // A skipped rising edge keeps the clock low for a whole period, so the
+  // deserializer's stream pauses and the clock keeps its phase.
   task automatic run_group_clock(int g);
     real edge_time;
     real cycle;
@@ -164,7 +166,10 @@ module thrasher_ed_tb;
       if (edge_time < $realtime)
         edge_time = $realtime;
       #(edge_time - $realtime);
-      bus.grp_clk[g] = 1'b1;
+      if (bus.group_skip[g] > 0)
+        bus.group_skip[g]--;
+      else
+        bus.grp_clk[g] = 1'b1;
       edge_time += cycle / 2.0;
       #(edge_time - $realtime);
       bus.grp_clk[g] = 1'b0;

@@ -55,6 +55,7 @@ interface thrasher_ed_tb_if;
   bit           group_slow [GROUPS] = '{default: 1'b0};
   bit           group_aperture [GROUPS] = '{default: 1'b0};
   bit           group_running [GROUPS] = '{default: 1'b0};
+  int           group_skip [GROUPS] = '{default: 0};
   longint       group_count [GROUPS] = '{default: 0};
 
   // Deserializer bookkeeping per physical lane

@@ -838,6 +838,197 @@ package thrasher_ed_tb_pkg;
       write_register(CONTROL, 32'h0);
       wait_core_cycles(20);
       snapshot_check("stopped in dense errors", CLOSE);
+
+      check_fifo_holds();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // FIFO holds
+    // ---------------------------------------------------------------------------
+
+    // Group clock edges held back while comparing. The top restarts the FIFOs
+    // no sooner than 32 core cycles after it stops comparing, so the short
+    // hold ends before the restart and the long one after it.
+    localparam int SHORT_HOLD = 24;
+    localparam int LONG_HOLD  = 50;
+
+    // COMPARING falls on the 7th or 8th core edge after the last group edge,
+    // as the FIFO holds 4 to 5 words (Interface Specification, section 8) and
+    // COMPARE is left on the second edge after fifo_error (section 5.2). The
+    // overflow drops lock on the 10th group edge after the clock returns, as
+    // measured, lane_locked follows 2 or 3 core edges later and a new hunt
+    // lasts 259 group cycles at 32 offsets (section 4). A register read samples
+    // somewhere between its start and its end, so a value is held to a latest
+    // time by the read's start and to an earliest one by its end, which allows
+    // for the AXI read latency.
+    localparam real STOP_EARLIEST  = 6.0;
+    localparam real STOP_LATEST    = 8.0;
+    localparam int  OVERFLOW_EDGES = 10;
+    localparam real LOSS_EARLIEST  = 1.0;
+    localparam real LOSS_LATEST    = 3.0;
+    localparam int  HUNT_CYCLES    = 259;
+
+    // Group edges between the first STATUS read and the hold, so that the
+    // read ends shortly before comparing can stop
+    localparam int  HOLD_LEAD = 5;
+
+    real hold_time = -1.0;
+
+    function real group_period(int group);
+      return (bus.group_slow[group] ? CLK_B_NS : bus.period_a) * (1.0 + bus.group_ppm[group] * 1.0e-6);
+    endfunction
+
+    task start_hold(int group, int edges);
+      repeat (HOLD_LEAD) @(posedge bus.grp_clk[group]);
+      hold_time = $realtime;
+      bus.group_skip[group] = edges;
+    endtask
+
+    // With overflow set, the held group's FIFO is written on into its stopped
+    // read side and its four lanes must drop lock
+    task hold_group(int group, int edges, bit overflow, longint realigns, string where);
+      logic [31:0] value;
+      logic [3:0]  lost;
+      real         started;
+      real         resumed;
+      real         loss_first;
+      real         loss_last;
+      real         relock_first;
+      real         high_end;
+      real         low_start;
+      real         locked_end;
+      real         unlocked_start;
+      real         limit;
+      bit          closed;
+
+      // Comparing stops while the clock is held
+      read_register(STATUS, value);
+      if (!value[0])
+        fail($sformatf("%s: not comparing before group %0d's clock was held, STATUS %h", where, group, value));
+      hold_time = -1.0;
+      high_end = -1.0;
+      fork
+        automatic int g = group;
+        automatic int n = edges;
+        start_hold(g, n);
+      join_none
+      forever begin
+        started = $realtime;
+        read_register(STATUS, value);
+        if (value[0] && hold_time >= 0.0 && started >= hold_time + STOP_LATEST * core_period())
+          fail($sformatf("%s: still comparing in a STATUS read started %0.1f core cycles after group %0d's last edge",
+                         where, (started - hold_time) / core_period(), group));
+        if (!value[0] && (hold_time < 0.0 || $realtime < hold_time + STOP_EARLIEST * core_period()))
+          fail($sformatf("%s: comparing stopped in a STATUS read ended at %0.3f ns, before group %0d's FIFO could run empty (last edge at %0.3f ns)",
+                         where, $realtime, group, hold_time));
+        if (!value[0])
+          break;
+        high_end = $realtime;
+      end
+      low_start = started;
+      resumed = hold_time + (edges + 1) * group_period(group);
+      if ($realtime >= resumed)
+        fail($sformatf("%s: comparing seen stopped only after group %0d's clock returned, STATUS %h", where, group, value));
+      note($sformatf("%s: group %0d held from %0.3f to %0.3f ns, COMPARING low in a read started %0.1f core cycles after its last edge%s",
+                     where, group, hold_time, resumed, (low_start - hold_time) / core_period(),
+                     high_end < 0.0 ? "" : $sformatf(", high in one ended %0.1f", (high_end - hold_time) / core_period())));
+
+      // Lock through the hold and any overflow after it
+      loss_first = resumed + (OVERFLOW_EDGES - 1) * group_period(group) + LOSS_EARLIEST * core_period();
+      loss_last = resumed + (OVERFLOW_EDGES - 1) * group_period(group) + LOSS_LATEST * core_period();
+      relock_first = loss_first + HUNT_CYCLES * group_period(group);
+      lost = 4'h0;
+      locked_end = -1.0;
+      unlocked_start = -1.0;
+      closed = 1'b0;
+      limit = resumed + 24.0 * FRAME_WORDS * core_period();
+      forever begin
+        started = $realtime;
+        read_register(LANE_LOCKED, value);
+        for (int p = 0; p < LANES; p++) begin
+          if (p / 4 != group || !overflow) begin
+            if (!value[p])
+              fail($sformatf("%s: lane %0d lost lock, LANE_LOCKED %h", where, p, value));
+          end
+          else if (!value[p]) begin
+            if ($realtime < loss_first)
+              fail($sformatf("%s: lane %0d unlocked in a read ended %0.1f core cycles after group %0d's clock returned, before its FIFO could overflow",
+                             where, p, ($realtime - resumed) / core_period(), group));
+            lost[p % 4] = 1'b1;
+          end
+          else if (started >= loss_last && $realtime < relock_first)
+            fail($sformatf("%s: lane %0d still locked in a read started %0.1f core cycles after group %0d's clock returned, LANE_LOCKED %h",
+                           where, p, (started - resumed) / core_period(), group, value));
+        end
+        if (value[4 * group +: 4] == 4'hF && lost == 4'h0)
+          locked_end = $realtime;
+        if (value[4 * group +: 4] == 4'h0 && unlocked_start < 0.0)
+          unlocked_start = started;
+
+        // Counts closed once the lock window has passed
+        if (!closed && (overflow ? lost == 4'hF : started >= loss_last)) begin
+          if (overflow)
+            note($sformatf("%s: lanes %0d to %0d locked in a read ended %0.1f and unlocked in one started %0.1f core cycles after the clock returned",
+                           where, 4 * group, 4 * group + 3, (locked_end - resumed) / core_period(), (unlocked_start - resumed) / core_period()));
+          else
+            note($sformatf("%s: every lane locked in reads up to %0.1f core cycles after the clock returned",
+                           where, ($realtime - resumed) / core_period()));
+          snapshot_check($sformatf("%s, stopped", where), CLOSE);
+          capture_lost();
+          closed = 1'b1;
+          read_register(STATUS, value);
+          if (value[0])
+            fail($sformatf("%s: comparing again before the counts were closed", where));
+        end
+        else if (closed) begin
+          read_register(STATUS, value);
+          if (value[0])
+            break;
+        end
+        if ($realtime > limit)
+          fail($sformatf("%s: not comparing 24 frames after group %0d's clock returned", where, group));
+      end
+
+      // Realigned, with exact counts
+      wait_comparing(24);
+      check_lane_map(where);
+      check_realigns(realigns, where);
+      wait_frames(1);
+      snapshot_check($sformatf("%s, realigned", where));
+    endtask
+
+    // A short hold underflows and then overflows its FIFO, a long one
+    // underflows until the restart handshake empties it
+    task check_fifo_holds();
+      int short_group;
+      int long_group;
+      int base;
+      master.stall_percent = 0;
+      bus.errors.set_ratio(1.0e-4);
+      short_group = $urandom_range(GROUPS - 1, 0);
+      long_group = (short_group + 1 + $urandom_range(GROUPS - 2, 0)) % GROUPS;
+
+      // Each hold delays its group's stream by its length. The long hold's
+      // group starts furthest ahead, so the spread stays within MAX_SKEW.
+      base = LONG_HOLD - MAX_SKEW + 2;
+      for (int p = 0; p < LANES; p++)
+        if (p / 4 == long_group)
+          bus.layout.skew[p] = $urandom_range(1, 0);
+        else if (p / 4 == short_group)
+          bus.layout.skew[p] = base - SHORT_HOLD + $urandom_range(1, 0);
+        else
+          bus.layout.skew[p] = base + $urandom_range(2, 0);
+
+      capture_lost();
+      write_register(CONTROL, ENABLE | RELOCK);
+      wait_comparing(24);
+      check_lane_map("before the holds");
+      check_realigns(1, "before the holds");
+      wait_frames(1);
+      snapshot_check("before the holds");
+
+      hold_group(short_group, SHORT_HOLD, 1'b1, 2, "short hold");
+      hold_group(long_group, LONG_HOLD, 1'b0, 3, "long hold");
     endtask
 
     // A marker copy inside a stored frame, then a lane number seen twice
