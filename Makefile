@@ -194,7 +194,8 @@ ECO_HOLD_MODES = $(shell sed -n 's/^set eco(hold_modes) *{\(.*\)}/\1/p' $(SETTIN
 eco-base:
 	test -f $(OUT)/finish.odb
 	for ext in $(FINISH_FILES); do cp $(OUT)/finish.$$ext $(OUT)/final.$$ext; done
-	rm -f $(OUT)/final.gds $(OUT)/eco_cells.txt $(OUT)/eco_nets.txt $(OUT)/eco_parasitics.spef
+	rm -f $(OUT)/final.gds $(OUT)/eco_cells.txt $(OUT)/eco_nets.txt $(OUT)/eco_parasitics.spef \
+	    $(OUT)/eco_incremental_cells.txt $(OUT)/eco_incremental_nets.txt $(OUT)/eco_incremental_parasitics.spef
 
 eco: $(ECO_SPEF) $(ECO_SPEF_HOLD) eco-base
 	FLOW_ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
@@ -203,6 +204,23 @@ eco: $(ECO_SPEF) $(ECO_SPEF_HOLD) eco-base
 	        $(OPENROAD) -log $(OUT)/eco_hold_$$mode.log flow/eco_hold.tcl || exit 1; \
 	done
 	$(OPENROAD) -log $(OUT)/eco_route.log flow/eco_route.tcl
+	rm -f $(OUT)/final.gds
+	$(MAKE) gds LEVEL=$(LEVEL)
+
+# The incremental pass repairs what the sign-off run on the ECO's routed
+# database still finds, with that run's parasitics, and routes only the
+# nets that it changes.
+.PHONY: eco-incremental
+eco-incremental: $(ECO_SPEF) $(ECO_SPEF_HOLD)
+	test -f $(OUT)/final.odb
+	rm -f $(OUT)/final.gds $(OUT)/eco_incremental_cells.txt $(OUT)/eco_incremental_nets.txt \
+	    $(OUT)/eco_incremental_parasitics.spef
+	FLOW_ECO_INCREMENTAL=1 FLOW_ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -log $(OUT)/eco_incremental.log flow/eco.tcl
+	for mode in $(ECO_HOLD_MODES); do \
+	    FLOW_ECO_INCREMENTAL=1 FLOW_ECO_MODE=$$mode FLOW_SDC_DIR=$(SDC_DIR) FLOW_ECO_SPEF_HOLD=$(ECO_SPEF_HOLD) \
+	        $(OPENROAD) -log $(OUT)/eco_incremental_hold_$$mode.log flow/eco_hold.tcl || exit 1; \
+	done
+	FLOW_ECO_INCREMENTAL=1 $(OPENROAD) -log $(OUT)/eco_incremental_route.log flow/eco_route.tcl
 	rm -f $(OUT)/final.gds
 	$(MAKE) gds LEVEL=$(LEVEL)
 
@@ -325,12 +343,16 @@ signoff-thrasher_ed:
 	$(MAKE) finish LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) eco-base LEVEL=thrasher_ed
 	$(MAKE) gds LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS)
-	@# Extracted parasitics time the ECO, and the run after it gives the verdict.
+	@# Extracted parasitics time each ECO pass, and the last run gives the verdict.
 	-signoff run signoff/thrasher_ed.toml --only parasitics,slack -j $(SIGNOFF_THREADS) \
 	    --out build/signoff/thrasher_ed_pre_eco
 	status=0; \
-	$(MAKE) eco views LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS) \
+	$(MAKE) eco LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS) \
 	    ECO_SPEF=build/signoff/thrasher_ed_pre_eco/parasitics/SS.spef || status=1; \
+	signoff run signoff/thrasher_ed.toml --only parasitics,slack,electrical -j $(SIGNOFF_THREADS) \
+	    --out build/signoff/thrasher_ed_eco; \
+	$(MAKE) eco-incremental views LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS) \
+	    ECO_SPEF=build/signoff/thrasher_ed_eco/parasitics/SS.spef || status=1; \
 	signoff run signoff/thrasher_ed.toml -j $(SIGNOFF_THREADS) --out build/signoff/thrasher_ed || status=1; \
 	exit $$status
 

@@ -16,7 +16,7 @@ open_stage final $cts(setup_corner)
 # top's worst path 114 ps better than sign-off did
 eco_read_parasitics $::env(FLOW_ECO_SPEF)
 
-set eco_report $out_dir/eco_report.txt
+set eco_report $out_dir/${eco_stem}_report.txt
 file delete $eco_report
 tee -file $eco_report -append {report_worst_slack -max -digits 1}
 tee -file $eco_report -append {report_tns -max -digits 1}

@@ -7,7 +7,20 @@
 # resizes are listed in eco_cells.txt; the last session legalizes only those
 # and routes the design again.
 
-set eco_cells_file $out_dir/eco_cells.txt
+# A second, incremental pass works on the ECO's own routed database, timed
+# by the sign-off run on it. It changes few cells and routes only their nets.
+set eco_incremental [expr {[info exists ::env(FLOW_ECO_INCREMENTAL)] && $::env(FLOW_ECO_INCREMENTAL)}]
+if {$eco_incremental} {
+    set eco(hold_margin) $eco(incremental_hold_margin)
+    set eco(slew_target) $eco(incremental_slew_target)
+    set eco_stem   eco_incremental
+    set eco_prefix eco_hold_incremental
+} else {
+    set eco_stem   eco
+    set eco_prefix eco_hold
+}
+
+set eco_cells_file $out_dir/${eco_stem}_cells.txt
 
 proc eco_note_cells {insts} {
     global eco_cells_file
@@ -167,24 +180,35 @@ proc eco_fix_slew {target rounds} {
 # the sign-off SPEF, and in a trial one such clock net timed its load
 # buffer at 145 ps. Such nets are dropped from a copy of the SPEF and, like
 # the nets that the ECO made, take the placement estimate.
-set eco_nets_file $out_dir/eco_nets.txt
+set eco_nets_file $out_dir/${eco_stem}_nets.txt
 
 proc eco_note_nets {nets} {
-    global eco_nets_file
+    global eco_nets_file eco_prefix
     set file [open $eco_nets_file a]
     foreach net $nets {
-        if {![string match eco_hold_net_* [$net getName]]} {
+        if {![string match ${eco_prefix}_net_* [$net getName]]} {
             puts $file [$net getName]
         }
     }
     close $file
 }
 
+proc eco_noted_nets {} {
+    global eco_nets_file
+    if {![file exists $eco_nets_file]} {
+        return {}
+    }
+    set file [open $eco_nets_file]
+    set names [lsort -unique [split [string trim [read $file]] \n]]
+    close $file
+    return [lsearch -all -inline -not -exact $names {}]
+}
+
 proc eco_read_parasitics {spef} {
-    global eco_nets_file out_dir
+    global eco_nets_file eco_stem out_dir
     estimate_parasitics -placement
     if {[file exists $eco_nets_file] && [file size $eco_nets_file] > 0} {
-        set filtered $out_dir/eco_parasitics.spef
+        set filtered $out_dir/${eco_stem}_parasitics.spef
         exec $::env(PYTHON_EXE) flow/spef_drop.py $spef $eco_nets_file $filtered >@ stdout
         set spef $filtered
     }

@@ -22,7 +22,7 @@ eco_read_parasitics $::env(FLOW_ECO_SPEF_HOLD)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set eco_report $out_dir/eco_hold_report_$mode.txt
+set eco_report $out_dir/${eco_stem}_hold_report_$mode.txt
 file delete $eco_report
 proc report {args} {
     global eco_report
@@ -71,10 +71,10 @@ for {set round 0} {$round < $eco(hold_rounds) && [llength $names] > 0} {incr rou
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set cell_name eco_hold_${mode}_$inserted
+        set cell_name ${eco_prefix}_${mode}_$inserted
         insert_buffer -buffer_cell $eco(hold_cell) -load_pins $pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name $cell_name -net_name eco_hold_net_${mode}_$inserted
+            -buffer_name $cell_name -net_name ${eco_prefix}_net_${mode}_$inserted
         # The tool may append to the names given, so the cell is found
         # as the endpoint's new driver.
         set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]

@@ -9,7 +9,8 @@
 # clocks by up to 74 ps in run 18, which the sessions before this one could
 # not time. Only a clock net on a pin of a cell in the list loses its wire.
 # The detailed router leaves a net with wires alone in its first passes and
-# touches it later only where a violation lies.
+# touches it later only where a violation lies. The incremental pass keeps
+# every wire but those of the nets that it changed.
 # The database is never written after an extraction in the same session,
 # which would drop the router's patches.
 
@@ -70,23 +71,46 @@ foreach inst $moving {
         }
     }
 }
-set kept 0
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
-        incr kept
-        continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+foreach name [eco_noted_nets] {
+    dict set touched $name 1
 }
-puts "ECO: $kept clock nets keep their wires, $rerouted nets lose theirs"
+
+# Wires that stay
+proc eco_unroute {keep_signals} {
+    global block touched
+    set kept 0
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set keep [expr {$keep_signals || [$net getSigType] eq "CLOCK"}]
+        if {$keep && ![dict exists $touched [$net getName]]} {
+            incr kept
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+    puts "ECO: $kept nets keep their wires, $rerouted nets lose theirs"
+}
+eco_unroute $eco_incremental
+
 set_global_routing_layer_adjustment $floorplan(signal_layers) $route(adjustment)
-global_route -congestion_report_file $out_dir/eco_route_congestion.rpt -congestion_iterations 50
-detailed_route -output_drc $out_dir/eco_route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
+global_route -congestion_report_file $out_dir/${eco_stem}_route_congestion.rpt -congestion_iterations 50
+set drc_report $out_dir/${eco_stem}_route_drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route(iterations) -verbose 1} message]} {
+    if {!$eco_incremental} {
+        error $message
+    }
+    # A pin of an untouched net can lack an access point next to the kept
+    # wires (DRT-1231), so the pass falls back to a new route of every
+    # signal net.
+    puts "ECO: incremental route stopped ($message), every signal net is routed again"
+    eco_unroute 0
+    global_route -congestion_report_file $out_dir/${eco_stem}_route_congestion.rpt -congestion_iterations 50
+    detailed_route -output_drc $drc_report -droute_end_iter $route(iterations) -verbose 1
+}
 
 set fillers {}
 foreach vt {L R SL} {

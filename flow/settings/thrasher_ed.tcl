@@ -158,6 +158,11 @@ set eco(hold_modes)               {fast shift}
 # the new route, which moves every wire.
 set eco(slew_target)              260
 set eco(slew_rounds)              3
+# The incremental pass times the routed wires that it keeps, so it works
+# close to the limits: a hold margin of 5 ps and a slew target 20 ps under
+# the library's limit.
+set eco(incremental_hold_margin)  5
+set eco(incremental_slew_target)  300
 
 # =============================================================================
 # Finish
