@@ -217,8 +217,8 @@ eco-incremental: $(ECO_SPEF) $(ECO_SPEF_HOLD)
 	    $(OUT)/eco_incremental_parasitics.spef
 	FLOW_ECO_INCREMENTAL=1 FLOW_ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -log $(OUT)/eco_incremental.log flow/eco.tcl
 	for mode in $(ECO_HOLD_MODES); do \
-	    FLOW_ECO_INCREMENTAL=1 FLOW_ECO_MODE=$$mode FLOW_ECO_TIMING=$(dir $(ECO_SPEF))../timing \
-	    FLOW_ECO_SPEF_HOLD=$(ECO_SPEF_HOLD) \
+	    FLOW_ECO_INCREMENTAL=1 FLOW_ECO_MODE=$$mode FLOW_SDC_DIR=$(SDC_DIR) \
+	    FLOW_ECO_TIMING=$(dir $(ECO_SPEF))../timing FLOW_ECO_SPEF_HOLD=$(ECO_SPEF_HOLD) \
 	        $(OPENROAD) -log $(OUT)/eco_incremental_hold_$$mode.log flow/eco_hold.tcl || exit 1; \
 	done
 	FLOW_ECO_INCREMENTAL=1 $(OPENROAD) -log $(OUT)/eco_incremental_route.log flow/eco_route.tcl

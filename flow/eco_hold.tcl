@@ -13,14 +13,7 @@ set ::clock_tree_built 1
 set mode $::env(FLOW_ECO_MODE)
 read_db $out_dir/final.odb
 read_libs $cts(hold_corner)
-# The incremental pass reads the constraints as the sign-off run applied
-# them, since sign-off times each input port from the clock of its earliest
-# port register (axi_wdata[0] read +12.9 ps of hold here and -2.8 ps there).
-if {$eco_incremental} {
-    read_sdc $::env(FLOW_ECO_TIMING)/$mode/$cts(hold_corner)/effective.sdc
-} else {
-    read_sdc $::env(FLOW_SDC_DIR)/${level}_$mode.sdc
-}
+read_sdc $::env(FLOW_SDC_DIR)/${level}_$mode.sdc
 apply_layer_limits
 
 # Existing nets keep the parasitics of the sign-off extraction. Extraction
