@@ -29,6 +29,10 @@ Run  Commit    Level        Stage       WNS (ps)  TNS (ps)  Hold      Overflow  
 16   1ab8c0e   thrasher_ed  eco         -76.9     -14430    -47.3     0         0      24714
 17   e7c1798   thrasher_ed  route       -56.2     -1074     -11.9     0         \-     24697
 18   da56307   thrasher_ed  eco         -43.7     -2748     -49.4     0         0      24697
+19   2a8f7d0   thrasher_ed  eco         -11.4     -21       -2.8      0         0      24697
+20   2a8f7d0   thrasher_ed  eco         -11.4     -21       -2.8      0         0      24697
+21   173e28f   thrasher_ed  eco         0.0       0         +0.4      0         0      24697
+22   8948aab   lane_group   finish      +21.8     0         +2.0      \-        0      1760
 ===  ========  ===========  ==========  ========  ========  ========  ========  =====  ===========
 
 Runs 5 to 7 give the flow's own figures after filler, from OpenRCX
@@ -77,5 +81,17 @@ behind each change: "First placement of both levels" (runs 1 and 2),
 "Supply pins of repair buffers" (run 3), "Count and capture paths of the
 top" (run 4), "Clock tree of the top" (trial trees on run 4's database),
 "Partition to GDS" (runs 5 to 7), "Routing the top" (runs 8 to 10),
-"Closing the top, pass two" (runs 11 to 15) and "Closing the top, pass
-three" (runs 16 on).
+"Closing the top, pass two" (runs 11 to 15), "Closing the top, pass
+three" (runs 16 to 18) and "Closing the top, pass four" (runs 19 on).
+
+Run 19 is ``make eco views`` of 2a8f7d0 on run 17's routed top, in run
+17's build, with an ECO route that keeps the clock nets' wires, and its
+sign-off run. Run 20 is ``make signoff`` from a clean clone at 2a8f7d0:
+it rebuilt and signed off the partition (SIGNOFF PASS) and rebuilt the top
+to the same sign-off figures as run 19. Run 21 is ``make eco-incremental
+views`` of 173e28f on a copy of run 19's build, and its sign-off run,
+repeated with ``--record`` at 8948aab. Hold in runs 19 to 21 is the worst
+of every mode and corner, here in ``shift`` at FF. Run 22 is the
+partition's sign-off run with ``--record`` at 8948aab, on run 20's
+partition as built in run 17's build, with the testbench that holds group
+clocks (SIGNOFF PASS).

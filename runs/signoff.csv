@@ -18,18 +18,18 @@ lane_group,wire_length_um,49667.2
 thrasher_ed,bench_bits_per_cycle,512
 thrasher_ed,bench_lock_cycles,274
 thrasher_ed,bench_slow_bits_per_cycle,512
-thrasher_ed,cell_area_um2,5206.75
+thrasher_ed,cell_area_um2,5334.37
 thrasher_ed,core_area_um2,42686.5
 thrasher_ed,die_area_um2,43655.3
 thrasher_ed,excepted_endpoints,142
 thrasher_ed,exceptions,11
-thrasher_ed,hold_slack_ns,-0.04937
+thrasher_ed,hold_slack_ns,0.000375
 thrasher_ed,max_delays_ns,0.88
 thrasher_ed,period_ns,0.88888
-thrasher_ed,power_mw,155.978
-thrasher_ed,setup_slack_ns,-0.043662
+thrasher_ed,power_mw,155.979
+thrasher_ed,setup_slack_ns,0
 thrasher_ed,synth_cells,26161
 thrasher_ed,throughput_gbps,576.006
 thrasher_ed,throughput_slow_gbps,412.501
 thrasher_ed,timed_endpoints,41569
-thrasher_ed,wire_length_um,408649
+thrasher_ed,wire_length_um,411574
