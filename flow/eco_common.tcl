@@ -4,8 +4,9 @@
 # =============================================================================
 # Every session of the ECO loads one corner and the parasitics of the
 # sign-off run on the routed design. Cells that an ECO session adds, moves or
-# resizes are listed in eco_cells.txt; the last session legalizes only those
-# and routes the design again.
+# resizes are listed in eco_cells.txt (eco_incremental_cells.txt in the
+# incremental pass), and the last session legalizes only those and routes
+# their nets again.
 
 # A second, incremental pass works on the ECO's own routed database, timed
 # by the sign-off run on it. It changes few cells and routes only their nets.
