@@ -139,7 +139,7 @@ project's checks of the placed design and of the floorplan and scan
 settings (and shows both checks failing on a damaged copy), and runs
 `signoff run --early` on both levels. It took 21 minutes from a fresh clone
 at commits 2f5c847 and 7db0332, 24 minutes at a8f6dc3 beside other runs,
-23 minutes at 7dd5e77 and 24 minutes at 173e28f, mostly in the mutant and coverage checks and in
+23 minutes at 7dd5e77, 24 minutes at 173e28f and 22 minutes at 5cf27bd, mostly in the mutant and coverage checks and in
 building the bench with Verilator.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with their
