@@ -197,15 +197,21 @@ eco-base:
 	rm -f $(OUT)/final.gds $(OUT)/eco_cells.txt $(OUT)/eco_nets.txt $(OUT)/eco_parasitics.spef \
 	    $(OUT)/eco_incremental_cells.txt $(OUT)/eco_incremental_nets.txt $(OUT)/eco_incremental_parasitics.spef
 
-eco: $(ECO_SPEF) $(ECO_SPEF_HOLD) eco-base
-	FLOW_ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -log $(OUT)/eco.log flow/eco.tcl
+# One pass: $(1) log stem, $(2) environment of every session, $(3) more
+# environment of the hold sessions
+define eco_pass
+	$(2) FLOW_ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -log $(OUT)/$(1).log flow/eco.tcl
 	for mode in $(ECO_HOLD_MODES); do \
-	    FLOW_ECO_MODE=$$mode FLOW_SDC_DIR=$(SDC_DIR) FLOW_ECO_SPEF_HOLD=$(ECO_SPEF_HOLD) \
-	        $(OPENROAD) -log $(OUT)/eco_hold_$$mode.log flow/eco_hold.tcl || exit 1; \
+	    $(2) $(3) FLOW_ECO_MODE=$$mode FLOW_SDC_DIR=$(SDC_DIR) FLOW_ECO_SPEF_HOLD=$(ECO_SPEF_HOLD) \
+	        $(OPENROAD) -log $(OUT)/$(1)_hold_$$mode.log flow/eco_hold.tcl || exit 1; \
 	done
-	$(OPENROAD) -log $(OUT)/eco_route.log flow/eco_route.tcl
+	$(2) $(OPENROAD) -log $(OUT)/$(1)_route.log flow/eco_route.tcl
 	rm -f $(OUT)/final.gds
 	$(MAKE) gds LEVEL=$(LEVEL)
+endef
+
+eco: $(ECO_SPEF) $(ECO_SPEF_HOLD) eco-base
+	$(call eco_pass,eco)
 
 # The incremental pass repairs what the sign-off run on the ECO's routed
 # database still finds, with that run's parasitics, and routes only the
@@ -215,15 +221,7 @@ eco-incremental: $(ECO_SPEF) $(ECO_SPEF_HOLD)
 	test -f $(OUT)/final.odb
 	rm -f $(OUT)/final.gds $(OUT)/eco_incremental_cells.txt $(OUT)/eco_incremental_nets.txt \
 	    $(OUT)/eco_incremental_parasitics.spef
-	FLOW_ECO_INCREMENTAL=1 FLOW_ECO_SPEF=$(ECO_SPEF) $(OPENROAD) -log $(OUT)/eco_incremental.log flow/eco.tcl
-	for mode in $(ECO_HOLD_MODES); do \
-	    FLOW_ECO_INCREMENTAL=1 FLOW_ECO_MODE=$$mode FLOW_SDC_DIR=$(SDC_DIR) \
-	    FLOW_ECO_TIMING=$(dir $(ECO_SPEF))../timing FLOW_ECO_SPEF_HOLD=$(ECO_SPEF_HOLD) \
-	        $(OPENROAD) -log $(OUT)/eco_incremental_hold_$$mode.log flow/eco_hold.tcl || exit 1; \
-	done
-	FLOW_ECO_INCREMENTAL=1 $(OPENROAD) -log $(OUT)/eco_incremental_route.log flow/eco_route.tcl
-	rm -f $(OUT)/final.gds
-	$(MAKE) gds LEVEL=$(LEVEL)
+	$(call eco_pass,eco_incremental,FLOW_ECO_INCREMENTAL=1,FLOW_ECO_TIMING=$(dir $(ECO_SPEF))../timing)
 
 # -----------------------------------------------------------------------------
 # Partition abstract for the top

@@ -32,15 +32,20 @@ proc eco_note_cells {insts} {
     close $file
 }
 
-proc eco_noted_cells {} {
-    global eco_cells_file
-    if {![file exists $eco_cells_file]} {
+# Unique names of a list file, none if it is missing
+proc eco_read_names {path} {
+    if {![file exists $path]} {
         return {}
     }
-    set file [open $eco_cells_file]
+    set file [open $path]
     set names [lsort -unique [split [string trim [read $file]] \n]]
     close $file
     return [lsearch -all -inline -not -exact $names {}]
+}
+
+proc eco_noted_cells {} {
+    global eco_cells_file
+    return [eco_read_names $eco_cells_file]
 }
 
 # A cell that drives a clock net is the tree's: clock buffers, clock gates
@@ -196,13 +201,7 @@ proc eco_note_nets {nets} {
 
 proc eco_noted_nets {} {
     global eco_nets_file
-    if {![file exists $eco_nets_file]} {
-        return {}
-    }
-    set file [open $eco_nets_file]
-    set names [lsort -unique [split [string trim [read $file]] \n]]
-    close $file
-    return [lsearch -all -inline -not -exact $names {}]
+    return [eco_read_names $eco_nets_file]
 }
 
 proc eco_read_parasitics {spef} {
