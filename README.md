@@ -64,7 +64,7 @@ the same worst setup and hold as the sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold, `lane_group`, modes `fast`, `slow`, `shift`, SS/TT/FF | met | setup +21.8 ps, hold +2.0 ps, SIGNOFF PASS | runs 7, 18 and 20, sign-off |
+| Setup and hold, `lane_group`, modes `fast`, `slow`, `shift`, SS/TT/FF | met | setup +21.8 ps, hold +2.0 ps, SIGNOFF PASS | runs 7, 18, 20 and 22, sign-off |
 | Setup, `thrasher_ed`, every mode and corner | met | 0.0 ps at SS in `fast`, met in `slow` and `shift` | run 21, sign-off |
 | Hold, `thrasher_ed`, every mode and corner | met | +0.4 ps at FF in `shift` | run 21, sign-off |
 | Flat timing across the hierarchy | met | setup +1.4 ps at SS, hold +8.3 ps at FF; in `shift` the scan flops' D pins whose SE is held at 1 are set apart | run 21, `make flat-timing` |
