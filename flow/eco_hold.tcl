@@ -9,6 +9,7 @@
 
 source flow/open.tcl
 source flow/eco_common.tcl
+source flow/eco_hold_report.tcl
 set ::clock_tree_built 1
 set mode $::env(FLOW_ECO_MODE)
 read_db $out_dir/final.odb
@@ -54,40 +55,9 @@ set names [short_endpoints]
 # in shift this session leaves the registers behind such a gate untimed,
 # while sign-off times them. The incremental pass therefore also takes every
 # endpoint that the sign-off run's hold report gives within the margin.
-proc signoff_short_endpoints {report} {
-    global eco
-    set file [open $report]
-    set names {}
-    set last {}
-    set endpoint {}
-    foreach line [split [read $file] \n] {
-        if {[regexp {^\s+[-0-9.]+\s+data arrival time} $line]} {
-            if {$endpoint eq ""} {
-                set endpoint $last
-            }
-        } elseif {[regexp {^\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)\s+\(} $line -> pin]} {
-            set last $pin
-        } elseif {[regexp {^\s+(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
-            if {$endpoint eq ""} {
-                error "no endpoint ahead of a slack line in $report"
-            }
-            if {$slack * 1000.0 < $eco(hold_margin)} {
-                if {[string first / $endpoint] >= 0} {
-                    lappend names $endpoint
-                } else {
-                    puts "ECO: output port $endpoint within the hold margin is left alone"
-                }
-            }
-            set last {}
-            set endpoint {}
-        }
-    }
-    close $file
-    return $names
-}
 if {$eco_incremental} {
     set report $::env(FLOW_ECO_TIMING)/$mode/$cts(hold_corner)/hold.rpt
-    set reported [signoff_short_endpoints $report]
+    set reported [signoff_short_endpoints $report $eco(hold_margin)]
     puts "ECO: [llength $reported] endpoints within $eco(hold_margin) ps in the sign-off report $report"
     foreach name $reported {
         if {[get_pins -quiet $name] eq ""} {
