@@ -29,11 +29,15 @@ built to GDS, and its last `signoff run` (run 21) gives SIGNOFF OPEN. It
 meets setup (0.0 ps to spare at SS in `fast`) and hold (+0.4 ps at FF in
 `shift`) in every mode and corner, and passes slew, load, clock slew,
 port skew, routing, the deck's DRC, the GDS trace, the gate-level runs,
-coverage and the mutant check. Its one open sign-off item is IR drop as
-sign-off counts the memories' power (7.0% against 2.5%). The power that
-sign-off gives the deskew memories is over six times the specification's
-assumption, and at the specification's power the top drops 1.4% (`make
-ir-final`), so the locked limit misstates the specification here. The
+coverage and the mutant check. Its one open sign-off item is IR drop, which stays open
+because of a limitation of the sign-off command and is listed with a
+`tool:` reason in `signoff/pending`. Sign-off adds the locked macro power
+to each memory's own Liberty power and has no way to set a memory's power
+to the specification's assumption, so it counts each deskew memory at
+7.39 mW where the specification assumes 1.2 mW, and gives 6.97% on VDD and
+7.03% on VSS against the top's 2.5% share (run 21). The check that stands
+in is `make ir-final`, which gives every memory the specification's power
+and measures 1.36% on VDD and 1.28% on VSS (run 21). The
 project's own checks leave the `axi_clk` insertion over its target, the
 early end of the partitions' own trees under theirs, and one RTL cover
 unreached.
@@ -79,7 +83,7 @@ the same worst setup and hold as the sign-off run.
 | Channels between partitions | at most 12 um | 4.32 um | run 21, `make targets` |
 | SLVT share | at most 25% | 4.85% `lane_group`, 5.33% `thrasher_ed`, 5.07% in all | run 21, `make targets` |
 | Static IR drop, partition | 0.5% | 0.17% | run 20, sign-off |
-| Static IR drop, top | 2.5% | 6.97% on VDD, 7.03% on VSS as sign-off counts the memories; 1.36% and 1.28% at the specification's memory power | run 21, sign-off and `make ir-final` |
+| Static IR drop, top | 2.5% | 1.36% on VDD, 1.28% on VSS at the specification's memory power, the check that stands in; 6.97% and 7.03% as sign-off counts the memories, open with a `tool:` reason | run 21, `make ir-final` and sign-off |
 | Power | none | `lane_group` 0.91 mW, `thrasher_ed` 156.0 mW with macros and partitions, on the workload at TT | runs 20 and 21, sign-off |
 | Cells | about 20,000, 18,000 and 98,000 in all (estimates) | 11,160 placed in each partition, 36,582 at the top, 81,222 in all | run 21, `make targets` |
 
