@@ -9,7 +9,7 @@ BUMP_POINTS := signoff/thrasher_ed.power.toml
 IR_LIMITS   := signoff/thrasher_ed.limits.toml
 IR_CHECK    := openroad -no_init -no_splash -threads $(THREADS) -exit tests/check_ir_floorplan.tcl
 
-.PHONY: bumps ir-floorplan ir-floorplan-selftest ir-final ir-final-selftest
+.PHONY: bumps ir-floorplan ir-floorplan-selftest ir-final ir-final-selftest ir-map
 
 # -----------------------------------------------------------------------------
 # Feed points
@@ -95,3 +95,15 @@ ir-final-selftest:
 	grep -q "cannot read $(IR_FINAL_CASES)/no_such.tsv" $(IR_FINAL_CASES)/no_powers/check.log
 	grep '^check_ir_final: V' $(IR_FINAL_CASES)/sparse/check.log
 	@echo "ir-final-selftest: the check fails on every damaged input"
+
+# -----------------------------------------------------------------------------
+# Map of the sign-off run's drop
+# -----------------------------------------------------------------------------
+# Drawn from the instance voltages and branch currents of the last sign-off
+# run, as it counts the memories. Commit the picture with the record of the
+# run that it shows.
+IR_MAP_RUN ?= build/signoff/thrasher_ed
+IR_MAP     ?= doc/images/thrasher_ed_ir_signoff.png
+
+ir-map:
+	openroad -python -no_splash -threads 1 -exit flow/ir_map.py $(IR_MAP_RUN) $(IR_MAP)

@@ -82,7 +82,8 @@ behind each change: "First placement of both levels" (runs 1 and 2),
 top" (run 4), "Clock tree of the top" (trial trees on run 4's database),
 "Partition to GDS" (runs 5 to 7), "Routing the top" (runs 8 to 10),
 "Closing the top, pass two" (runs 11 to 15), "Closing the top, pass
-three" (runs 16 to 18) and "Closing the top, pass four" (runs 19 on).
+three" (runs 16 to 18), "Closing the top, pass four" (runs 19 on) and
+"IR drop of the top as sign-off counts it" (run 21).
 
 Run 19 is ``make eco views`` of 2a8f7d0 on run 17's routed top, in run
 17's build, with an ECO route that keeps the clock nets' wires, and its

@@ -37,7 +37,9 @@ to the specification's assumption, so it counts each deskew memory at
 7.39 mW where the specification assumes 1.2 mW, and gives 6.97% on VDD and
 7.03% on VSS against the top's 2.5% share (run 21). The check that stands
 in is `make ir-final`, which gives every memory the specification's power
-and measures 1.36% on VDD and 1.28% on VSS (run 21). The
+and measures 1.36% on VDD and 1.28% on VSS (run 21). The run record "IR drop of the top as
+sign-off counts it" maps the drop at sign-off's count and shows where it
+arises, which gives the margin if the memories draw their Liberty power. The
 project's own checks leave the `axi_clk` insertion over its target, the
 early end of the partitions' own trees under theirs, and one RTL cover
 unreached.
@@ -178,6 +180,7 @@ the machine's memory, as happened to run 11.
 | `make clock-report` | skew and insertion of every clock across the hierarchy, per mode and corner |
 | `make ir-floorplan` | the top grid's drop from the bump array with the macro powers and an estimated cell power |
 | `make ir-final` | the routed top's drop with the sign-off run's cell powers and each memory at the specification's power (`MACRO_POWER=liberty` counts the memories as sign-off does) |
+| `make ir-map` | the map of the top's drop as the last sign-off run counts the memories, drawn to `doc/images/thrasher_ed_ir_signoff.png`, with the worst instances and the layers on their path to the bumps |
 | `make bumps` | the bump feed points of the top, written to `signoff/thrasher_ed.power.toml` |
 | `make formal` | proof of the counter and snapshot unit on smtbmc with z3 |
 | `make bench` | the sign-off checks that need only the sources, on both levels |
