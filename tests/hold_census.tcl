@@ -279,22 +279,41 @@ set untimed_table [rst_table {Kind Endpoints} [lsort -integer -decreasing -index
 # -----------------------------------------------------------------------------
 # Section of the census document
 # -----------------------------------------------------------------------------
+# Paragraph wrapped to 76 columns
+proc paragraph {text} {
+    set lines {}
+    set line ""
+    foreach word [regexp -all -inline {\S+} $text] {
+        if {$line ne "" && [string length "$line $word"] > 76} {
+            lappend lines $line
+            set line $word
+        } else {
+            set line [string trim "$line $word"]
+        }
+    }
+    return [join [lappend lines $line] \n]
+}
+
 set title "Mode $mode at $corner"
 set text [list $title [string repeat - [string length $title]] {}]
-lappend text "The census times ``$odb`` with ``$sdc`` and $parasitics.\
-    [expr {$short ? "$short" : "No"}] endpoints lie under the hold margin of [format %.1f $margin] ps\
-    and need [format %.1f $total] ps of delay in all. Each class below gives the number of endpoints,\
-    the worst slack, the delay needed to reach the margin in all and at most, and the range of skew,\
-    which is the capture clock's arrival at its register pin less the launch clock's, as the path\
-    times them (late and early), before the reconvergence credit." {}
+lappend text [paragraph "The census times ``$odb`` with ``$sdc`` and $parasitics.
+    [expr {$short ? $short : "No"}] endpoints lie under the hold margin of [format %.1f $margin] ps
+    and need [format %.1f $total] ps of delay in all. Each class below gives the number of endpoints,
+    the worst slack, the delay needed to reach the margin in all and at most, and the range of skew,
+    which is the capture clock's arrival at its register pin less the launch clock's, as the path
+    times them (late and early), before the reconvergence credit."] {}
 if {$short} {
     lappend text $class_table {}
 }
-lappend text "Of the $endpoints endpoints, $untimed_count take no hold check in this mode:" {}
-lappend text $untimed_table {}
-lappend text "The database holds [expr {$flow_cells + $eco_cells + $other_cells}] hold cells:\
-    $flow_cells from the flow's repair (named hold*), $eco_cells from the ECO (named eco_hold*)\
-    and $other_cells other instances of $eco(hold_cell)." {}
+if {$untimed_count} {
+    lappend text [paragraph "Of the $endpoints endpoints, $untimed_count take no hold check in this mode:"] {}
+    lappend text $untimed_table {}
+} else {
+    lappend text "Each of the $endpoints endpoints takes a hold check in this mode." {}
+}
+lappend text [paragraph "The database holds [expr {$flow_cells + $eco_cells + $other_cells}] hold cells:
+    $flow_cells from the flow's repair (named ``hold*``), $eco_cells from the ECO (named ``eco_hold*``)
+    and $other_cells other instances of $eco(hold_cell)."] {}
 
 set file [open $census/$tag.rst w]
 puts $file [join $text \n]
