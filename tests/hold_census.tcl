@@ -129,7 +129,10 @@ proc unit {pin} {
 # endpoints of the graph but take no hold check.
 set endpoints 0
 set untimed [dict create]
+set untimed_file [open $census/${tag}_untimed.tsv w]
+puts $untimed_file "kind\tendpoint"
 foreach pin [sta::endpoints] {
+    # is_clock reads the Liberty pin and fails on a port.
     if {[get_property $pin is_port]} {
         set data [expr {[get_property $pin direction] eq "output"}]
     } else {
@@ -141,9 +144,12 @@ foreach pin [sta::endpoints] {
     incr endpoints
     set slack [get_property $pin slack_min]
     if {$slack eq "INF" || abs($slack) > 1e6} {
-        dict incr untimed [pin_kind $pin]
+        set kind [pin_kind $pin]
+        dict incr untimed $kind
+        puts $untimed_file "$kind\t[get_full_name $pin]"
     }
 }
+close $untimed_file
 set untimed_count [tcl::mathop::+ 0 {*}[dict values $untimed]]
 if {$untimed_count == $endpoints} {
     give_up "none of $endpoints endpoints is timed for hold in $mode at $corner"
@@ -226,32 +232,17 @@ set short [dict size $shorts]
 # -----------------------------------------------------------------------------
 # Simple reStructuredText table, columns as wide as their widest cell
 proc rst_table {header rows} {
-    set widths {}
-    foreach column $header {
-        lappend widths [string length $column]
-    }
+    set widths [lmap column $header {string length $column}]
     foreach row $rows {
-        set index 0
-        foreach cell $row {
-            lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
-            incr index
-        }
+        set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
     }
-    set rule [join [lmap width $widths {string repeat = $width}] "  "]
-    set lines [list $rule]
-    foreach row [concat [list $header] [list {}] $rows] {
-        if {$row eq ""} {
-            lappend lines $rule
-            continue
-        }
-        set cells {}
-        foreach cell $row width $widths {
-            lappend cells [format %-${width}s $cell]
-        }
-        lappend lines [string trimright [join $cells "  "]]
+    set format [join [lmap width $widths {string cat %- $width s}] "  "]
+    set rule   [format $format {*}[lmap width $widths {string repeat = $width}]]
+    set lines  [list $rule [string trimright [format $format {*}$header]] $rule]
+    foreach row $rows {
+        lappend lines [string trimright [format $format {*}$row]]
     }
-    lappend lines $rule
-    return [join $lines \n]
+    return [join [lappend lines $rule] \n]
 }
 
 set rows {}
@@ -268,7 +259,7 @@ foreach key [dict keys $classes] {
     }
 }
 set rows [lsort -real -decreasing -index 7 $rows]
-set class_table [rst_table {Launch Capture Kind From To Count "Worst (ps)" "Delay (ps)" "Most (ps)" "Skew (ps)"} $rows]
+set class_table [rst_table {Launch Capture Kind From To Count "Worst slack" Needed Most Skew} $rows]
 
 set untimed_rows {}
 dict for {kind count} $untimed {
@@ -294,14 +285,15 @@ proc paragraph {text} {
     return [join [lappend lines $line] \n]
 }
 
+set found [expr {$short == 0 ? "No endpoint lies" : $short == 1 ? "One endpoint lies" : "$short endpoints lie"}]
 set title "Mode $mode at $corner"
 set text [list $title [string repeat - [string length $title]] {}]
-lappend text [paragraph "The census times ``$odb`` with ``$sdc`` and $parasitics.
-    [expr {$short ? $short : "No"}] endpoints lie under the hold margin of [format %.1f $margin] ps
-    and need [format %.1f $total] ps of delay in all. Each class below gives the number of endpoints,
-    the worst slack, the delay needed to reach the margin in all and at most, and the range of skew,
-    which is the capture clock's arrival at its register pin less the launch clock's, as the path
-    times them (late and early), before the reconvergence credit."] {}
+lappend text [paragraph "The census times ``$odb`` with ``$sdc`` and $parasitics. $found
+    under the hold margin of [format %.1f $margin] ps, with [format %.1f $total] ps of delay needed
+    in all. Each class below gives the number of endpoints, the worst slack, the delay needed to
+    reach the margin in all and at most, and the range of skew, all in ps. Skew is the capture
+    clock's arrival at its clock pin less the launch clock's at its own, as the path times them
+    (late and early), before the reconvergence credit."] {}
 if {$short} {
     lappend text $class_table {}
 }
