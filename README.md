@@ -170,6 +170,7 @@ the machine's memory, as happened to run 11.
 | `make targets` | partition utilization, channels between partitions and the SLVT share |
 | `make flat-timing` | both levels' final netlists in `sta`, each copy's SPEF by its path, every mode and corner |
 | `make clock-report` | skew and insertion of every clock across the hierarchy, per mode and corner |
+| `make hold-census` | every hold endpoint under a margin on one stage's database (`CENSUS_STAGE`, placement parasitics unless `CENSUS_SPEF_FF` or `_SS` is given), grouped by clocks, pin kind and unit with the delay needed and the skew, per mode and corner, with the untimed endpoints and the hold cells counted; it rebuilds no stage |
 | `make ir-floorplan` | the top grid's drop from the bump array with the macro powers and an estimated cell power |
 | `make ir-final` | the routed top's drop with the sign-off run's cell powers and each memory at the specification's power (`MACRO_POWER=liberty` counts the memories as sign-off does) |
 | `make bumps` | the bump feed points of the top, written to `signoff/thrasher_ed.power.toml` |
