@@ -44,3 +44,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
+
+# Outline at RTL freeze: the routed partition's 1,743 um2 of cells at 58% utilization, a 46.0 um core
+# width and 0.54 um core margins give 47.1 x 66.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 3130

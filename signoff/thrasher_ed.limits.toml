@@ -142,3 +142,9 @@ min = 512
 figure = "throughput_slow_gbps"
 value = "bench_slow_bits_per_cycle / period_clk_b_ns"
 min = 412.5
+
+# Outline at RTL freeze: four partitions at 58% with 4.3 um channels, the east memory block and
+# 2.2:1 give 309.9 x 140.9 um
+[[goal]]
+figure = "die_area_um2"
+max = 43700
