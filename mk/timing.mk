@@ -88,7 +88,7 @@ define timing_summary
 endef
 
 FLAT_HEADER  := mode,corner,setup_ns,hold_ns,setup_tns_ns,failing_endpoints,parasitics,clocks,scan_d_hold_ns,scan_d_failing
-CLOCK_HEADER := mode,corner,clock,sinks,source,count,insertion_min_ps,insertion_max_ps,skew_ps,limits,result
+CLOCK_HEADER := mode,corner,clock,sinks,source,count,early_ps,late_min_ps,late_max_ps,skew_ps,insertion_target,skew_target,result
 
 flat-timing:
 	$(call timing_runs,tests/flat_timing.tcl,$(TIMING)/flat,$(FLAT_RUNS),)
@@ -147,25 +147,39 @@ flat-timing-selftest: $(TIMING)/dev/thrasher_ed_place.v $(TIMING)/dev/lane_group
 
 # The partition's built tree gives group clock figures that meet their
 # targets, so a delay buffer on one of its leaves, or a tightened target,
-# must turn that line over.
+# must turn that line over. The partition windows are judged on the late
+# arrival, so a far lower early derate must leave them met in a window
+# above the early figures, and a window narrower than the tree's own skew
+# must turn them over.
 CLOCK_CASES := $(TIMING)/clock_cases
+DEV_TOP     := $(TIMING)/dev/thrasher_ed_place.v
+DEV_BLOCK   := $(TIMING)/dev/lane_group_cts.v
 clock_line   = grep -E "^grp0_clk +group 0 registers .* $(1)$$" $(2)
 
-clock-report-selftest: $(TIMING)/dev/thrasher_ed_place.v $(TIMING)/dev/lane_group_cts.v
+# $(1) case, $(2) mode, $(3) top netlist, $(4) partition netlist, $(5) extra
+# environment, $(6) test of the exit code
+clock_case   = mkdir -p $(CLOCK_CASES)/$(1); \
+               env $(TIMING_ENV) $(DEV_ENV) MODE=$(2) CORNER=SS OUT_DIR=$(CLOCK_CASES)/$(1) \
+                   TOP_NETLIST=$(3) BLOCK_NETLIST=$(4) $(5) \
+                   $(STA) tests/clock_report.tcl > $(CLOCK_CASES)/$(1).log 2>&1; test $$? $(6)
+
+# $(1) case, $(2) awk condition: partition rows that meet it
+clock_trees  = $$(awk -F, '$$4 ~ /own tree$$/ && $(2)' $(CLOCK_CASES)/$(1)/fast_ss.csv | wc -l)
+
+clock-report-selftest: $(DEV_TOP) $(DEV_BLOCK)
 	rm -rf $(CLOCK_CASES)
 	mkdir -p $(CLOCK_CASES)
-	tclsh tests/cases/clock_delay_buffer.tcl $(TIMING)/dev/lane_group_cts.v $(CLOCK_CASES)/lane_group_delay.v
-	env $(TIMING_ENV) $(DEV_ENV) MODE=fast CORNER=SS OUT_DIR=$(CLOCK_CASES) \
-	    TOP_NETLIST=$(TIMING)/dev/thrasher_ed_place.v BLOCK_NETLIST=$(TIMING)/dev/lane_group_cts.v \
-	    $(STA) tests/clock_report.tcl > $(CLOCK_CASES)/reference.log 2>&1; test $$? -le 1
+	tclsh tests/cases/clock_delay_buffer.tcl $(DEV_BLOCK) $(CLOCK_CASES)/lane_group_delay.v
+	$(call clock_case,reference,fast,$(DEV_TOP),$(DEV_BLOCK),,-le 1)
 	$(call clock_line,met,$(CLOCK_CASES)/reference.log)
-	env $(TIMING_ENV) $(DEV_ENV) MODE=fast CORNER=SS OUT_DIR=$(CLOCK_CASES) \
-	    TOP_NETLIST=$(TIMING)/dev/thrasher_ed_place.v BLOCK_NETLIST=$(CLOCK_CASES)/lane_group_delay.v \
-	    $(STA) tests/clock_report.tcl > $(CLOCK_CASES)/delay_buffer.log 2>&1; test $$? -eq 1
+	$(call clock_case,delay_buffer,fast,$(DEV_TOP),$(CLOCK_CASES)/lane_group_delay.v,,-eq 1)
 	$(call clock_line,over,$(CLOCK_CASES)/delay_buffer.log)
-	env $(TIMING_ENV) $(DEV_ENV) MODE=fast CORNER=SS OUT_DIR=$(CLOCK_CASES) \
-	    TOP_NETLIST=$(TIMING)/dev/thrasher_ed_place.v BLOCK_NETLIST=$(TIMING)/dev/lane_group_cts.v \
-	    CLOCK_TARGETS=tests/cases/clock_targets_tight.tcl \
-	    $(STA) tests/clock_report.tcl > $(CLOCK_CASES)/tight_targets.log 2>&1; test $$? -eq 1
+	$(call clock_case,tight_targets,fast,$(DEV_TOP),$(DEV_BLOCK),CLOCK_TARGETS=tests/cases/clock_targets_tight.tcl,-eq 1)
 	$(call clock_line,over,$(CLOCK_CASES)/tight_targets.log)
+	$(call clock_case,early_derate,fast,$(DEV_TOP),$(DEV_BLOCK),\
+	    MODE_SDC=tests/cases/clock_early_derate.sdc CLOCK_TARGETS=tests/cases/clock_targets_wide_window.tcl,-le 1)
+	test $(call clock_trees,early_derate,$$13 == "met" && $$7 < 50) -eq 4
+	$(call clock_case,tight_window,fast,$(DEV_TOP),$(DEV_BLOCK),CLOCK_TARGETS=tests/cases/clock_targets_tight_window.tcl,-eq 1)
+	test $(call clock_trees,tight_window,$$13 == "over") -eq 4
 	@echo "clock-report-selftest: delay buffer and tightened targets each turn grp0_clk over"
+	@echo "clock-report-selftest: partition windows stay met under a low early derate and fail when tightened"

@@ -135,6 +135,10 @@ proc without {names removed} {
 set rows {}
 set failures 0
 
+proc figure {value} {
+    return [expr {$value eq "" ? "-" : [format %.1f $value]}]
+}
+
 proc measure {clock label source names limits} {
     global rows failures
     set start_late  [arrival $source max]
@@ -148,39 +152,49 @@ proc measure {clock label source names limits} {
     }
     set count [llength $names]
 
+    set early_min ""
+    set late_min  ""
+    set late_max  ""
+    set skew      ""
     if {!$count || $start_late eq "" || "" in $late || "" in $early} {
-        set figures [list $count - - -]
         set status missing
     } else {
-        set insertion_max [expr {[tcl::mathfunc::max {*}$late] - $start_late}]
-        set insertion_min [expr {[tcl::mathfunc::min {*}$early] - $start_early}]
-        set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
-        set figures [list $count [format %.1f $insertion_min] [format %.1f $insertion_max] [format %.1f $skew]]
+        set early_min [expr {[tcl::mathfunc::min {*}$early] - $start_early}]
+        set late_min  [expr {[tcl::mathfunc::min {*}$late] - $start_late}]
+        set late_max  [expr {[tcl::mathfunc::max {*}$late] - $start_late}]
+        set skew      [expr {$late_max - $late_min}]
         set status met
         dict for {kind limit} $limits {
             switch $kind {
-                skew          { set over [expr {$skew > $limit}] }
-                insertion     { set over [expr {$insertion_max > $limit}] }
-                insertion_min { set over [expr {$insertion_min < $limit}] }
-                default       { error "unknown limit $kind" }
+                skew      { set over [expr {$skew > $limit}] }
+                insertion { set over [expr {$late_max > $limit}] }
+                window    { set over [expr {$late_min < [lindex $limit 0] || $late_max > [lindex $limit 1]}] }
+                default   { error "unknown limit $kind" }
             }
             if {$over} {
                 set status over
             }
         }
     }
-    if {$status ne "met" && [dict size $limits]} {
+    if {$status in {over missing}} {
         incr failures
     }
-    if {![dict size $limits]} {
+    if {![dict size $limits] && $status eq "met"} {
         set status report
     }
 
-    set limit_text {}
+    set insertion_target -
+    set skew_target -
     dict for {kind limit} $limits {
-        lappend limit_text "$kind [format %g $limit]"
+        switch $kind {
+            skew      { set skew_target [format %g $limit] }
+            insertion { set insertion_target [format %g $limit] }
+            window    { set insertion_target "[format %g [lindex $limit 0]] to [format %g [lindex $limit 1]]" }
+        }
     }
-    lappend rows [list $clock $label [get_full_name $source] {*}$figures [join $limit_text "; "] $status]
+    lappend rows [list $clock $label [get_full_name $source] $count \
+        [figure $early_min] [figure $late_min] [figure $late_max] [figure $skew] \
+        $insertion_target $skew_target $status]
 }
 
 set core_port_pin [sta::find_pin $core_port]
@@ -224,9 +238,12 @@ measure axi_clk_out "axi_clk_out pin" $core_port_pin [list axi_clk_out] \
 
 # Partition core_clk trees
 # The partition's insertion starts at the earliest leaf pin on its core_clk
-# port net, the input of its own tree.
-set window_low  [expr {$target(partition_nominal) - $target(partition_window)}]
-set window_high [expr {$target(partition_nominal) + $target(partition_window)}]
+# port net, the input of its own tree. The window is judged on the late
+# arrival, the one that the top's balancing adds the planned insertion to.
+# The early figure carries the 5% early derate on top of the nominal tree
+# and is only reported.
+set window [list [expr {$target(partition_nominal) - $target(partition_window)}] \
+                 [expr {$target(partition_nominal) + $target(partition_window)}]]
 foreach partition $partitions {
     set entry ""
     foreach pin [get_pins -quiet -of_objects [get_nets $partition/core_clk]] {
@@ -241,15 +258,15 @@ foreach partition $partitions {
     if {$entry eq ""} {
         give_up "no leaf pin on $partition/core_clk"
     }
-    set limits [expr {$corner eq "SS" ? [dict create insertion $window_high insertion_min $window_low] : {}}]
+    set limits [expr {$corner eq "SS" ? [dict create window $window] : {}}]
     measure $core_clock "$partition own tree" $entry [inside $partition $core_sinks] $limits
 }
 
 # =============================================================================
 # Table
 # =============================================================================
-set header {clock sinks source count insertion_min_ps insertion_max_ps skew_ps limits status}
-set format "%-12s %-26s %-28s %6s %9s %9s %8s  %-28s %s"
+set header {clock sinks source count early_ps late_min_ps late_max_ps skew_ps insertion_target skew_target result}
+set format "%-12s %-26s %-34s %6s %8s %11s %11s %7s  %-16s %-11s %s"
 puts "clock_report: $mode $corner"
 puts [format $format {*}$header]
 foreach row $rows {
