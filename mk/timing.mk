@@ -89,13 +89,26 @@ endef
 
 FLAT_HEADER  := mode,corner,setup_ns,hold_ns,setup_tns_ns,failing_endpoints,parasitics,clocks,scan_d_hold_ns,scan_d_failing
 CLOCK_HEADER := mode,corner,clock,sinks,source,count,early_ps,late_min_ps,late_max_ps,skew_ps,insertion_target,skew_target,result
+SLEW_HEADER  := mode,corner,clock_pins,worst_ps,worst_pin,worst_sink_ps,worst_sink_pin,limit,pins_over,result
+
+# Run named in the generated table, such as CLOCK_RUN="run 21"
+CLOCK_RUN ?=
 
 flat-timing:
 	$(call timing_runs,tests/flat_timing.tcl,$(TIMING)/flat,$(FLAT_RUNS),)
 	$(call timing_summary,$(TIMING)/flat,$(FLAT_RUNS),$(FLAT_HEADER),$(TIMING)/flat_summary.csv)
 
+# The slew rows and the table are written before the summary, which fails
+# on any miss.
 clock-report:
 	$(call timing_runs,tests/clock_report.tcl,$(TIMING)/clock,$(CLOCK_RUNS),)
+	echo '$(SLEW_HEADER)' > $(TIMING)/clock_slew.csv
+	for run in $(CLOCK_RUNS); do \
+	    tag=$$(echo $$run | tr ':' '_' | tr A-Z a-z); \
+	    cat $(TIMING)/clock/$${tag}_slew.csv 2>/dev/null || echo "$$(echo $$run | tr ':' ','),not_run"; \
+	done >> $(TIMING)/clock_slew.csv
+	column -t -s, $(TIMING)/clock_slew.csv
+	env $(TIMING_ENV) CLOCK_RUN="$(CLOCK_RUN)" tclsh tests/clock_table.tcl $(TIMING)/clock $(TIMING)/clock_report.rst $(CLOCK_RUNS)
 	$(call timing_summary,$(TIMING)/clock,$(CLOCK_RUNS),$(CLOCK_HEADER),$(TIMING)/clock_summary.csv)
 
 # =============================================================================
@@ -150,7 +163,7 @@ flat-timing-selftest: $(TIMING)/dev/thrasher_ed_place.v $(TIMING)/dev/lane_group
 # must turn that line over. The partition windows are judged on the late
 # arrival, so a far lower early derate must leave them met in a window
 # above the early figures, and a window narrower than the tree's own skew
-# must turn them over.
+# must turn them over. A clock-path slew limit in the SDC must fail.
 CLOCK_CASES := $(TIMING)/clock_cases
 DEV_TOP     := $(TIMING)/dev/thrasher_ed_place.v
 DEV_BLOCK   := $(TIMING)/dev/lane_group_cts.v
@@ -172,6 +185,7 @@ clock-report-selftest: $(DEV_TOP) $(DEV_BLOCK)
 	tclsh tests/cases/clock_delay_buffer.tcl $(DEV_BLOCK) $(CLOCK_CASES)/lane_group_delay.v
 	$(call clock_case,reference,fast,$(DEV_TOP),$(DEV_BLOCK),,-le 1)
 	$(call clock_line,met,$(CLOCK_CASES)/reference.log)
+	grep -q "^clock_report: fast SS slew .* limit none in the SDC  report$$" $(CLOCK_CASES)/reference.log
 	$(call clock_case,delay_buffer,fast,$(DEV_TOP),$(CLOCK_CASES)/lane_group_delay.v,,-eq 1)
 	$(call clock_line,over,$(CLOCK_CASES)/delay_buffer.log)
 	$(call clock_case,tight_targets,fast,$(DEV_TOP),$(DEV_BLOCK),CLOCK_TARGETS=tests/cases/clock_targets_tight.tcl,-eq 1)
@@ -181,5 +195,8 @@ clock-report-selftest: $(DEV_TOP) $(DEV_BLOCK)
 	test $(call clock_trees,early_derate,$$13 == "met" && $$7 < 50) -eq 4
 	$(call clock_case,tight_window,fast,$(DEV_TOP),$(DEV_BLOCK),CLOCK_TARGETS=tests/cases/clock_targets_tight_window.tcl,-eq 1)
 	test $(call clock_trees,tight_window,$$13 == "over") -eq 4
+	$(call clock_case,slew_limit,fast,$(DEV_TOP),$(DEV_BLOCK),MODE_SDC=tests/cases/clock_slew_limit.sdc,-eq 1)
+	grep -Eq "^clock_report: fast SS [1-9][0-9]* clock pins over their slew limit" $(CLOCK_CASES)/slew_limit.log
 	@echo "clock-report-selftest: delay buffer and tightened targets each turn grp0_clk over"
 	@echo "clock-report-selftest: partition windows stay met under a low early derate and fail when tightened"
+	@echo "clock-report-selftest: a clock-path slew limit fails"

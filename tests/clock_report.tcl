@@ -1,11 +1,29 @@
 # =============================================================================
 # clock_report.tcl
-# Clock insertion and skew across the hierarchy
+# Clock insertion, skew and slew across the hierarchy
 # =============================================================================
 
 # Clock figures need propagated clocks, even on a placed netlist.
 set ::env(CLOCK_TREE_BUILT) 1
 set load_only 1
+
+# Clock-path slew limits
+# Every clock-path limit that the SDC sets, with -clock_path or on a clock
+# alone, reaches sta through this command, so it is recorded on its way.
+set clock_slew_limits [dict create]
+rename ::sta::set_slew_limit_clk ::sta::set_slew_limit_clk_from_sdc
+proc ::sta::set_slew_limit_clk {args} {
+    lassign $args clock rise_fall path_type min_max slew
+    if {$path_type eq "clk" && $min_max eq "max"} {
+        set name  [sta::get_name $clock]
+        set limit [sta::time_sta_ui $slew]
+        if {![dict exists $::clock_slew_limits $name] || $limit < [dict get $::clock_slew_limits $name]} {
+            dict set ::clock_slew_limits $name $limit
+        }
+    }
+    ::sta::set_slew_limit_clk_from_sdc {*}$args
+}
+
 source tests/flat_timing.tcl
 
 # =============================================================================
@@ -47,6 +65,10 @@ proc arrival {pin side} {
     return $time
 }
 
+proc clock_names {pin} {
+    return [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+
 set sinks {}
 set mixed {}
 foreach pin [all_registers -clock_pins] {
@@ -54,10 +76,7 @@ foreach pin [all_registers -clock_pins] {
     if {[string match ICG* $cell]} {
         continue
     }
-    set clocks {}
-    foreach clock [get_property $pin clocks] {
-        lappend clocks [get_name $clock]
-    }
+    set clocks [clock_names $pin]
     if {[llength $clocks] > 1} {
         lappend mixed "[get_full_name $pin] ([join $clocks {, }])"
     }
@@ -236,6 +255,10 @@ measure [expr {$mode eq "shift" ? "scan_clk" : "axi_clk"}] "AXI registers" $core
 measure axi_clk_out "axi_clk_out pin" $core_port_pin [list axi_clk_out] \
     [dict create insertion $target(axi_insertion)]
 
+if {$mode eq "shift"} {
+    measure scan_clk "all domains" $core_port_pin [without $all_sinks [list $divider/CLK]] {}
+}
+
 # Partition core_clk trees
 # The partition's insertion starts at the earliest leaf pin on its core_clk
 # port net, the input of its own tree. The window is judged on the late
@@ -263,6 +286,93 @@ foreach partition $partitions {
 }
 
 # =============================================================================
+# Clock slew
+# =============================================================================
+# Every pin that carries a clock in this mode, from each clock's source
+# through buffers, gates and muxes to the register and macro clock pins and
+# the forwarded clock's port. A branch that case analysis stops carries no
+# clock and is left out.
+set tree_pins {}
+set queue {}
+foreach clock [all_clocks] {
+    lappend queue {*}[get_property $clock sources]
+}
+array set visited {}
+while {[llength $queue]} {
+    set pin [lindex $queue end]
+    set queue [lreplace $queue end end]
+    set name [get_full_name $pin]
+    if {[info exists visited($name)]} {
+        continue
+    }
+    set visited($name) 1
+    if {![llength [get_property $pin clocks]]} {
+        continue
+    }
+    lappend tree_pins $pin
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            if {[$edge role] in {wire combinational}} {
+                lappend queue [$edge to_pin]
+            }
+        }
+        $edges finish
+    }
+}
+if {![llength $tree_pins]} {
+    give_up "no pin carries a clock"
+}
+
+set slew(tree)      ""
+set slew(tree_pin)  -
+set slew(sink)      ""
+set slew(sink_pin)  -
+set slew_over       {}
+foreach pin $tree_pins {
+    set name [get_full_name $pin]
+    set value ""
+    foreach edge {rise fall} {
+        set edge_slew [get_property $pin slew_max_$edge]
+        if {$edge_slew ne "" && ($value eq "" || $edge_slew > $value)} {
+            set value $edge_slew
+        }
+    }
+    if {$value eq ""} {
+        give_up "no slew at clock pin $name"
+    }
+    set kind [expr {[dict exists $sinks $name] ? "sink" : "tree"}]
+    foreach group [lsort -unique [list tree $kind]] {
+        if {$slew($group) eq "" || $value > $slew($group)} {
+            set slew($group) $value
+            set slew(${group}_pin) $name
+        }
+    }
+    foreach clock [clock_names $pin] {
+        if {[dict exists $clock_slew_limits $clock] && $value > [dict get $clock_slew_limits $clock]} {
+            lappend slew_over [list $value $name $clock]
+        }
+    }
+}
+
+if {[dict size $clock_slew_limits]} {
+    set limit_text [join [lmap {clock limit} $clock_slew_limits {format "%s %g" $clock $limit}] "; "]
+} else {
+    set limit_text "none in the SDC"
+}
+set slew_status [expr {[llength $slew_over] ? "over" : ([dict size $clock_slew_limits] ? "met" : "report")}]
+set pins_over [llength [lsort -unique [lmap entry $slew_over {lindex $entry 1}]]]
+if {$pins_over} {
+    incr failures
+    puts "clock_report: $mode $corner $pins_over clock pins over their slew limit, worst:"
+    foreach entry [lrange [lsort -real -decreasing -index 0 $slew_over] 0 9] {
+        lassign $entry value name clock
+        puts [format "clock_report:   %8.1f ps  %s (%s, limit %g)" $value $name $clock [dict get $clock_slew_limits $clock]]
+    }
+}
+
+# =============================================================================
 # Table
 # =============================================================================
 set header {clock sinks source count early_ps late_min_ps late_max_ps skew_ps insertion_target skew_target result}
@@ -272,11 +382,18 @@ puts [format $format {*}$header]
 foreach row $rows {
     puts [format $format {*}$row]
 }
+puts [format "clock_report: %s %s slew over %d clock pins  worst %.1f ps at %s  worst register or macro clock pin %.1f ps at %s  limit %s  %s" \
+    $mode $corner [llength $tree_pins] $slew(tree) $slew(tree_pin) $slew(sink) $slew(sink_pin) $limit_text $slew_status]
 
 set file [open $out_dir/$tag.csv w]
 foreach row $rows {
     puts $file [join [concat $mode $corner $row] ,]
 }
+close $file
+
+set file [open $out_dir/${tag}_slew.csv w]
+puts $file [join [list $mode $corner [llength $tree_pins] [figure $slew(tree)] $slew(tree_pin) \
+    [figure $slew(sink)] $slew(sink_pin) $limit_text $pins_over $slew_status] ,]
 close $file
 
 if {$failures} {
