@@ -163,7 +163,11 @@ flat-timing-selftest: $(TIMING)/dev/thrasher_ed_place.v $(TIMING)/dev/lane_group
 # must turn that line over. The partition windows are judged on the late
 # arrival, so a far lower early derate must leave them met in a window
 # above the early figures, and a window narrower than the tree's own skew
-# must turn them over. A clock-path slew limit in the SDC must fail.
+# must turn them over. A clock-path slew limit in the SDC must fail, and so
+# must an AXI register below the gate that axi_clk does not reach. With
+# the AXI gate and a renamed divider on the core_clk root the sink counts
+# must stay those of the reference in fast and shift, and with the gate on
+# the clk_a pin the AXI sinks must fail in shift for want of scan_clk.
 CLOCK_CASES := $(TIMING)/clock_cases
 DEV_TOP     := $(TIMING)/dev/thrasher_ed_place.v
 DEV_BLOCK   := $(TIMING)/dev/lane_group_cts.v
@@ -176,6 +180,9 @@ clock_case   = mkdir -p $(CLOCK_CASES)/$(1); \
                    TOP_NETLIST=$(3) BLOCK_NETLIST=$(4) $(5) \
                    $(STA) tests/clock_report.tcl > $(CLOCK_CASES)/$(1).log 2>&1; test $$? $(6)
 
+# $(1) case, $(2) mode, $(3) row: that row's sink count
+clock_count  = "$$(awk -F, -v row="$(3)" '$$4 == row {print $$6}' $(CLOCK_CASES)/$(1)/$(2)_ss.csv)"
+
 # $(1) case, $(2) awk condition: partition rows that meet it
 clock_trees  = $$(awk -F, '$$4 ~ /own tree$$/ && $(2)' $(CLOCK_CASES)/$(1)/fast_ss.csv | wc -l)
 
@@ -183,6 +190,8 @@ clock-report-selftest: $(DEV_TOP) $(DEV_BLOCK)
 	rm -rf $(CLOCK_CASES)
 	mkdir -p $(CLOCK_CASES)
 	tclsh tests/cases/clock_delay_buffer.tcl $(DEV_BLOCK) $(CLOCK_CASES)/lane_group_delay.v
+	tclsh tests/cases/clock_axi_root.tcl $(DEV_TOP) $(CLOCK_CASES)/thrasher_ed_root.v root
+	tclsh tests/cases/clock_axi_root.tcl $(DEV_TOP) $(CLOCK_CASES)/thrasher_ed_pll.v pll
 	$(call clock_case,reference,fast,$(DEV_TOP),$(DEV_BLOCK),,-le 1)
 	$(call clock_line,met,$(CLOCK_CASES)/reference.log)
 	grep -q "^clock_report: fast SS slew .* limit none in the SDC  report$$" $(CLOCK_CASES)/reference.log
@@ -197,6 +206,22 @@ clock-report-selftest: $(DEV_TOP) $(DEV_BLOCK)
 	test $(call clock_trees,tight_window,$$13 == "over") -eq 4
 	$(call clock_case,slew_limit,fast,$(DEV_TOP),$(DEV_BLOCK),MODE_SDC=tests/cases/clock_slew_limit.sdc,-eq 1)
 	grep -Eq "^clock_report: fast SS [1-9][0-9]* clock pins over their slew limit" $(CLOCK_CASES)/slew_limit.log
+	$(call clock_case,axi_stopped,fast,$(DEV_TOP),$(DEV_BLOCK),MODE_SDC=tests/cases/clock_axi_stopped.sdc,-eq 2)
+	grep -Eq "^flat_timing: axi_clk reaches [0-9]+ sinks and the AXI gate feeds [0-9]+: 1 below the gate alone" \
+	    $(CLOCK_CASES)/axi_stopped.log
+	$(call clock_case,reference_shift,shift,$(DEV_TOP),$(DEV_BLOCK),,-le 1)
+	for mode in fast shift; do \
+	    case=$$(test $$mode = fast && echo reference || echo reference_shift); \
+	    $(call clock_case,root_$$mode,$$mode,$(CLOCK_CASES)/thrasher_ed_root.v,$(DEV_BLOCK),,-le 1) || exit 1; \
+	    grep -q "^clock_report: AXI divider u_axi_clock.divider_moved_reg/CLK$$" $(CLOCK_CASES)/root_$$mode.log || exit 1; \
+	    for row in "every register and macro" "AXI registers" "AXI divider"; do \
+	        count=$(call clock_count,root_$$mode,$${mode},$$row); \
+	        test -n "$$count" && test "$$count" = $(call clock_count,$$case,$${mode},$$row) || exit 1; \
+	    done; \
+	done
+	$(call clock_case,pll_shift,shift,$(CLOCK_CASES)/thrasher_ed_pll.v,$(DEV_BLOCK),,-eq 1)
+	grep -Eq "^clock_report: [1-9][0-9]* of the AXI registers do not carry scan_clk" $(CLOCK_CASES)/pll_shift.log
 	@echo "clock-report-selftest: delay buffer and tightened targets each turn grp0_clk over"
 	@echo "clock-report-selftest: partition windows stay met under a low early derate and fail when tightened"
-	@echo "clock-report-selftest: a clock-path slew limit fails"
+	@echo "clock-report-selftest: a clock-path slew limit and a held AXI register clock each fail"
+	@echo "clock-report-selftest: AXI gate and renamed divider on the root keep every count, and the gate on clk_a fails in shift"

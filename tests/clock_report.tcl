@@ -45,18 +45,17 @@ if {[info exists ::env(CLOCK_TARGETS)] && $::env(CLOCK_TARGETS) ne ""} {
 }
 
 set axi_gate     u_axi_clock.u_gate.u_icg
-set divider      u_axi_clock.divider_reg
 set group_mux    u_group_clock_mux.u_mux
 set source_ports [dict create fast clk_a slow clk_b shift scan_clk]
 set core_clock   [expr {$mode eq "shift" ? "scan_clk" : "core_clk"}]
+set axi_clock    [expr {$mode eq "shift" ? "scan_clk" : "axi_clk"}]
 set core_port    [dict get $source_ports $mode]
 
 # =============================================================================
 # Sinks
 # =============================================================================
 # Every register and macro clock pin is a sink. Clock gates pass the clock
-# on and are no sinks. The divider register only drives the AXI gate's
-# enable, so it is left out of core_clk skew.
+# on and are no sinks.
 proc arrival {pin side} {
     set time [get_property $pin arrival_${side}_rise]
     if {$time eq "" || abs($time) > 1e6} {
@@ -145,12 +144,37 @@ proc without {names removed} {
     return $kept
 }
 
+# AXI clock divider
+# The divider only drives the AXI gate's enable and is clocked beside the
+# gate, ahead of the balanced tree, so it is left out of core_clk skew. It
+# is found from the gate's enable rather than by name, because a renamed
+# divider would otherwise slip into the skew unnoticed.
+if {![llength [get_pins -quiet $axi_gate/ENA]]} {
+    give_up "no AXI clock gate $axi_gate"
+}
+set divider_pins {}
+foreach pin [get_fanin -to [get_pins $axi_gate/ENA] -startpoints_only -flat -trace_arcs all] {
+    if {[dict exists $sinks [get_full_name $pin]]} {
+        lappend divider_pins [get_full_name $pin]
+    }
+}
+if {[llength $divider_pins] != 1} {
+    give_up "the AXI gate's enable comes from [llength $divider_pins] registers ([join $divider_pins {, }]), where one divider is expected"
+}
+set divider_pin [lindex $divider_pins 0]
+if {$core_clock ni [dict get $sinks $divider_pin]} {
+    give_up "AXI divider $divider_pin is not clocked by $core_clock"
+}
+puts "clock_report: AXI divider $divider_pin"
+
 # =============================================================================
 # Measurement
 # =============================================================================
 # Insertion counts from the late (or early) arrival of the rising edge at the
 # source pin to the late (or early) arrival at each sink. Skew is the spread
-# of late arrivals, so the OCV derate does not count into it.
+# of late arrivals, so the OCV derate does not count into it. Every sink must
+# carry the clock of its row, since its arrival would otherwise be that of
+# another clock.
 set rows {}
 set failures 0
 
@@ -164,8 +188,12 @@ proc measure {clock label source names limits} {
     set start_early [arrival $source min]
     set late  {}
     set early {}
+    set foreign {}
     foreach name $names {
         set pin [sta::find_pin $name]
+        if {$clock ni [clock_names $pin]} {
+            lappend foreign $name
+        }
         lappend late  [arrival $pin max]
         lappend early [arrival $pin min]
     }
@@ -175,7 +203,10 @@ proc measure {clock label source names limits} {
     set late_min  ""
     set late_max  ""
     set skew      ""
-    if {!$count || $start_late eq "" || "" in $late || "" in $early} {
+    if {[llength $foreign]} {
+        puts "clock_report: [llength $foreign] of the $label do not carry $clock, such as [lrange $foreign 0 2]"
+        set status missing
+    } elseif {!$count || $start_late eq "" || "" in $late || "" in $early} {
         set status missing
     } else {
         set early_min [expr {[tcl::mathfunc::min {*}$early] - $start_early}]
@@ -219,18 +250,30 @@ proc measure {clock label source names limits} {
 set core_port_pin [sta::find_pin $core_port]
 set all_sinks     [clock_sinks $core_clock]
 
-# Functional clocks
+# Sinks by clock domain
+# In shift scan_clk clocks every domain, and the domains are told apart by
+# the tree pins that feed them. In the rate modes the AXI registers found
+# below the gate must be exactly those of axi_clk.
+set axi_sinks [fanout_sinks [get_pins $axi_gate/GCLK]]
 if {$mode ne "shift"} {
-    set axi_sinks  [clock_sinks axi_clk]
-    set core_sinks [without $all_sinks [list $divider/CLK]]
+    set by_clock  [lsort [clock_sinks axi_clk]]
+    set by_gate   [lsort $axi_sinks]
+    if {$by_clock ne $by_gate} {
+        set apart {}
+        foreach names [list [without $by_clock $by_gate] [without $by_gate $by_clock]] \
+                where {"on axi_clk alone" "below the gate alone"} {
+            if {[llength $names]} {
+                lappend apart "[llength $names] $where, such as [lrange $names 0 2]"
+            }
+        }
+        give_up "axi_clk reaches [llength $by_clock] sinks and the AXI gate feeds [llength $by_gate]: [join $apart {; }]"
+    }
+    set core_sinks [without $all_sinks [list $divider_pin]]
     foreach group {0 1 2 3} {
         set group_sinks($group) [clock_sinks grp${group}_clk]
     }
 } else {
-    # In shift scan_clk clocks every domain. The domains are told apart by
-    # the tree pins that feed them.
-    set axi_sinks [fanout_sinks [get_pins $axi_gate/GCLK]]
-    set excluded  [concat $axi_sinks [list $divider/CLK]]
+    set excluded  [concat $axi_sinks [list $divider_pin]]
     foreach group {0 1 2 3} {
         set group_sinks($group) [fanout_sinks [get_pins u_group$group/$group_mux/Y]]
         set excluded [concat $excluded $group_sinks($group)]
@@ -238,6 +281,7 @@ if {$mode ne "shift"} {
     set core_sinks [without $all_sinks $excluded]
 }
 
+# Core, group and AXI clocks
 measure $core_clock "every register and macro" $core_port_pin $core_sinks \
     [dict create skew $target(core_skew) insertion $target(core_insertion)]
 
@@ -250,13 +294,14 @@ foreach group {0 1 2 3} {
     }
 }
 
-measure [expr {$mode eq "shift" ? "scan_clk" : "axi_clk"}] "AXI registers" $core_port_pin $axi_sinks \
+measure $axi_clock "AXI registers" $core_port_pin $axi_sinks \
     [dict create insertion $target(axi_insertion)]
 measure axi_clk_out "axi_clk_out pin" $core_port_pin [list axi_clk_out] \
     [dict create insertion $target(axi_insertion)]
+measure $core_clock "AXI divider" $core_port_pin [list $divider_pin] {}
 
 if {$mode eq "shift"} {
-    measure scan_clk "all domains" $core_port_pin [without $all_sinks [list $divider/CLK]] {}
+    measure scan_clk "all domains" $core_port_pin [without $all_sinks [list $divider_pin]] {}
 }
 
 # Partition core_clk trees

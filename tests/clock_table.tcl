@@ -153,7 +153,7 @@ lappend text [paragraph "$source_text, timed in sta with 5% OCV on the netlists\
     Insertion runs from the clock's pin to the latest late arrival at a sink,\
     and skew is the spread of the late arrivals, both in ps. Clock gates pass\
     the clock on and are no sinks. The AXI divider clocks the gate's enable\
-    and is no core_clk sink."]
+    and is left out of every other row."]
 lappend text ""
 lappend text ""
 lappend text [heading "1. Clock trees" =]
