@@ -458,8 +458,11 @@ Clock               Insertion (ps)  Skew (ps)   Measured from and to
 ==================  ==============  ==========  =================================
 
 The partition's own ``core_clk`` tree is built to a fixed insertion of 110 ps
-within 15 ps, so its sinks lie between 95 and 125 ps after its pin. The top's
-tree delivers each partition's ``core_clk`` pin 110 ps earlier than its own
+within 15 ps, so its sinks lie between 95 and 125 ps after its pin. The window
+is judged at SS on the late arrival, which the top's balancing also uses at
+each partition pin. The early arrival carries the 5% early derate on top of
+the nominal tree and is only reported. The top's tree
+delivers each partition's ``core_clk`` pin 110 ps earlier than its own
 registers. Two budgets follow for the top. The skew of the top's own sinks
 and of the partition pins plus 110 ps must stay within 70 ps, leaving 30 ps
 for the spread inside the partitions. A partition's ``core_clk`` pin must be

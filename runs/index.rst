@@ -95,3 +95,7 @@ of every mode and corner, here in ``shift`` at FF. Run 22 is the
 partition's sign-off run with ``--record`` at 8948aab, on run 20's
 partition as built in run 17's build, with the testbench that holds group
 clocks (SIGNOFF PASS).
+
+The clock figures of run 21 stand in the "Thrasher-ED Clock Report" in this
+folder, which ``make clock-report CLOCK_RUN="run 21"`` generated on run 21's
+final netlists and hand-off SPEF at commit f9d296b.

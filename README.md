@@ -35,8 +35,8 @@ sign-off gives the deskew memories is over six times the specification's
 assumption, and at the specification's power the top drops 1.4% (`make
 ir-final`), so the locked limit misstates the specification here. The
 project's own checks leave the `axi_clk` insertion over its target, the
-early end of the partitions' own trees under theirs, and one RTL cover
-unreached.
+late window of `u_group1`'s own tree 0.14 ps under its low end, and one
+RTL cover unreached.
 Every miss stands in `signoff/pending` with its figure.
 
 The top of run 21 was built by the steps of `make signoff-thrasher_ed`
@@ -72,7 +72,7 @@ the same worst setup and hold as the sign-off run.
 | Throughput, SLOW | 412.5 Gb/s | 512 bits a cycle, 412.5 Gb/s | sign-off bench run `slow` |
 | Live rate switches | 100, no `core_clk` phase under 444 ps, counts intact | 100, shortest `axi_clk_out` high phase 444.4 ps, counts intact | bench run `switch` |
 | `core_clk` skew and insertion | 100 ps, 590 ps | 71.3 ps, 566.8 ps from `clk_a` and 562.2 ps from `clk_b` at SS, with OCV derates | run 21, `make clock-report` |
-| Partition's own `core_clk` insertion | 110 ps within 15 ps | 81.9 to 110.9 ps at SS | run 21, `make clock-report` |
+| Partition's own `core_clk` insertion | 110 ps within 15 ps, late arrival at SS | 94.9 to 110.9 ps (`u_group1` 94.9 to 100.1 ps); early arrival from 81.9 ps, reported only | run 21, `make clock-report` |
 | `grp_clk` skew and insertion | 80 ps, 300 ps | 22.8 ps, 244.4 ps at SS | run 21, `make clock-report` |
 | `axi_clk` insertion | 420 ps | 534.6 ps at SS in `fast` | run 21, `make clock-report` |
 | Partition utilization | 58% | 60.0% of the core in cells, 60.6% with taps | run 21, `make targets` and sign-off |
@@ -169,7 +169,7 @@ the machine's memory, as happened to run 11.
 | `make four-state` | the top's RTL in Icarus from unknown registers, every control output known after reset |
 | `make targets` | partition utilization, channels between partitions and the SLVT share |
 | `make flat-timing` | both levels' final netlists in `sta`, each copy's SPEF by its path, every mode and corner |
-| `make clock-report` | skew and insertion of every clock across the hierarchy, per mode and corner |
+| `make clock-report` | insertion, skew and clock slew of every clock across the hierarchy, per mode and corner, also as a table in reStructuredText (`CLOCK_RUN="run N"` names the run) |
 | `make ir-floorplan` | the top grid's drop from the bump array with the macro powers and an estimated cell power |
 | `make ir-final` | the routed top's drop with the sign-off run's cell powers and each memory at the specification's power (`MACRO_POWER=liberty` counts the memories as sign-off does) |
 | `make bumps` | the bump feed points of the top, written to `signoff/thrasher_ed.power.toml` |
