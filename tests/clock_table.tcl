@@ -26,6 +26,7 @@ foreach run $runs {
     lassign [split $run :] mode corner
     if {$mode ni $modes} {
         lappend modes $mode
+        set row_order($mode) {}
     }
     set tag ${mode}_[string tolower $corner]
     set done($mode,$corner) 0
@@ -42,7 +43,7 @@ foreach run $runs {
         }
         lassign $fields - - clock sinks source count early late_min late_max skew insertion_target skew_target result
         set key [list $mode $clock $sinks]
-        if {![info exists row_order($mode)] || $key ni $row_order($mode)} {
+        if {$key ni $row_order($mode)} {
             lappend row_order($mode) $key
         }
         set row($key,$corner) [dict create source $source count $count early $early late_min $late_min late_max $late_max \
@@ -118,6 +119,7 @@ proc heading {text mark} {
 
 # Worst result of a row over the corners
 proc verdict {results} {
+    set misses {}
     foreach result {missing over not_run} {
         set corners {}
         foreach {corner value} $results {
@@ -126,8 +128,11 @@ proc verdict {results} {
             }
         }
         if {[llength $corners]} {
-            return "[string map {_ " "} $result] at [join $corners {, }]"
+            lappend misses "[string map {_ " "} $result] at [join $corners {, }]"
         }
+    }
+    if {[llength $misses]} {
+        return [join $misses "; "]
     }
     if {"met" in [dict values $results]} {
         return met
@@ -164,6 +169,11 @@ foreach mode $modes {
     incr section
     lappend text [heading "1.$section Mode $mode" -]
     lappend text ""
+    if {![llength $row_order($mode)]} {
+        lappend text "No run of mode ``$mode`` gave a table."
+        lappend text ""
+        continue
+    }
     lappend text [paragraph "The table below gives each clock of mode ``$mode`` as insertion / skew\
         at each corner, with its target beside it."]
     lappend text ""
@@ -197,7 +207,7 @@ foreach mode $modes {
             lappend results $corner [dict get $values result]
         }
         set target [expr {$target in {"- / -" ""} ? "none" : [string map {"/ -" "/ none"} $target]}]
-        lappend rows [list "``$clock``" "``[cell $from]``" $sinks $count $target {*}$figures [verdict $results]]
+        lappend rows [list "``$clock``" [expr {$from eq "" ? "\\-" : "``$from``"}] $sinks [cell $count] $target {*}$figures [verdict $results]]
     }
     lappend text [table [list Clock From Sinks Count "Target (ps)" "SS (ps)" "TT (ps)" "FF (ps)" Result] $rows]
     lappend text ""
