@@ -307,9 +307,9 @@ if {$mode eq "shift"} {
 # Partition core_clk trees
 # The partition's insertion starts at the earliest leaf pin on its core_clk
 # port net, the input of its own tree. The window is judged on the late
-# arrival, the one that the top's balancing adds the planned insertion to.
-# The early figure carries the 5% early derate on top of the nominal tree
-# and is only reported.
+# arrival, which the top's balancing also uses at each partition pin. The
+# early figure carries the 5% early derate on top of the nominal tree and is
+# only reported.
 set window [list [expr {$target(partition_nominal) - $target(partition_window)}] \
                  [expr {$target(partition_nominal) + $target(partition_window)}]]
 foreach partition $partitions {
