@@ -88,14 +88,27 @@ define timing_summary
 endef
 
 FLAT_HEADER  := mode,corner,setup_ns,hold_ns,setup_tns_ns,failing_endpoints,parasitics,clocks,scan_d_hold_ns,scan_d_failing
-CLOCK_HEADER := mode,corner,clock,sinks,source,count,insertion_min_ps,insertion_max_ps,skew_ps,limits,result
+CLOCK_HEADER := mode,corner,clock,sinks,source,count,early_ps,late_min_ps,late_max_ps,skew_ps,insertion_target,skew_target,result
+SLEW_HEADER  := mode,corner,clock_pins,worst_ps,worst_pin,worst_sink_ps,worst_sink_pin,limit,pins_over,result
+
+# Run named in the generated table, such as CLOCK_RUN="run 21"
+CLOCK_RUN ?=
 
 flat-timing:
 	$(call timing_runs,tests/flat_timing.tcl,$(TIMING)/flat,$(FLAT_RUNS),)
 	$(call timing_summary,$(TIMING)/flat,$(FLAT_RUNS),$(FLAT_HEADER),$(TIMING)/flat_summary.csv)
 
+# The slew rows and the table are written before the summary, which fails
+# on any miss.
 clock-report:
 	$(call timing_runs,tests/clock_report.tcl,$(TIMING)/clock,$(CLOCK_RUNS),)
+	echo '$(SLEW_HEADER)' > $(TIMING)/clock_slew.csv
+	for run in $(CLOCK_RUNS); do \
+	    tag=$$(echo $$run | tr ':' '_' | tr A-Z a-z); \
+	    cat $(TIMING)/clock/$${tag}_slew.csv 2>/dev/null || echo "$$(echo $$run | tr ':' ','),not_run"; \
+	done >> $(TIMING)/clock_slew.csv
+	column -t -s, $(TIMING)/clock_slew.csv
+	env $(TIMING_ENV) CLOCK_RUN="$(CLOCK_RUN)" tclsh tests/clock_table.tcl $(TIMING)/clock $(TIMING)/clock_report.rst $(CLOCK_RUNS)
 	$(call timing_summary,$(TIMING)/clock,$(CLOCK_RUNS),$(CLOCK_HEADER),$(TIMING)/clock_summary.csv)
 
 # =============================================================================
@@ -147,25 +160,68 @@ flat-timing-selftest: $(TIMING)/dev/thrasher_ed_place.v $(TIMING)/dev/lane_group
 
 # The partition's built tree gives group clock figures that meet their
 # targets, so a delay buffer on one of its leaves, or a tightened target,
-# must turn that line over.
+# must turn that line over. The partition windows are judged on the late
+# arrival, so a far lower early derate must leave them met in a window
+# above the early figures, and a window narrower than the tree's own skew
+# must turn them over. A clock-path slew limit in the SDC must fail, and so
+# must an AXI register below the gate that axi_clk does not reach. With
+# the AXI gate and a renamed divider on the core_clk root the sink counts
+# must stay those of the reference in fast and shift, and with the gate on
+# the clk_a pin the AXI sinks must fail in shift for want of scan_clk.
 CLOCK_CASES := $(TIMING)/clock_cases
+DEV_TOP     := $(TIMING)/dev/thrasher_ed_place.v
+DEV_BLOCK   := $(TIMING)/dev/lane_group_cts.v
 clock_line   = grep -E "^grp0_clk +group 0 registers .* $(1)$$" $(2)
 
-clock-report-selftest: $(TIMING)/dev/thrasher_ed_place.v $(TIMING)/dev/lane_group_cts.v
+# $(1) case, $(2) mode, $(3) top netlist, $(4) partition netlist, $(5) extra
+# environment, $(6) test of the exit code
+clock_case   = mkdir -p $(CLOCK_CASES)/$(1); \
+               env $(TIMING_ENV) $(DEV_ENV) MODE=$(2) CORNER=SS OUT_DIR=$(CLOCK_CASES)/$(1) \
+                   TOP_NETLIST=$(3) BLOCK_NETLIST=$(4) $(5) \
+                   $(STA) tests/clock_report.tcl > $(CLOCK_CASES)/$(1).log 2>&1; test $$? $(6)
+
+# $(1) case, $(2) mode, $(3) row: that row's sink count
+clock_count  = "$$(awk -F, -v row="$(3)" '$$4 == row {print $$6}' $(CLOCK_CASES)/$(1)/$(2)_ss.csv)"
+
+# $(1) case, $(2) awk condition: partition rows that meet it
+clock_trees  = $$(awk -F, '$$4 ~ /own tree$$/ && $(2)' $(CLOCK_CASES)/$(1)/fast_ss.csv | wc -l)
+
+clock-report-selftest: $(DEV_TOP) $(DEV_BLOCK)
 	rm -rf $(CLOCK_CASES)
 	mkdir -p $(CLOCK_CASES)
-	tclsh tests/cases/clock_delay_buffer.tcl $(TIMING)/dev/lane_group_cts.v $(CLOCK_CASES)/lane_group_delay.v
-	env $(TIMING_ENV) $(DEV_ENV) MODE=fast CORNER=SS OUT_DIR=$(CLOCK_CASES) \
-	    TOP_NETLIST=$(TIMING)/dev/thrasher_ed_place.v BLOCK_NETLIST=$(TIMING)/dev/lane_group_cts.v \
-	    $(STA) tests/clock_report.tcl > $(CLOCK_CASES)/reference.log 2>&1; test $$? -le 1
+	tclsh tests/cases/clock_delay_buffer.tcl $(DEV_BLOCK) $(CLOCK_CASES)/lane_group_delay.v
+	tclsh tests/cases/clock_axi_root.tcl $(DEV_TOP) $(CLOCK_CASES)/thrasher_ed_root.v root
+	tclsh tests/cases/clock_axi_root.tcl $(DEV_TOP) $(CLOCK_CASES)/thrasher_ed_pll.v pll
+	$(call clock_case,reference,fast,$(DEV_TOP),$(DEV_BLOCK),,-le 1)
 	$(call clock_line,met,$(CLOCK_CASES)/reference.log)
-	env $(TIMING_ENV) $(DEV_ENV) MODE=fast CORNER=SS OUT_DIR=$(CLOCK_CASES) \
-	    TOP_NETLIST=$(TIMING)/dev/thrasher_ed_place.v BLOCK_NETLIST=$(CLOCK_CASES)/lane_group_delay.v \
-	    $(STA) tests/clock_report.tcl > $(CLOCK_CASES)/delay_buffer.log 2>&1; test $$? -eq 1
+	grep -q "^clock_report: fast SS slew .* limit none in the SDC  report$$" $(CLOCK_CASES)/reference.log
+	$(call clock_case,delay_buffer,fast,$(DEV_TOP),$(CLOCK_CASES)/lane_group_delay.v,,-eq 1)
 	$(call clock_line,over,$(CLOCK_CASES)/delay_buffer.log)
-	env $(TIMING_ENV) $(DEV_ENV) MODE=fast CORNER=SS OUT_DIR=$(CLOCK_CASES) \
-	    TOP_NETLIST=$(TIMING)/dev/thrasher_ed_place.v BLOCK_NETLIST=$(TIMING)/dev/lane_group_cts.v \
-	    CLOCK_TARGETS=tests/cases/clock_targets_tight.tcl \
-	    $(STA) tests/clock_report.tcl > $(CLOCK_CASES)/tight_targets.log 2>&1; test $$? -eq 1
+	$(call clock_case,tight_targets,fast,$(DEV_TOP),$(DEV_BLOCK),CLOCK_TARGETS=tests/cases/clock_targets_tight.tcl,-eq 1)
 	$(call clock_line,over,$(CLOCK_CASES)/tight_targets.log)
+	$(call clock_case,early_derate,fast,$(DEV_TOP),$(DEV_BLOCK),\
+	    MODE_SDC=tests/cases/clock_early_derate.sdc CLOCK_TARGETS=tests/cases/clock_targets_wide_window.tcl,-le 1)
+	test $(call clock_trees,early_derate,$$13 == "met" && $$7 < 50) -eq 4
+	$(call clock_case,tight_window,fast,$(DEV_TOP),$(DEV_BLOCK),CLOCK_TARGETS=tests/cases/clock_targets_tight_window.tcl,-eq 1)
+	test $(call clock_trees,tight_window,$$13 == "over") -eq 4
+	$(call clock_case,slew_limit,fast,$(DEV_TOP),$(DEV_BLOCK),MODE_SDC=tests/cases/clock_slew_limit.sdc,-eq 1)
+	grep -Eq "^clock_report: fast SS [1-9][0-9]* clock pins over their slew limit" $(CLOCK_CASES)/slew_limit.log
+	$(call clock_case,axi_stopped,fast,$(DEV_TOP),$(DEV_BLOCK),MODE_SDC=tests/cases/clock_axi_stopped.sdc,-eq 2)
+	grep -Eq "^flat_timing: axi_clk reaches [0-9]+ sinks and the AXI gate feeds [0-9]+: 1 below the gate alone" \
+	    $(CLOCK_CASES)/axi_stopped.log
+	$(call clock_case,reference_shift,shift,$(DEV_TOP),$(DEV_BLOCK),,-le 1)
+	for mode in fast shift; do \
+	    case=$$(test $$mode = fast && echo reference || echo reference_shift); \
+	    $(call clock_case,root_$$mode,$$mode,$(CLOCK_CASES)/thrasher_ed_root.v,$(DEV_BLOCK),,-le 1) || exit 1; \
+	    grep -q "^clock_report: AXI divider u_axi_clock.divider_moved_reg/CLK$$" $(CLOCK_CASES)/root_$$mode.log || exit 1; \
+	    for row in "every register and macro" "AXI registers" "AXI divider"; do \
+	        count=$(call clock_count,root_$$mode,$${mode},$$row); \
+	        test -n "$$count" && test "$$count" = $(call clock_count,$$case,$${mode},$$row) || exit 1; \
+	    done; \
+	done
+	$(call clock_case,pll_shift,shift,$(CLOCK_CASES)/thrasher_ed_pll.v,$(DEV_BLOCK),,-eq 1)
+	grep -Eq "^clock_report: [1-9][0-9]* of the AXI registers do not carry scan_clk" $(CLOCK_CASES)/pll_shift.log
 	@echo "clock-report-selftest: delay buffer and tightened targets each turn grp0_clk over"
+	@echo "clock-report-selftest: partition windows stay met under a low early derate and fail when tightened"
+	@echo "clock-report-selftest: a clock-path slew limit and a held AXI register clock each fail"
+	@echo "clock-report-selftest: AXI gate and renamed divider on the root keep every count, and the gate on clk_a fails in shift"
