@@ -13,7 +13,7 @@ OUT      := build/$(LEVEL)
 KIT      := build/kit
 SETTINGS := flow/settings/$(LEVEL).tcl
 STAMP    := flow/stamp.sh
-COMMON   := flow/kit.tcl flow/open.tcl
+COMMON   := flow/kit.tcl flow/open.tcl flow/seq_lib.awk
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 export FLOW_LEVEL   := $(LEVEL)
@@ -62,13 +62,15 @@ $(OUT) $(KIT):
 # -----------------------------------------------------------------------------
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-$(KIT)/unpacked: | $(KIT)
+$(KIT)/unpacked: flow/seq_lib.awk | $(KIT)
 	for vt in LVT RVT SLVT; do \
 	    for corner in SS TT FF; do \
 	        for lib in AO_$${vt}_$${corner}_nldm_211120 OA_$${vt}_$${corner}_nldm_211120 \
 	                   SIMPLE_$${vt}_$${corner}_nldm_211120 INVBUF_$${vt}_$${corner}_nldm_220122; do \
 	            gunzip -c $(LIB_DIR)/asap7sc7p5t_$$lib.lib.gz > $(KIT)/asap7sc7p5t_$$lib.lib; \
 	        done; \
+	        zcat -f $(LIB_DIR)/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib* \
+	            | awk -f flow/seq_lib.awk > $(KIT)/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib || exit 1; \
 	    done; \
 	done
 	touch $@
@@ -255,8 +257,15 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: check-placed check-floorplan check-selftest bench covers early formal ci
 CHECK_STAGE ?= place
 
+# The stage's own constraints first, then every mode's
+CHECK_MODES ?= fast slow shift
 check-placed: $(OUT)/$(CHECK_STAGE).odb
-	CHECK_STAGE=$(CHECK_STAGE) openroad -no_init -no_splash -exit tests/check_placed.tcl
+	status=0; \
+	for mode in stage $(CHECK_MODES); do \
+	    CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$${mode#stage} FLOW_SDC_DIR=$(SDC_DIR) \
+	        openroad -no_init -no_splash -exit tests/check_placed.tcl || status=1; \
+	done; \
+	exit $$status
 
 check-floorplan: $(OUT)/$(CHECK_STAGE).odb
 	LEVEL=$(LEVEL) ODB=$(OUT)/$(CHECK_STAGE).odb SETTINGS=$(SETTINGS) \

@@ -33,14 +33,14 @@ proc kit_libs {corner} {
         foreach group {AO INVBUF OA SIMPLE} {
             lappend libs {*}[glob $kit_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib]
         }
-        lappend libs [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+        lappend libs [glob $kit_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
     }
     return $libs
 }
 
 proc kit_seq_lib {corner} {
-    global kit platform_dir
-    return $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_[lindex $kit(vts) 0]_${corner}_nldm_220123.lib
+    global kit kit_dir
+    return $kit_dir/asap7sc7p5t_SEQ_[lindex $kit(vts) 0]_${corner}_nldm_220123.lib
 }
 
 proc kit_macro_libs {} {

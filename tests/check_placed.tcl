@@ -9,6 +9,7 @@
 source flow/open.tcl
 
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+set mode  [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : ""}]
 set fails 0
 
 proc fail {message} {
@@ -23,10 +24,23 @@ read_libs SS
 # -----------------------------------------------------------------------------
 # Constraints that match nothing
 # -----------------------------------------------------------------------------
-# OpenSTA warns and goes on where a get_* finds no object, so the warnings
-# are turned into failures here.
-set sdc_log $out_dir/check_${stage}_sdc.log
-tee -quiet -file $sdc_log "read_sdc $out_dir/$stage.sdc"
+# Without a mode the stage's own constraints are read. A mode reads its
+# file from the constraints folder, with propagated clocks once the tree
+# is built. OpenSTA warns and goes on where a get_* finds no object, so the
+# warnings are turned into failures here.
+if {$mode eq ""} {
+    set sdc  $out_dir/$stage.sdc
+    set tag  $stage
+} else {
+    set sdc  $::env(FLOW_SDC_DIR)/${level}_$mode.sdc
+    set tag  ${stage}_$mode
+    set ::clock_tree_built [expr {$stage ni {floorplan pdn place scan}}]
+}
+if {![file readable $sdc]} {
+    fail "no constraints $sdc"
+}
+set sdc_log $out_dir/check_${tag}_sdc.log
+tee -quiet -file $sdc_log "read_sdc $sdc"
 set log [open $sdc_log]
 foreach line [split [read $log] \n] {
     if {[regexp -nocase {not found|no such|matches nothing|object not found} $line]} {
@@ -51,11 +65,12 @@ foreach clock [all_clocks] {
     }
 }
 
-set check_log $out_dir/check_${stage}_setup.log
+set check_log $out_dir/check_${tag}_setup.log
 tee -quiet -file $check_log "check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks"
 set log [open $check_log]
 set listing 0
 set endpoints 0
+set partition_pins 0
 foreach line [split [read $log] \n] {
     if {[regexp {unconstrained endpoint} $line]} {
         set listing 1
@@ -83,6 +98,18 @@ foreach line [split [read $log] \n] {
         fail "check_setup names $name, which is neither a pin nor a port"
         continue
     }
+    # The partition's view is written in the rate modes, where its group
+    # registers run on grp_clk. In shift its test mux gives them the core_clk
+    # port, which the view does not model, so its inputs are timed there only
+    # flat, by the flat timing check and sign-off.
+    if {$mode eq "shift" && [string first / $name] > 0} {
+        set holder [lindex [split $name /] 0]
+        set inst   [[ord::get_db_block] findInst $holder]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] in $flow(blocks)} {
+            incr partition_pins
+            continue
+        }
+    }
     set paths [find_timing_paths -to $object -path_delay max]
     set bounded 0
     foreach path $paths {
@@ -97,6 +124,9 @@ foreach line [split [read $log] \n] {
 }
 close $log
 puts "  $endpoints endpoints bounded only by set_max_delay"
+if {$partition_pins > 0} {
+    puts "  $partition_pins partition input pins left to flat timing in shift"
+}
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -160,8 +190,8 @@ if {$open_supplies > 10} {
 # Verdict
 # -----------------------------------------------------------------------------
 if {$fails > 0} {
-    puts "PLACED FAIL: $level $stage, $fails failed items"
+    puts "PLACED FAIL: $level $stage $mode, $fails failed items"
     exit 1
 }
-puts "PLACED PASS: $level $stage, [llength $macros] macros"
+puts "PLACED PASS: $level $stage $mode, [llength $macros] macros"
 exit 0
