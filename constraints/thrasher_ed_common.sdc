@@ -188,12 +188,19 @@ if {$sdc_mode ne "shift"} {
 } else {
     set scan_outside [at_mean_arrival scan_clk]
     set scan_budget  [expr {0.5 * $scan_period}]
-    set shift_inputs [concat [get_ports grp*_clk] $group_inputs $axi_inputs $capture_input $scan_inputs]
-    set shift_output [concat $axi_outputs $capture_output $scan_outputs]
+    set shift_inputs [concat [get_ports grp*_clk] $group_inputs $capture_input $scan_inputs]
+    set shift_output [concat $capture_output $scan_outputs]
     set_input_delay  {*}$scan_outside -min 0            $shift_inputs
     set_input_delay  {*}$scan_outside -max $scan_budget $shift_inputs
     set_output_delay {*}$scan_outside -min 0            $shift_output
     set_output_delay {*}$scan_outside -max $scan_budget $shift_output
+
+    # The fabric runs on the forwarded clock, which carries scan_clk here,
+    # and the AXI registers sit on their own tree well ahead of the core's
+    set_input_delay  -clock axi_clk_out -min 0            $axi_inputs
+    set_input_delay  -clock axi_clk_out -max $scan_budget $axi_inputs
+    set_output_delay -clock axi_clk_out -min 0            $axi_outputs
+    set_output_delay -clock axi_clk_out -max $scan_budget $axi_outputs
 }
 
 # =============================================================================
@@ -224,3 +231,17 @@ set clock_sync_inputs [get_pins [list \
     $clock_control.u_sync_status.meta*/D]]
 set_max_delay $crossing_bound -ignore_clock_latency -to $clock_sync_inputs
 set_false_path -hold -to $clock_sync_inputs
+
+# =============================================================================
+# AXI slave to register file
+# =============================================================================
+# The register file registers request once before it loads the request
+# fields, so a field launched by an axi_clk edge is never loaded at the
+# core_clk edge of the same instant, which the tree delivers after it. Its
+# hold check moves one core cycle earlier; setup stays single-cycle. The
+# register file's assertion a_request_fields_held checks in every bench run
+# that the fields never change at an edge that loads them. In shift
+# scan_en selects the scan inputs, so these D pins capture nothing.
+set request_fields [get_cells {u_axi_slave.request_write_reg u_axi_slave.request_address* \
+                                   u_axi_slave.request_wdata* u_axi_slave.request_wstrb*}]
+set_multicycle_path -hold 1 -from $request_fields -to [get_cells u_register_file.*]

@@ -93,6 +93,8 @@ module register_file (
   logic [31:0]          lane_info [16];
   logic [31:0]          error_count [16];
   logic                 write_now;
+  logic                 request_seen;
+  logic                 accept;
 
   // ---------------------------------------------------------------------------
   // Address decode, registered on the way in
@@ -112,8 +114,21 @@ module register_file (
     select_next[SEL_PATTERN]   = request_address[15:14] == 2'b01;
   end
 
+  // The AXI clock runs ahead of the core tree, so request is registered once
+  // before it is acted on. The request fields then wait a full core cycle
+  // and never change at an edge that loads them, and the constraints drop
+  // their hold check into this block.
   always_ff @(posedge clk) begin
-    if (state == IDLE && request) begin
+    if (!rst_n)
+      request_seen <= 1'b0;
+    else
+      request_seen <= request;
+  end
+
+  assign accept = state == IDLE && request_seen;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
       select        <= select_next;
       select_index  <= request_address[5:2];
       access_write  <= request_write;
@@ -142,7 +157,7 @@ module register_file (
       pattern_request <= 1'b0;
       case (state)
         IDLE: begin
-          if (request)
+          if (request_seen)
             state <= EXECUTE;
         end
         EXECUTE: begin
@@ -161,7 +176,7 @@ module register_file (
           end
         end
         RESPOND: begin
-          if (!request) begin
+          if (!request_seen) begin
             response <= 1'b0;
             state    <= IDLE;
           end
@@ -300,6 +315,11 @@ module register_file (
     state == EXECUTE |-> $onehot0(select));
   c_select_onehot: cover property (@(posedge clk) disable iff (!rst_n)
     state == EXECUTE);
+
+  a_request_fields_held: assert property (@(posedge clk) disable iff (!rst_n)
+    $changed({request_write, request_address, request_wdata, request_wstrb}) |-> !$past(accept));
+  c_request_fields_held: cover property (@(posedge clk) disable iff (!rst_n)
+    $changed({request_write, request_address, request_wdata, request_wstrb}));
 
   a_pattern_idle: assert property (@(posedge clk) disable iff (!rst_n)
     pattern_request |-> !enable && !comparing);
