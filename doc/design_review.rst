@@ -18,7 +18,8 @@ architecture gets the same review, and its findings are added here.
 Every finding is listed below with its failing case, its severity, the fix
 now in the plan and the Interface Specification, and the test or run that
 covers it. R14 to R16 came from a later review of the plan, and their fixes
-are built in the RTL. Bench runs are named by their test name.
+are built in the RTL. R17 came from the bench in run 21. Bench runs
+are named by their test name.
 
 ===  ========================================  ========  ========================================  ================================
 #    Failing case                              Severity  Fix                                       Test or run
@@ -122,6 +123,16 @@ R16  The core reset falls while the AXI        high      In the RTL, the AXI res
      slave is then reset and never responds,             SLVERR.
      and the fabric, not being reset, waits
      forever.
+R17  A group clock stops for 24 edges while    medium    An underflow leaves the lanes locked,     Bench run ``errors``, two group
+     the block compares. Its FIFO underflows,            and the overflow that follows drops the   clocks held for 24 and 50 edges
+     the write side writes on into the                   group's lock unless a handshake empties   while comparing, counts exact.
+     stopped FIFO once the clock returns, and            the FIFO first (Interface Specification,
+     the group's lanes drop lock on the tenth            section 8, and Design Plan, section
+     edge. After a 50-edge stop the restart              3.1). The RTL already behaved so.
+     handshake has emptied the FIFO and every
+     lane stays locked, so neither a rule
+     that an underflow keeps lock nor one
+     that it drops lock holds alone.
 ===  ========================================  ========  ========================================  ================================
 
 

@@ -167,7 +167,11 @@ Step  Unit                                                 Level           Clock
 
 The FIFO uses Gray pointers and carries the aligned word with its marker flag.
 It starts reading when its synchronized occupancy reaches 2 and then reads in
-every cycle, so its latency is fixed. The correlator measures every lane's
+every cycle, so its latency is fixed. An underflow stops reading and leaves
+the lanes locked. The write side writes on into the stopped FIFO, however, so
+an overflow follows and the group's four lanes drop lock, unless the restart
+handshake empties the FIFO first. The timing of both outcomes is given in the
+Interface Specification, section 8. The correlator measures every lane's
 marker address in one frame and starts all reads from the marker entries of
 the next frame with one shared read sequence. The marker word, the lock rules
 and the alignment sequence are given in the Interface Specification,
