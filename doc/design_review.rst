@@ -18,8 +18,8 @@ architecture gets the same review, and its findings are added here.
 Every finding is listed below with its failing case, its severity, the fix
 now in the plan and the Interface Specification, and the test or run that
 covers it. R14 to R16 came from a later review of the plan, and their fixes
-are built in the RTL. R17 came from the bench in run 21. Bench runs
-are named by their test name.
+are built in the RTL. R17 came from the bench in run 21, and R18 from that
+run's clock tree. Bench runs are named by their test name.
 
 ===  ========================================  ========  ========================================  ================================
 #    Failing case                              Severity  Fix                                       Test or run
@@ -133,6 +133,17 @@ R17  A group clock stops for 24 edges while    medium    An underflow leaves the
      lane stays locked, so neither a rule
      that an underflow keeps lock nor one
      that it drops lock holds alone.
+R18  Run 21 gave ``axi_clk`` 534.6 ps of       high      The AXI gate (``u_axi_clock``) and the    ``make clock-report`` on the
+     insertion at SS in ``fast`` against the             divider register on its enable take       next top run: ``axi_clk`` and
+     420 ps limit, because the tree builder              their clock from the ``core_clk`` root    ``axi_clk_out`` insertion,
+     hung the AXI gate on a leaf of the                  at the clock control, ahead of the        ``core_clk`` skew and insertion,
+     balanced ``core_clk`` tree.                         balanced tree. The clock control cells    per mode and corner.
+                                                         are placed at the west edge between the
+                                                         ``clk_a`` and ``clk_b`` pins, and a
+                                                         strong buffer beside the core clock mux
+                                                         drives the wire into the balanced tree.
+                                                         ``axi_clk`` then runs well ahead of
+                                                         ``core_clk``.
 ===  ========================================  ========  ========================================  ================================
 
 

@@ -117,9 +117,18 @@ reset and starts from a known phase afterwards. ``axi_clk`` is forwarded on
 port ``axi_clk_out``, and the AXI fabric is clocked from that pin. The fabric
 thus sees the phase of the block's own divider, also after a rate change,
 where the number of core edges before the switch can vary by one, and after a
-reset. The divider register is clocked near the root, beside the gate that it
-drives, and is not a ``core_clk`` skew sink, because balancing it with the
-leaves would bring its enable too late for the gate.
+reset.
+
+The gate (``u_axi_clock``) and the divider register take their clock from
+the ``core_clk`` root at the clock control, ahead of the balanced tree. The
+clock control cells are placed at the west edge between the ``clk_a`` and
+``clk_b`` pins, and a strong buffer beside the core clock mux drives the wire
+into the balanced tree. ``axi_clk`` therefore reaches the AXI registers well
+ahead of ``core_clk`` at the core registers, by about 200 ps at SS. The
+``axi_clk`` insertion limit of 420 ps from the PLL pin applies as before, and
+so do the 590 ps and 100 ps of ``core_clk`` (section 6). The divider is not a
+``core_clk`` skew sink, because balancing it with the leaves would bring its
+enable too late for the gate.
 
 2.4 Test clocking
 -----------------
@@ -371,9 +380,10 @@ Deskew row         x 7.776 to 203.072,             four ``fakeregfile_32x46`` ab
                    y 73.008 to 89.808              one at the east end of each lane's quarter with
                                                    its pins to the west, and the deskew data
                                                    registers at their pins
-Crossbar band      x 2.16 to 203.472,              clock control at the west end beside the PLL pins,
-                   y 89.808 to 138.78              AXI slave and register file in the north-west,
-                                                   then deskew control, correlator and crossbar
+Crossbar band      x 2.16 to 203.472,              clock control at the west edge between the
+                   y 89.808 to 138.78              ``clk_a`` and ``clk_b`` pins, AXI slave and
+                                                   register file in the north-west, then deskew
+                                                   control, correlator and crossbar
 East block         x 208.656 to 307.888,           four ``fakeram_256x128`` upright in y 24.192 to
                    y 2.16 to 138.78                108.192, at x 216.864, 241.488, 266.112 and
                                                    291.168, each with a logic channel on its pin
@@ -475,7 +485,8 @@ the path into an input register needs at least 58 ps plus the flop's hold
 time, which hold repair adds on ``des_data``.
 
 Clock buffers and gates are LVT, clock nets are estimated on M5, and trunks
-run on M5 to M7. The clock control sits beside the PLL pins so that the
+run on M5 to M7. The clock control sits between the PLL pins, and the AXI
+gate hangs on the ``core_clk`` root beside it (section 2.3), so that the
 ``axi_clk`` path stays short. Skew and insertion are reported for every clock,
 mode and corner (``make clock-report``).
 
@@ -483,11 +494,13 @@ The trees are built by OpenROAD's tree builder with its latency balancing.
 The generated clocks (``core_clk``, ``axi_clk`` and ``axi_clk_out``) are
 deleted while it runs and restored with the constraints after it, because
 the balancing finds no path to a register below a generated clock and then
-strings delay buffers ahead of its gate. The builder takes each partition's
-``core_clk`` insertion from the partition's timing model and balances the
-partition pins against the top's registers. The memory clock pins are taken
-off the tree while it is built, because the builder clocks memories on a
-tree of their own, ahead of the registers. Each memory then gets a BUFx12f
+strings delay buffers ahead of its gate. Left to itself, the builder hung the
+AXI gate on a leaf of the balanced ``core_clk`` tree, so the gate and the
+divider are kept on the root, ahead of the tree. The builder takes each
+partition's ``core_clk`` insertion from the partition's timing model and
+balances the partition pins against the top's registers. The memory clock
+pins are taken off the tree while it is built, because the builder clocks
+memories on a tree of their own, ahead of the registers. Each memory then gets a BUFx12f
 beside its pins, fed by the net that drives the nearest register leaf.
 
 Repair runs with one corner loaded in each session, because a generated
