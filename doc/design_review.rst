@@ -18,8 +18,9 @@ architecture gets the same review, and its findings are added here.
 Every finding is listed below with its failing case, its severity, the fix
 now in the plan and the Interface Specification, and the test or run that
 covers it. R14 to R16 came from a later review of the plan, and their fixes
-are built in the RTL. R17 came from the bench in run 21, and R18 from that
-run's clock tree. Bench runs are named by their test name.
+are built in the RTL. R17 came from the bench in run 21, R18 from that run's
+clock tree, and R19 from the fix of R18. Bench runs are named by their test
+name.
 
 ===  ========================================  ========  ========================================  ================================
 #    Failing case                              Severity  Fix                                       Test or run
@@ -144,6 +145,17 @@ R18  Run 21 gave ``axi_clk`` 534.6 ps of       high      The AXI gate (``u_axi_c
                                                          drives the wire into the balanced tree.
                                                          ``axi_clk`` then runs well ahead of
                                                          ``core_clk``.
+R19  With ``axi_clk`` ahead of ``core_clk``    high      The register file registers the request   Assertion
+     by about 200 ps at SS (R18), the request            once (``request_seen``) before it acts    ``a_request_fields_held`` in the
+     fields that the AXI slave launches on an            on it, so the write flag, address, write  register file, in every bench
+     ``axi_clk`` edge change before the                  data and strobes wait a full core cycle   run. Sign-off hold at FF on the
+     ``core_clk`` edge that the same root                and never change at a ``core_clk`` edge   next top run.
+     edge gives the register file, which                 that loads them. Their hold check moves
+     loads them there. Each of about 60                  one core cycle earlier
+     request-field endpoints would need that             (``set_multicycle_path -hold 1`` from
+     much hold delay in buffers.                         those AXI slave registers to the
+                                                         register file). Every access takes one
+                                                         core cycle more.
 ===  ========================================  ========  ========================================  ================================
 
 

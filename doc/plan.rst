@@ -128,7 +128,8 @@ ahead of ``core_clk`` at the core registers, by about 200 ps at SS. The
 ``axi_clk`` insertion limit of 420 ps from the PLL pin applies as before, and
 so do the 590 ps and 100 ps of ``core_clk`` (section 6). The divider is not a
 ``core_clk`` skew sink, because balancing it with the leaves would bring its
-enable too late for the gate.
+enable too late for the gate. The handshake between the AXI slave and the
+register file is built for this lead (section 3.5).
 
 2.4 Test clocking
 -----------------
@@ -275,6 +276,31 @@ frame's markers, about two more frames.
 ``MARKER_OFFSETS`` moves the partition's size more than any other choice. It
 was to be fixed at the first synthesis to the value among 8, 16 and 32 whose
 partition comes nearest 20,000 cells, and is set to 32 (section 5.1).
+
+3.5 Register access
+-------------------
+
+The AXI slave, clocked by ``axi_clk``, passes one access at a time to the
+register file, clocked by ``core_clk``, through a four-phase handshake:
+request rises, response rises, request falls, response falls. The slave
+launches the request and its fields (write flag, address, write data and
+strobes) on one ``axi_clk`` edge and holds the fields until the response.
+Because ``axi_clk`` runs about 200 ps ahead of ``core_clk`` at SS (section
+2.3), the fields change well before the ``core_clk`` edge that the same root
+edge gives the register file. A register that loaded them at that edge
+would need about 200 ps of hold delay on each of about 60 endpoints.
+
+The register file therefore registers the request once (``request_seen``)
+and acts only on that copy. The fields then wait a full core cycle and never
+change at a ``core_clk`` edge that loads them. Their hold check is moved one
+core cycle earlier by ``set_multicycle_path -hold 1`` from the slave's field
+registers to the register file, and the assertion
+``a_request_fields_held`` in the register file checks in every bench run
+that the fields never change after an edge where the register file could
+load them. The request bit itself keeps its ordinary checks. Every access
+takes one core cycle more. Paths from ``core_clk`` registers into the AXI
+domain, the response and the reset copies among them, have one core period
+less the lead for setup.
 
 
 4. Memories
