@@ -18,9 +18,9 @@ architecture gets the same review, and its findings are added here.
 Every finding is listed below with its failing case, its severity, the fix
 now in the plan and the Interface Specification, and the test or run that
 covers it. R14 to R16 came from a later review of the plan, and their fixes
-are built in the RTL. R17 came from the bench in run 21, R18 from that run's
-clock tree, and R19 from the fix of R18. Bench runs are named by their test
-name.
+are built in the RTL. R17 came from the bench in run 21, R18 and R20 from
+that run's clock tree, and R19 from the fix of R18. Bench runs are named by
+their test name.
 
 ===  ========================================  ========  ========================================  ================================
 #    Failing case                              Severity  Fix                                       Test or run
@@ -156,6 +156,16 @@ R19  With ``axi_clk`` ahead of ``core_clk``    high      The register file regis
      much hold delay in buffers.                         those AXI slave registers to the
                                                          register file). Every access takes one
                                                          core cycle more.
+R20  The plan built the partition's tree to    low       The partition's tree is judged on the     ``make clock-report``, run 21:
+     110 ps within 15 ps, and the clock                  late arrival at SS, the figure that the   the partition rows at SS, and
+     report judged its early end. Run 21 gave            balancing uses. As built, its sinks lie   71.3 ps of skew and 566.8 ps of
+     81.9 to 91.6 ps under the 5% early                  94.8 to 110.9 ps after the pin, a spread  insertion across the hierarchy.
+     derate, below 95 ps, while the top's                of 16.1 ps about the 110 ps counted,
+     balancing counts each partition pin at              which comes from the slew of the top's
+     110 ps on the late arrival at SS, where             tree at each pin. The top's window is
+     the copies reach 100.1 to 110.9 ps. The             100 - 16.1 = 83.9 ps (Design Plan,
+     30 ps of skew left to the partitions                section 6.2).
+     rested on neither figure.
 ===  ========================================  ========  ========================================  ================================
 
 

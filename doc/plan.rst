@@ -483,6 +483,9 @@ west pins and every horizontal route of the top lie in the band above them.
 6. Clock trees
 ==============
 
+6.1 Limits
+----------
+
 The customer's targets are listed below. Insertion is measured from the
 clock's pin to every register and macro clock pin, partitions included.
 
@@ -497,18 +500,52 @@ Clock               Insertion (ps)  Skew (ps)   Measured from and to
                                                 the ``axi_clk_out`` pin
 ==================  ==============  ==========  =================================
 
-The partition's own ``core_clk`` tree is built to a fixed insertion of 110 ps
-within 15 ps, so its sinks lie between 95 and 125 ps after its pin. The top's
-tree delivers each partition's ``core_clk`` pin 110 ps earlier than its own
-registers. Two budgets follow for the top. The skew of the top's own sinks
-and of the partition pins plus 110 ps must stay within 70 ps, leaving 30 ps
-for the spread inside the partitions. A partition's ``core_clk`` pin must be
-reached within 465 ps, since 465 + 125 = 590 ps.
-
 The ``grpN_clk`` insertion is bounded by the deserializer's minimum data
 delay. Data can change 250 ps after the pin edge, so at 300 ps of insertion
 the path into an input register needs at least 58 ps plus the flop's hold
 time, which hold repair adds on ``des_data``.
+
+6.2 Core clock across the hierarchy
+-----------------------------------
+
+The top's balancing counts each partition's ``core_clk`` pin at 110 ps, the
+planned insertion of the partition's own tree, and works on the late arrival
+at SS. The partition's tree is planned at 110 ps within 15 ps and is judged
+on the same figure, the late arrival at SS of each copy's latest sink. As
+built in run 21, the latest sink of each copy is reached 100.1 to 110.9 ps
+after its pin, and the sinks of one copy lie within 5.3 ps of each other, so
+every partition sink is reached 94.8 to 110.9 ps after its pin. The four copies share one
+layout and differ by the slew at which the top's tree delivers each pin,
+23.3 to 90.5 ps at SS in run 21, and their insertion rises with it. Under
+the 5% early derate the same sinks are reached after 81.9 to 91.6 ps. That
+early figure bounds hold inside the partition and is reported, not judged.
+
+The specification's ``core_clk`` skew limit of 100 ps across the hierarchy
+is shared between the top's window and the partition's spread. The window
+holds the top's own sinks and the partition pins plus 110 ps, and the spread
+is how far the partition's sinks lie from the 110 ps counted. The budget is
+derived below from run 21's tree at SS.
+
+=================================================  ==========
+Quantity                                           Value (ps)
+=================================================  ==========
+skew across the hierarchy, the specification's     100
+limit
+earliest partition sink after its pin              94.8
+(100.1 - 5.3)
+latest partition sink after its pin                110.9
+partition's spread, 15.2 below and 0.9 above       16.1
+110 ps
+top's window (100 - 16.1)                          83.9
+latest partition pin arrival (590 - 110.9)         479.1
+=================================================  ==========
+
+The balancing aims at a window of 70 ps below 590 ps, which keeps 13.9 ps of
+the budget in hand. Run 21 gives 71.3 ps of skew and 566.8 ps of insertion
+from ``clk_a`` across the hierarchy at SS (``make clock-report``).
+
+6.3 Tree construction
+---------------------
 
 Clock buffers and gates are LVT, clock nets are estimated on M5, and trunks
 run on M5 to M7. The clock control sits between the PLL pins, and the AXI
@@ -526,8 +563,9 @@ divider are kept on the root, ahead of the tree. The builder takes each
 partition's ``core_clk`` insertion from the partition's timing model and
 balances the partition pins against the top's registers. The memory clock
 pins are taken off the tree while it is built, because the builder clocks
-memories on a tree of their own, ahead of the registers. Each memory then gets a BUFx12f
-beside its pins, fed by the net that drives the nearest register leaf.
+memories on a tree of their own, ahead of the registers. Each memory then
+gets a BUFx12f beside its pins, fed by the net that drives the nearest
+register leaf.
 
 Repair runs with one corner loaded in each session, because a generated
 clock's latency mixes the corners when both are loaded. Setup is repaired
