@@ -1,0 +1,420 @@
+===============================
+Thrasher-ED Integration Notes
+===============================
+
+Thrasher-ED is delivered as one hard block, the top level ``thrasher_ed``,
+which holds four copies of the hardened partition ``lane_group`` and 20
+memories. The chip places it with its deserializer groups and capture
+stream on the south edge, the AXI4-Lite port and scan on the north edge and
+the PLL clocks on the west edge. Its behaviour at the ports and registers is
+given in the Thrasher-ED Interface Specification, and its floorplan and
+clocking in the Thrasher-ED Design Plan.
+
+Figures name the run that made them. Timing figures at the top rest on the
+memories' typical-only timing views, and power figures on their Liberty
+views, so both are estimates. The design is not signed off: the top's last
+sign-off run (run 21) leaves the static IR drop open, for the reason given
+in section 6.
+
+
+1. Block
+========
+
+The block's main figures are listed below.
+
+======================  =====================================================
+Item                    Value
+======================  =====================================================
+Top level               ``thrasher_ed``, 309.744 x 140.94 um, core inset
+                        1.08 um
+Partition               ``lane_group``, 47.088 x 64.26 um, placed four times
+                        (``u_group0`` to ``u_group3``), all R0
+Memories                16 ``fakeregfile_32x46``, 4 ``fakeram_256x128``
+Placed cells, run 21    36,582 at the top, 11,160 in each partition
+Routing                 M1 to M7 at the top, M1 to M6 in the partition
+Signal pins             740, on M5 on the north and south edges and on M4
+                        on the west edge
+Supply                  VDD and VSS on the top's M8 and M9 straps
+Modes                   ``fast`` (``clk_a``), ``slow`` (``clk_b``),
+                        ``shift`` (``scan_clk``), on one layout
+Corners                 SS (0.63 V, 100 C) for setup and hold, FF for hold,
+                        TT (0.70 V) for power and IR drop
+Sign-off                top SIGNOFF OPEN on static IR drop alone (run 21),
+                        partition SIGNOFF PASS (runs 20 and 22)
+======================  =====================================================
+
+
+2. Hand-off set
+===============
+
+2.1 Contents
+------------
+
+The block is handed on as the set below, which ``make handoff`` collects
+from a build that the sign-off command has read. A manifest gives the
+commit, the run and a SHA-256 checksum of every file.
+
+===============  =====================================  ======================================
+View             ``thrasher_ed``                        ``lane_group``
+===============  =====================================  ======================================
+Layout           GDS                                    GDS
+Netlist          Verilog, with and without supply       Verilog, with and without supply
+                 pins                                   pins
+Parasitics       SPEF at SS, TT and FF from the         SPEF at SS, TT and FF from the
+                 sign-off extraction                    sign-off extraction
+Abstract         LEF                                    LEF, every layer that it uses
+                                                        blocked whole
+Timing model     Liberty at SS, TT and FF               Liberty at SS, TT and FF, and a
+                                                        view for ``shift``
+Constraints      standalone SDC for each mode           none, timed under the top's SDC
+Pin order        table of name, direction, edge,        table of name, direction, edge,
+                 layer and position                     layer and position
+===============  =====================================  ======================================
+
+2.2 Timing in place
+-------------------
+
+The block is timed in place from the set alone with ``make handoff-timing``,
+mode by mode. Each mode's SDC stands without the project's scripts. It holds
+the clocks of the mode, its case analysis, the port budgets and every timing
+exception, whose written reasons are kept in the project's constraints.
+Clocks must be propagated, because the budgets of the ports on ``core_clk``
+and ``scan_clk`` count from a register clock pin of the layout
+(``-reference_pin``), the one nearest the mean clock arrival at the port
+registers. Setup uncertainty is 3% of each clock's period and hold
+uncertainty 8 ps. The derates are 5% on cells and nets and 10% on the
+memories, whose timing views are typical only.
+
+The modes are timed as below. The partition is read either as its timing
+model or flat, as its netlist with its own SPEF on each of the four
+instances.
+
+=========  ==========================================  =====================  ===================
+Mode       Clocks that run                             Partition model        Corners
+=========  ==========================================  =====================  ===================
+``fast``   ``clk_a``, which gives ``core_clk``,        Liberty at the corner  setup at SS, hold
+           ``axi_clk`` and ``axi_clk_out``, and                               at SS and FF
+           ``grp0_clk`` to ``grp3_clk``
+``slow``   as ``fast``, with ``clk_b`` in place of     Liberty at the corner  setup at SS, hold
+           ``clk_a``                                                          at SS and FF
+``shift``  ``scan_clk`` on every tree, and ``clk_a``   ``shift`` view         setup at SS, hold
+           and ``clk_b`` on the clock-control                                 at SS and FF
+           registers alone
+=========  ==========================================  =====================  ===================
+
+In ``shift`` the partition's group-clock registers are clocked through its
+test mux from its ``core_clk`` pin, which the models of ``fast`` and
+``slow`` do not describe, so that mode has a view of its own.
+
+The sign-off command, which reads the partition's Liberty, meets setup with
+0.0 ps to spare at SS in ``fast`` and hold with +0.4 ps at FF in ``shift``
+(run 21). The flat timing of both levels' netlists and SPEF meets setup with
++1.4 ps at SS and hold with +8.3 ps at FF (run 21, ``make flat-timing``).
+Any change to the top needs timing again, since its setup slack is zero.
+
+
+3. Clocks
+=========
+
+3.1 Sources
+-----------
+
+The block's clocks are listed below. Periods are in ps.
+
+===============  ==============================  =========  =========  ==========
+Clock            Source                          ``fast``   ``slow``   ``shift``
+===============  ==============================  =========  =========  ==========
+``clk_a``        PLL A, west pin, 1125 MHz          888.88     888.88  888.88 (1)
+``clk_b``        PLL B, west pin, 805.664 MHz      1241.21    1241.21  1241.21
+                                                                       (1)
+``core_clk``     glitch-free mux of the two PLL     888.88    1241.21  5000 (2)
+                 clocks, inside the block
+``axi_clk_out``  ``core_clk`` divided by two,      1777.76    2482.42  5000 (2)
+                 north pin, clocks the AXI
+                 fabric
+``grpN_clk``     deserializer group N, south        888.88    1241.21  5000 (2)
+                 pin
+``scan_clk``     north pin                            none       none  5000
+===============  ==============================  =========  =========  ==========
+
+In ``shift`` a clock marked (1) clocks only the clock-control registers, and
+``scan_clk`` takes the place of one marked (2). ``core_clk`` itself reaches
+no port, yet the capture block must be clocked by the same core clock in
+both rates (section 3.2).
+
+3.2 Arrival and insertion
+-------------------------
+
+The arrivals below are measured from the clock's own pin (``clk_a``,
+``clk_b``, ``grpN_clk`` or ``scan_clk``) in run 21 (``make clock-report``
+and the sign-off run). A range runs from the earliest arrival under the
+early derate to the latest under the late derate. The mean arrival at the
+capture-stream port registers is the reference of the capture stream's port
+budgets, and the capture block's registers must see ``core_clk`` at that
+arrival.
+
+=====================================  ===============  ===============  ===============
+Clock and sinks, run 21                SS (ps)          TT (ps)          FF (ps)
+=====================================  ===============  ===============  ===============
+``core_clk`` from ``clk_a``, every     427.4 to 566.8   312.9 to 428.9   249.4 to 351.0
+register and memory
+``core_clk`` from ``clk_b``, every     421.8 to 562.2   308.7 to 425.6   246.1 to 348.5
+register and memory
+``core_clk`` from ``clk_a``, mean at   494.5            367.0            295.8
+the capture-stream port registers
+``core_clk`` from ``clk_b``, mean at   489.4            363.3            292.8
+the capture-stream port registers
+``axi_clk_out`` pin from ``clk_a``     454.1 to 525.6   334.6 to 386.3   268.3 to 308.3
+``axi_clk_out`` pin from ``clk_b``     448.5 to 521.0   330.4 to 383.1   264.9 to 305.8
+``grpN_clk``, group registers          181.6 to 244.4   134.0 to 179.3   106.6 to 143.8
+``scan_clk``, every register and       351.0 to 478.2   253.4 to 360.1   198.9 to 291.9
+memory outside the groups and the
+AXI slave
+=====================================  ===============  ===============  ===============
+
+The ``core_clk`` skew across the hierarchy is 71.3 ps at SS, 66.1 ps at TT
+and 63.2 ps at FF, against the specification's 100 ps, and the insertion
+stays under its 590 ps. The ``grpN_clk`` skew is 22.8 ps at SS against
+80 ps. The ``axi_clk`` figures of run 21 are over the specification's
+420 ps at SS (534.6 ps at the AXI registers, 525.6 ps at the pin), and the
+next top run moves the AXI clock gate onto the ``core_clk`` root, ahead of
+the balanced tree (Design Plan, section 2.3). The ``axi_clk_out`` rows
+therefore hold for run 21 alone.
+
+
+4. Ports
+========
+
+4.1 Port budgets
+----------------
+
+The port budgets below are those of the Interface Specification, section
+2.3, with the scan and reset inputs as the project's constraints set them,
+as the sign-off run of run 21 timed them. Sign-off times the project's
+constraints, and also checks that the registers on port paths lie within
+5% of the period of the clock's mean arrival at them.
+
+==============================  ========================  =======================  ==============================
+Ports                           Reference                 Budget outside           Sign-off, run 21
+==============================  ========================  =======================  ==============================
+``grpN_data``, input            ``grpN_clk`` rising at    changes 250 to 400 ps    met in every mode and corner
+                                its pin                   after the edge
+``cap_ready``, input            ``core_clk`` at the port  changes 0 to 400 ps      met, port registers within
+                                registers                 after the edge           30.1 ps of their mean (44.4 ps
+                                                                                   allowed in ``fast``)
+``cap_data``, ``cap_valid``,    ``core_clk`` at the port  400 ps before the next   met, as ``cap_ready``
+output                          registers                 edge
+AXI inputs                      ``axi_clk_out`` rising    changes 0 to 50% of the  met, port registers within
+                                at its pin                ``axi_clk`` period       3.5 ps of their mean (88.9 ps
+                                                          after the edge           allowed in ``fast``)
+AXI outputs                     ``axi_clk_out`` rising    50% of the ``axi_clk``   met, as the AXI inputs
+                                at its pin                period before the next
+                                                          edge
+``scan_out`` in ``fast`` and    ``core_clk`` at the port  50% of the ``core_clk``  met, +154.2 ps for setup at SS
+``slow``                        registers                 period before the next   (``scan_out[1]``)
+                                                          edge
+``scan_in`` in ``fast`` and     none, asynchronous        at most 880 ps to the    met
+``slow``, ``core_rst_n``,                                 first register or, for
+``axi_rst_n``, ``grpN_rst_n``                             a group reset, the
+                                                          partition pin, no hold
+                                                          check
+every port in ``shift``         ``scan_clk`` at the port  50% of the ``scan_clk``  met, port registers within
+                                registers                 period                   30.1 ps of their mean (250 ps
+                                                                                   allowed)
+==============================  ========================  =======================  ==============================
+
+The worst output hold slack of run 21 is +40.5 ps at FF (``axi_rdata[27]``),
+and the worst input hold slack +0.4 ps at FF in ``shift``
+(``axi_awaddr[4]``).
+
+4.2 Pin order
+-------------
+
+The pins lie as below, in the neighbours' order. Positions are in um from
+the die's south-west corner and are those of run 21.
+
+======  ==================================================  ==================  =====
+Side    Pins, from west to east or from south to north      Position            Layer
+======  ==================================================  ==================  =====
+South   ``grp0_data[0]`` to ``[63]``, ``grp0_clk``,         x 4.044 to 47.388   M5
+        ``grp0_rst_n``, ``grp0_data[64]`` to ``[127]``
+South   group 1 in the same order                           x 55.452 to 98.796  M5
+South   group 2 in the same order                           x 106.860 to        M5
+                                                            150.204
+South   group 3 in the same order                           x 158.268 to        M5
+                                                            201.612
+South   ``cap_data[0]`` to ``[63]``, ``cap_valid``,         x 209.820 to        M5
+        ``cap_ready``                                       306.540
+North   ``axi_clk_out``, ``axi_rst_n``, then the AXI        x 2.940 to 151.980  M5
+        channels in the order of the module header,
+        ``axi_awaddr`` to ``axi_rready``
+North   ``scan_clk``, ``scan_mode``, ``scan_en``,           x 157.260 to        M5
+        ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to      307.404
+        ``[15]``
+West    ``clk_a``, ``clk_b``, ``core_rst_n``                y 91.932, 115.404   M4
+                                                            and 138.876
+======  ==================================================  ==================  =====
+
+The group pins lie on a 0.336 um pitch straight below the matching pins of
+their partition. The deserializer interleaves its lanes bit by bit, so bit
+b of lane l of group N is ``grpN_data[4b + l]`` (Interface Specification,
+section 1.1).
+
+
+5. Resets
+=========
+
+5.1 Minimum lengths
+-------------------
+
+Each reset is active low and asynchronous at its pin, and acts alone as
+the Interface Specification, section 9, gives. Each must stay low for at
+least the time below while the clocks named run.
+
+================  ============================  ===============================
+Reset             Minimum low time              Clocks that must run
+================  ============================  ===============================
+``core_rst_n``    40 ns                         ``clk_a`` and ``clk_b``
+``axi_rst_n``     16 ``axi_clk_out`` periods    ``axi_clk_out``, which runs
+                                                through a core reset
+``grpN_rst_n``    16 ``grpN_clk`` periods       ``grpN_clk``
+================  ============================  ===============================
+
+5.2 Sequence after power-up
+---------------------------
+
+The steps below bring the block up from power-up.
+
+====  ========================================================================
+Step  Action
+====  ========================================================================
+1     Start ``clk_a``, ``clk_b`` and the four group clocks. Hold the AXI
+      fabric in reset, because ``axi_clk_out`` can carry short phases until
+      the first core reset has acted (section 7).
+2     Keep ``core_rst_n`` high for at least 3 core cycles, then pull it low
+      for at least 40 ns. Pull ``axi_rst_n`` low with the fabric's own reset
+      and each ``grpN_rst_n`` low, for their minimum times.
+3     Release the resets in any order. The AXI ready outputs rise within 7
+      ``axi_clk_out`` periods after ``core_rst_n`` rises and within 4 after
+      ``axi_rst_n`` rises.
+4     Load pattern memory with CONTROL.ENABLE at 0, write RATE, then set
+      ENABLE. The block locks, measures one frame and compares from the next.
+====  ========================================================================
+
+
+6. Power and IR drop
+====================
+
+6.1 Power
+---------
+
+Power is estimated at TT on the activity of the sustained workload of the
+testbench. The specification assumes 1.2 mW for each ``fakeregfile_32x46``
+and 3.5 mW for each ``fakeram_256x128``. The sign-off command instead
+counts each memory at its Liberty power on the workload plus the
+specification's figure. Both counts are given below for run 21.
+
+==========================  ===================  ==================================
+Part, run 21                Specification's      Sign-off count (Liberty power
+                            memory power (mW)    plus the specification's) (mW)
+==========================  ===================  ==================================
+top level cells             7.49                 7.49
+16 ``fakeregfile_32x46``    19.20 (1.2 each)     118.2 (6.19 + 1.2 each)
+4 ``fakeram_256x128``       14.00 (3.5 each)     26.7 (3.17 + 3.5 each)
+4 ``lane_group``            3.64 (0.91 each)     3.64
+total                       44.3                 156.0
+==========================  ===================  ==================================
+
+6.2 IR drop
+-----------
+
+The specification allows 3% of static IR drop per rail across the block,
+shared as 2.5% at the top and 0.5% in the partition. The drops of run 21's
+routed top are listed below. The partition's own drop is 0.17% (run 20) and
+adds to the top's.
+
+=====================================================  ========  =======  =======
+Run on run 21's database                               Power     VDD      VSS
+=====================================================  ========  =======  =======
+``make ir-final``, the specification's memory power    44.3 mW   1.36%    1.28%
+``make ir-final MACRO_POWER=liberty``                  156.0 mW  6.79%    6.81%
+sign-off ``ir`` check                                  156.0 mW  6.97%    7.03%
+=====================================================  ========  =======  =======
+
+At the specification's memory power the block comes to about 1.5% of its 3%.
+At sign-off's count, with the memories' Liberty power, it comes to about
+7.2%, and there is no margin. The drop then arises mostly in the deskew
+memories' own M4 pins, their V4 cuts and the single M5 strap over each, as
+the run record "IR drop of the top as sign-off counts it" shows. The
+sign-off item stays open because the command cannot set a memory's power to
+the specification's assumption.
+
+The drop is judged from an assumed bump array: one VDD and one VSS bump of
+16 um in every 50 um square, with the VDD bump at (12.5, 12.5) um and the
+VSS bump at (37.5, 37.5) um in each square, each feeding every M9 strap of
+its rail that it crosses. Each rail's M8 and M9 straps are 1.6 um wide and
+repeat every 10.8 um, so every bump crosses at least one strap of its own
+rail wherever the array falls. A chip whose bumps differ must judge the drop
+again.
+
+
+7. Limits
+=========
+
+The limits below come from the Interface Specification, whose sections are
+named, and bind the chip and its software.
+
+=============================  ===================================================
+Limit                          Rule
+=============================  ===================================================
+Mesochronous group clocks      Each ``grpN_clk`` must run at exactly the core
+                               clock's frequency, with any phase. The FIFOs have
+                               no rate matching, and an offset of 700 ppm ends in
+                               an overflow and a realignment within 2,400 to
+                               3,600 core cycles (section 8).
+Deserializer data              Data changes 250 to 400 ps after ``grpN_clk``
+                               rises at the pin, and lanes carry up to 28 words
+                               of skew between them (sections 2.3 and 5.2).
+Stored frames                  A frame may hold no match of the marker other than
+                               word 0 at any bit offset, or its lane never locks
+                               (section 1.2).
+Relock spacing                 Two ``relock`` pulses fewer than 3 core cycles
+                               apart can cancel, so that no lane sees either,
+                               also when CONTROL.RELOCK follows an internal
+                               relock (section 10, case 16).
+Pattern memory                 Reached only with CONTROL.ENABLE and
+                               STATUS.COMPARING both 0, otherwise SLVERR.
+                               COMPARING falls 2 core cycles after ENABLE is
+                               written 0 (section 3.3).
+Rate change                    ``core_clk`` and ``axi_clk_out`` pause for up to
+                               4.44 ns when changing to FAST and 6.21 ns when
+                               changing to SLOW. A RATE write during a change
+                               gets SLVERR (section 7).
+Capture beat at a rate write   A beat offered in the cycle of a rate write is
+                               withdrawn without a transfer (section 6.2).
+``axi_clk`` divider at         The divider starts from an unknown state and is
+power-up                       cleared on the fall of the early copy of the core
+                               reset. ``core_rst_n`` must be high for at least 3
+                               core cycles before the first reset, or the phase
+                               of ``axi_clk_out`` stays unknown, and a four-state
+                               simulation of the chip keeps it unknown
+                               (section 9.1).
+First core reset               Until ``core_rst_n`` has been low for 3 edges of
+                               each PLL clock, both gate enables of the core
+                               clock mux can be high, and ``core_clk`` and
+                               ``axi_clk_out`` can carry short phases
+                               (section 9.1).
+``axi_clk_out`` after a core   One ``axi_clk_out`` period can last three core
+reset                          periods, because the divider is cleared
+                               (section 9.1).
+AXI reset                      ``axi_rst_n`` is asserted with the fabric's reset.
+                               Responses outstanding then are abandoned, and an
+                               access already passed on can still take effect
+                               (section 9.2).
+Bit count                      The bit count saturates after 2^39 compared
+                               cycles, about 489 s in FAST and 682 s in SLOW, and
+                               every count then stops until CLEAR (section 6.1).
+Test signals                   ``scan_mode`` and ``scan_en`` are static, 0 in
+                               ``fast`` and ``slow`` and 1 in ``shift``, which
+                               runs at 200 MHz.
+=============================  ===================================================
