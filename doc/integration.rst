@@ -189,8 +189,7 @@ therefore hold for run 21 alone.
 ----------------
 
 The port budgets below are those of the Interface Specification, section
-2.3, with the scan and reset inputs as the project's constraints set them,
-as the sign-off run of run 21 timed them. Sign-off times the project's
+2.3, as the sign-off run of run 21 timed them. Sign-off times the project's
 constraints, and also checks that the registers on port paths lie within
 5% of the period of the clock's mean arrival at them.
 

@@ -15,7 +15,8 @@ rate is set in RATE, and ENABLE is then set. The block waits for every lane
 to lock, measures the lane numbers and delays in one frame, and compares from
 the next frame on. Counts are read after a snapshot. This document gives what
 is seen at the ports and registers of both levels. Clock periods, the
-floorplan and the internal budgets are given in the Thrasher-ED Design Plan.
+floorplan and the internal budgets are given in the Thrasher-ED Design Plan,
+and the hand-off views in the Thrasher-ED Integration Notes.
 
 
 1. Lane format
@@ -164,6 +165,11 @@ AXI inputs                     input   ``axi_clk_out`` rising at its     0 to 50
                                        pin                               period
 AXI outputs                    output  ``axi_clk_out`` rising at its     50% of the ``axi_clk`` period
                                        pin
+``scan_out``                   output  ``core_clk``                      50% of the ``core_clk`` period
+``scan_in``, ``core_rst_n``,   input   none, asynchronous                at most 880 ps to the first
+``axi_rst_n``, ``grpN_rst_n``                                            register (to the partition pin
+                                                                         for a group reset), no hold
+                                                                         check
 every port in ``shift``        both    ``scan_clk``                      50% of the ``scan_clk`` period
 =============================  ======  ================================  ==============================
 

@@ -12,11 +12,13 @@ and 412.5 Gb/s in SLOW. Errored words leave on a 64-bit valid/ready stream to
 the capture block. Counts, pattern memory and the rate mode are reached over
 AXI4-Lite.
 
-The block is built in ASAP7 as a top level holding four copies of one hardened
-lane-group partition, with 20 SRAM macros at the top. The ports, registers and
-behaviour seen from outside are specified in the Thrasher-ED Interface
-Specification. This plan gives the clocking, the data flow and its budgets,
-the floorplan and the physical targets.
+The block is built in ASAP7 as a top level holding four copies of one
+hardened lane-group partition, with 20 SRAM macros at the top. The ports,
+registers and behaviour seen from outside are specified in the Thrasher-ED
+Interface Specification. This plan gives the clocking, the data flow and its
+budgets, the floorplan and the specification's physical limits. The hand-off
+views and what the chip must respect are given in the Thrasher-ED
+Integration Notes.
 
 
 1. Levels and names
@@ -112,12 +114,12 @@ core high phase. Its test enable is ``scan_mode``, so in ``shift`` it passes
 ``scan_clk`` and needs no test mux of its own.
 
 The divider keeps toggling through ``core_rst_n`` and is cleared only on the
-first core edge after the early copy of that reset falls. ``axi_clk`` therefore runs while its domain is in
-reset and starts from a known phase afterwards. ``axi_clk`` is forwarded on
-port ``axi_clk_out``, and the AXI fabric is clocked from that pin. The fabric
-thus sees the phase of the block's own divider, also after a rate change,
-where the number of core edges before the switch can vary by one, and after a
-reset.
+first core edge after the early copy of that reset falls. ``axi_clk``
+therefore runs while its domain is in reset and starts from a known phase
+afterwards. ``axi_clk`` is forwarded on port ``axi_clk_out``, and the AXI
+fabric is clocked from that pin. The fabric thus sees the phase of the
+block's own divider, also after a rate change, where the number of core
+edges before the switch can vary by one, and after a reset.
 
 The gate (``u_axi_clock``) and the divider register take their clock from
 the ``core_clk`` root at the clock control, ahead of the balanced tree. The
@@ -267,7 +269,7 @@ M      Hunt frames   Lock, FAST (ns)  Lock, SLOW (ns)  First flag by (cycle)
 8      4                   912.9           1274.7                      1283
 =====  ============  ===============  ===============  =====================
 
-At 8 the hunt spans four marker periods, as the requirements ask, and the
+At 8 the hunt spans four marker periods, the specification's limit, and the
 lock follows the 3 refill cycles later. The throughput is unchanged because
 the search is off the data path. After every lane is locked, alignment adds
 the FIFO restart handshake, one measurement frame and the wait for the next
@@ -335,11 +337,11 @@ abstract models, so figures that depend on it are estimates.
 5.1 Sizes
 ---------
 
-The customer's estimates are about 20,000 placed cells per partition and
-18,000 at the top, 98,000 in all, with 20 macros. The measured sizes below
-come from the flow's synthesis at the commit named in the table, except the
-three partition sizes that set ``MARKER_OFFSETS``, which come from a quick
-synthesis of the partition alone.
+The specification's estimates are about 20,000 placed cells per partition
+and 18,000 at the top, 98,000 in all, with 20 macros. The measured sizes
+below come from the flow's synthesis at the commit named in the table,
+except the three partition sizes that set ``MARKER_OFFSETS``, which come
+from a quick synthesis of the partition alone.
 
 ==========================================  ==========  ======================  =================
 Item                                        Estimate    Measured                Synthesis
@@ -418,13 +420,13 @@ East block         x 208.656 to 307.888,           four ``fakeram_256x128`` upri
                                                    the capture pins
 =================  ==============================  =====================================================
 
-The channels between partitions are 4.32 um, within the 12 um allowed. The
-deskew row starts 2.16 um above the partitions and holds macros of 16.80 um.
-Each lane's quarter of a partition is 11.772 um wide, which leaves 5.69 um
-beside the 6.08 um macro for its pin channel and the 33 data registers. The
-east block's channels come to 7.904 to 8.336 um on the 0.432 um grid, and
-the block ends at the last macro's east edge, 99.232 um from its start and
-0.776 um inside the core.
+The channels between partitions are 4.32 um, within the specification's
+12 um. The deskew row starts 2.16 um above the partitions and holds macros
+of 16.80 um. Each lane's quarter of a partition is 11.772 um wide, which
+leaves 5.69 um beside the 6.08 um macro for its pin channel and the 33 data
+registers. The east block's channels come to 7.904 to 8.336 um on the
+0.432 um grid, and the block ends at the last macro's east edge, 99.232 um
+from its start and 0.776 um inside the core.
 
 5.4 Partition layout
 --------------------
@@ -458,7 +460,7 @@ Within each group the data pins run in index order, with ``grpN_clk`` and
 The deserializer interleaves its lanes bit by bit, as defined in the
 Interface Specification, section 1.1. The capture pins are spread along the
 east block's south edge. All four partitions are placed R0, so their pins
-keep the customer's order. The partition's deserializer pins are on its
+keep the neighbours' order. The partition's deserializer pins are on its
 south edge. Its north edge holds the outputs of lanes 0 and 1, then the core
 side and scan pins, then the outputs of lanes 2 and 3, so that each lane's
 outputs lie under its deskew buffer. Every partition pin is on M5.
@@ -486,7 +488,7 @@ west pins and every horizontal route of the top lie in the band above them.
 6.1 Limits
 ----------
 
-The customer's targets are listed below. Insertion is measured from the
+The specification's limits are listed below. Insertion is measured from the
 clock's pin to every register and macro clock pin, partitions included.
 
 ==================  ==============  ==========  =================================
@@ -578,8 +580,8 @@ from, so its ports need hold buffers in that mode.
 7. Power grid and IR drop
 =========================
 
-Static IR drop is at most 3% per rail for the block. Because the drops of the
-two levels add, the limit is shared out as below.
+The specification limits static IR drop to 3% per rail for the block.
+Because the drops of the two levels add, the limit is shared out as below.
 
 ===========  =========  ===============
 Level        Share      At TT (0.70 V)
@@ -618,8 +620,8 @@ grid connects to the top's M7 straps through its M6 supply pins.
 =====================
 
 LVT is the main threshold flavour, for logic, flops and every clock cell.
-SLVT cells are used only where timing repair needs them, and are at most 25%
-of all cells at each level.
+SLVT cells are used only where timing repair needs them, and the
+specification limits them to 25% of all cells at each level.
 
 
 9. Test features
