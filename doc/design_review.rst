@@ -164,8 +164,9 @@ R20  The plan built the partition's tree to    low       The partition's tree is
      balancing counts each partition pin at              which comes from the slew of the top's
      110 ps on the late arrival at SS, where             tree at each pin. The top's window is
      the copies reach 100.1 to 110.9 ps. The             100 - 16.1 = 83.9 ps (Design Plan,
-     30 ps of skew left to the partitions                section 6.2).
-     rested on neither figure.
+     30 ps of skew left to the partitions was            section 6.2).
+     the whole planned window, not the spread
+     of the tree as built.
 ===  ========================================  ========  ========================================  ================================
 
 
