@@ -18,7 +18,9 @@ architecture gets the same review, and its findings are added here.
 Every finding is listed below with its failing case, its severity, the fix
 now in the plan and the Interface Specification, and the test or run that
 covers it. R14 to R16 came from a later review of the plan, and their fixes
-are built in the RTL. Bench runs are named by their test name.
+are built in the RTL. R17 came from the bench in run 21, R18 and R20 from
+that run's clock tree, and R19 from the fix of R18. Bench runs are named by
+their test name.
 
 ===  ========================================  ========  ========================================  ================================
 #    Failing case                              Severity  Fix                                       Test or run
@@ -122,6 +124,49 @@ R16  The core reset falls while the AXI        high      In the RTL, the AXI res
      slave is then reset and never responds,             SLVERR.
      and the fabric, not being reset, waits
      forever.
+R17  A group clock stops for 24 edges while    medium    An underflow leaves the lanes locked,     Bench run ``errors``, two group
+     the block compares. Its FIFO underflows,            and the overflow that follows drops the   clocks held for 24 and 50 edges
+     the write side writes on into the                   group's lock unless a handshake empties   while comparing, counts exact.
+     stopped FIFO once the clock returns, and            the FIFO first (Interface Specification,
+     the group's lanes drop lock on the tenth            section 8, and Design Plan, section
+     edge. After a 50-edge stop the restart              3.1). The RTL already behaved so.
+     handshake has emptied the FIFO and every
+     lane stays locked, so neither a rule
+     that an underflow keeps lock nor one
+     that it drops lock holds alone.
+R18  Run 21 gave ``axi_clk`` 534.6 ps of       high      The AXI gate (``u_axi_clock``) and the    ``make clock-report`` on the
+     insertion at SS in ``fast`` against the             divider register on its enable take       next top run: ``axi_clk`` and
+     420 ps limit, because the tree builder              their clock from the ``core_clk`` root    ``axi_clk_out`` insertion,
+     hung the AXI gate on a leaf of the                  at the clock control, ahead of the        ``core_clk`` skew and insertion,
+     balanced ``core_clk`` tree.                         balanced tree. The clock control cells    per mode and corner.
+                                                         are placed at the west edge between the
+                                                         ``clk_a`` and ``clk_b`` pins, and a
+                                                         strong buffer beside the core clock mux
+                                                         drives the wire into the balanced tree.
+                                                         ``axi_clk`` then runs well ahead of
+                                                         ``core_clk``.
+R19  With ``axi_clk`` ahead of ``core_clk``    high      The register file registers the request   Assertion
+     by about 200 ps at SS (R18), the request            once (``request_seen``) before it acts    ``a_request_fields_held`` in the
+     fields that the AXI slave launches on an            on it, so the write flag, address, write  register file, in every bench
+     ``axi_clk`` edge change before the                  data and strobes wait a full core cycle   run. Sign-off hold at FF on the
+     ``core_clk`` edge that the same root                and never change at a ``core_clk`` edge   next top run.
+     edge gives the register file, which                 that loads them. Their hold check moves
+     loads them there. Each of about 60                  one core cycle earlier
+     request-field endpoints would need that             (``set_multicycle_path -hold 1`` from
+     much hold delay in buffers.                         those AXI slave registers to the
+                                                         register file). Every access takes one
+                                                         core cycle more.
+R20  The plan built the partition's tree to    low       The partition's tree is judged on the     ``make clock-report``, run 21:
+     110 ps within 15 ps, and the clock                  late arrival at SS, the figure that the   the partition rows at SS, and
+     report judged its early end. Run 21 gave            balancing uses. As built, its sinks lie   71.3 ps of skew and 566.8 ps of
+     81.9 to 91.6 ps under the 5% early                  94.8 to 110.9 ps after the pin, a spread  insertion across the hierarchy.
+     derate, below 95 ps, while the top's                of 16.1 ps about the 110 ps counted,
+     balancing counts each partition pin at              which comes from the slew of the top's
+     110 ps on the late arrival at SS, where             tree at each pin. The top's window is
+     the copies reach 100.1 to 110.9 ps. The             100 - 16.1 = 83.9 ps (Design Plan,
+     30 ps of skew left to the partitions was            section 6.2).
+     the whole planned window, not the spread
+     of the tree as built.
 ===  ========================================  ========  ========================================  ================================
 
 

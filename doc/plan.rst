@@ -12,11 +12,13 @@ and 412.5 Gb/s in SLOW. Errored words leave on a 64-bit valid/ready stream to
 the capture block. Counts, pattern memory and the rate mode are reached over
 AXI4-Lite.
 
-The block is built in ASAP7 as a top level holding four copies of one hardened
-lane-group partition, with 20 SRAM macros at the top. The ports, registers and
-behaviour seen from outside are specified in the Thrasher-ED Interface
-Specification. This plan gives the clocking, the data flow and its budgets,
-the floorplan and the physical targets.
+The block is built in ASAP7 as a top level holding four copies of one
+hardened lane-group partition, with 20 SRAM macros at the top. The ports,
+registers and behaviour seen from outside are specified in the Thrasher-ED
+Interface Specification. This plan gives the clocking, the data flow and its
+budgets, the floorplan and the specification's physical limits. The hand-off
+views and what the chip must respect are given in the Thrasher-ED
+Integration Notes.
 
 
 1. Levels and names
@@ -112,14 +114,24 @@ core high phase. Its test enable is ``scan_mode``, so in ``shift`` it passes
 ``scan_clk`` and needs no test mux of its own.
 
 The divider keeps toggling through ``core_rst_n`` and is cleared only on the
-first core edge after the early copy of that reset falls. ``axi_clk`` therefore runs while its domain is in
-reset and starts from a known phase afterwards. ``axi_clk`` is forwarded on
-port ``axi_clk_out``, and the AXI fabric is clocked from that pin. The fabric
-thus sees the phase of the block's own divider, also after a rate change,
-where the number of core edges before the switch can vary by one, and after a
-reset. The divider register is clocked near the root, beside the gate that it
-drives, and is not a ``core_clk`` skew sink, because balancing it with the
-leaves would bring its enable too late for the gate.
+first core edge after the early copy of that reset falls. ``axi_clk``
+therefore runs while its domain is in reset and starts from a known phase
+afterwards. ``axi_clk`` is forwarded on port ``axi_clk_out``, and the AXI
+fabric is clocked from that pin. The fabric thus sees the phase of the
+block's own divider, also after a rate change, where the number of core
+edges before the switch can vary by one, and after a reset.
+
+The gate (``u_axi_clock``) and the divider register take their clock from
+the ``core_clk`` root at the clock control, ahead of the balanced tree. The
+clock control cells are placed at the west edge between the ``clk_a`` and
+``clk_b`` pins, and a strong buffer beside the core clock mux drives the wire
+into the balanced tree. ``axi_clk`` therefore reaches the AXI registers well
+ahead of ``core_clk`` at the core registers, by about 200 ps at SS. The
+``axi_clk`` insertion limit of 420 ps from the PLL pin applies as before, and
+so do the 590 ps and 100 ps of ``core_clk`` (section 6). The divider is not a
+``core_clk`` skew sink, because balancing it with the leaves would bring its
+enable too late for the gate. The handshake between the AXI slave and the
+register file is built for this lead (section 3.5).
 
 2.4 Test clocking
 -----------------
@@ -167,7 +179,11 @@ Step  Unit                                                 Level           Clock
 
 The FIFO uses Gray pointers and carries the aligned word with its marker flag.
 It starts reading when its synchronized occupancy reaches 2 and then reads in
-every cycle, so its latency is fixed. The correlator measures every lane's
+every cycle, so its latency is fixed. An underflow stops reading and leaves
+the lanes locked. The write side writes on into the stopped FIFO, however, so
+an overflow follows and the group's four lanes drop lock, unless the restart
+handshake empties the FIFO first. The timing of both outcomes is given in the
+Interface Specification, section 8. The correlator measures every lane's
 marker address in one frame and starts all reads from the marker entries of
 the next frame with one shared read sequence. The marker word, the lock rules
 and the alignment sequence are given in the Interface Specification,
@@ -253,7 +269,7 @@ M      Hunt frames   Lock, FAST (ns)  Lock, SLOW (ns)  First flag by (cycle)
 8      4                   912.9           1274.7                      1283
 =====  ============  ===============  ===============  =====================
 
-At 8 the hunt spans four marker periods, as the requirements ask, and the
+At 8 the hunt spans four marker periods, the specification's limit, and the
 lock follows the 3 refill cycles later. The throughput is unchanged because
 the search is off the data path. After every lane is locked, alignment adds
 the FIFO restart handshake, one measurement frame and the wait for the next
@@ -262,6 +278,31 @@ frame's markers, about two more frames.
 ``MARKER_OFFSETS`` moves the partition's size more than any other choice. It
 was to be fixed at the first synthesis to the value among 8, 16 and 32 whose
 partition comes nearest 20,000 cells, and is set to 32 (section 5.1).
+
+3.5 Register access
+-------------------
+
+The AXI slave, clocked by ``axi_clk``, passes one access at a time to the
+register file, clocked by ``core_clk``, through a four-phase handshake:
+request rises, response rises, request falls, response falls. The slave
+launches the request and its fields (write flag, address, write data and
+strobes) on one ``axi_clk`` edge and holds the fields until the response.
+Because ``axi_clk`` runs about 200 ps ahead of ``core_clk`` at SS (section
+2.3), the fields change well before the ``core_clk`` edge that the same root
+edge gives the register file. A register that loaded them at that edge
+would need about 200 ps of hold delay on each of about 60 endpoints.
+
+The register file therefore registers the request once (``request_seen``)
+and acts only on that copy. The fields then wait a full core cycle and never
+change at a ``core_clk`` edge that loads them. Their hold check is moved one
+core cycle earlier by ``set_multicycle_path -hold 1`` from the slave's field
+registers to the register file, and the assertion
+``a_request_fields_held`` in the register file checks in every bench run
+that the fields never change after an edge where the register file could
+load them. The request bit itself keeps its ordinary checks. Every access
+takes one core cycle more. Paths from ``core_clk`` registers into the AXI
+domain, the response and the reset copies among them, have one core period
+less the lead for setup.
 
 
 4. Memories
@@ -296,11 +337,11 @@ abstract models, so figures that depend on it are estimates.
 5.1 Sizes
 ---------
 
-The customer's estimates are about 20,000 placed cells per partition and
-18,000 at the top, 98,000 in all, with 20 macros. The measured sizes below
-come from the flow's synthesis at the commit named in the table, except the
-three partition sizes that set ``MARKER_OFFSETS``, which come from a quick
-synthesis of the partition alone.
+The specification's estimates are about 20,000 placed cells per partition
+and 18,000 at the top, 98,000 in all, with 20 macros. The measured sizes
+below come from the flow's synthesis at the commit named in the table,
+except the three partition sizes that set ``MARKER_OFFSETS``, which come
+from a quick synthesis of the partition alone.
 
 ==========================================  ==========  ======================  =================
 Item                                        Estimate    Measured                Synthesis
@@ -367,9 +408,10 @@ Deskew row         x 7.776 to 203.072,             four ``fakeregfile_32x46`` ab
                    y 73.008 to 89.808              one at the east end of each lane's quarter with
                                                    its pins to the west, and the deskew data
                                                    registers at their pins
-Crossbar band      x 2.16 to 203.472,              clock control at the west end beside the PLL pins,
-                   y 89.808 to 138.78              AXI slave and register file in the north-west,
-                                                   then deskew control, correlator and crossbar
+Crossbar band      x 2.16 to 203.472,              clock control at the west edge between the
+                   y 89.808 to 138.78              ``clk_a`` and ``clk_b`` pins, AXI slave and
+                                                   register file in the north-west, then deskew
+                                                   control, correlator and crossbar
 East block         x 208.656 to 307.888,           four ``fakeram_256x128`` upright in y 24.192 to
                    y 2.16 to 138.78                108.192, at x 216.864, 241.488, 266.112 and
                                                    291.168, each with a logic channel on its pin
@@ -378,13 +420,13 @@ East block         x 208.656 to 307.888,           four ``fakeram_256x128`` upri
                                                    the capture pins
 =================  ==============================  =====================================================
 
-The channels between partitions are 4.32 um, within the 12 um allowed. The
-deskew row starts 2.16 um above the partitions and holds macros of 16.80 um.
-Each lane's quarter of a partition is 11.772 um wide, which leaves 5.69 um
-beside the 6.08 um macro for its pin channel and the 33 data registers. The
-east block's channels come to 7.904 to 8.336 um on the 0.432 um grid, and
-the block ends at the last macro's east edge, 99.232 um from its start and
-0.776 um inside the core.
+The channels between partitions are 4.32 um, within the specification's
+12 um. The deskew row starts 2.16 um above the partitions and holds macros
+of 16.80 um. Each lane's quarter of a partition is 11.772 um wide, which
+leaves 5.69 um beside the 6.08 um macro for its pin channel and the 33 data
+registers. The east block's channels come to 7.904 to 8.336 um on the
+0.432 um grid, and the block ends at the last macro's east edge, 99.232 um
+from its start and 0.776 um inside the core.
 
 5.4 Partition layout
 --------------------
@@ -418,7 +460,7 @@ Within each group the data pins run in index order, with ``grpN_clk`` and
 The deserializer interleaves its lanes bit by bit, as defined in the
 Interface Specification, section 1.1. The capture pins are spread along the
 east block's south edge. All four partitions are placed R0, so their pins
-keep the customer's order. The partition's deserializer pins are on its
+keep the neighbours' order. The partition's deserializer pins are on its
 south edge. Its north edge holds the outputs of lanes 0 and 1, then the core
 side and scan pins, then the outputs of lanes 2 and 3, so that each lane's
 outputs lie under its deskew buffer. Every partition pin is on M5.
@@ -443,7 +485,10 @@ west pins and every horizontal route of the top lie in the band above them.
 6. Clock trees
 ==============
 
-The customer's targets are listed below. Insertion is measured from the
+6.1 Limits
+----------
+
+The specification's limits are listed below. Insertion is measured from the
 clock's pin to every register and macro clock pin, partitions included.
 
 ==================  ==============  ==========  =================================
@@ -457,24 +502,56 @@ Clock               Insertion (ps)  Skew (ps)   Measured from and to
                                                 the ``axi_clk_out`` pin
 ==================  ==============  ==========  =================================
 
-The partition's own ``core_clk`` tree is built to a fixed insertion of 110 ps
-within 15 ps, so its sinks lie between 95 and 125 ps after its pin. The window
-is judged at SS on the late arrival, which the top's balancing also uses at
-each partition pin. The early arrival carries the 5% early derate on top of
-the nominal tree and is only reported. The top's tree
-delivers each partition's ``core_clk`` pin 110 ps earlier than its own
-registers. Two budgets follow for the top. The skew of the top's own sinks
-and of the partition pins plus 110 ps must stay within 70 ps, leaving 30 ps
-for the spread inside the partitions. A partition's ``core_clk`` pin must be
-reached within 465 ps, since 465 + 125 = 590 ps.
-
 The ``grpN_clk`` insertion is bounded by the deserializer's minimum data
 delay. Data can change 250 ps after the pin edge, so at 300 ps of insertion
 the path into an input register needs at least 58 ps plus the flop's hold
 time, which hold repair adds on ``des_data``.
 
+6.2 Core clock across the hierarchy
+-----------------------------------
+
+The top's balancing counts each partition's ``core_clk`` pin at 110 ps, the
+planned insertion of the partition's own tree, and works on the late arrival
+at SS. The partition's tree is planned at 110 ps within 15 ps and is judged
+on the same figure, the late arrival at SS of each copy's latest sink. As
+built in run 21, the latest sink of each copy is reached 100.1 to 110.9 ps
+after its pin, and the sinks of one copy lie within 5.3 ps of each other, so
+every partition sink is reached 94.8 to 110.9 ps after its pin. The four copies share one
+layout and differ by the slew at which the top's tree delivers each pin,
+23.3 to 90.5 ps at SS in run 21, and their insertion rises with it. Under
+the 5% early derate the same sinks are reached after 81.9 to 91.6 ps. That
+early figure bounds hold inside the partition and is reported, not judged.
+
+The specification's ``core_clk`` skew limit of 100 ps across the hierarchy
+is shared between the top's window and the partition's spread. The window
+holds the top's own sinks and the partition pins plus 110 ps, and the spread
+is how far the partition's sinks lie from the 110 ps counted. The budget is
+derived below from run 21's tree at SS.
+
+=================================================  ==========
+Quantity                                           Value (ps)
+=================================================  ==========
+skew across the hierarchy, the specification's     100
+limit
+earliest partition sink after its pin              94.8
+(100.1 - 5.3)
+latest partition sink after its pin                110.9
+partition's spread, 15.2 below and 0.9 above       16.1
+110 ps
+top's window (100 - 16.1)                          83.9
+latest partition pin arrival (590 - 110.9)         479.1
+=================================================  ==========
+
+The balancing aims at a window of 70 ps below 590 ps, which keeps 13.9 ps of
+the budget in hand. Run 21 gives 71.3 ps of skew and 566.8 ps of insertion
+from ``clk_a`` across the hierarchy at SS (``make clock-report``).
+
+6.3 Tree construction
+---------------------
+
 Clock buffers and gates are LVT, clock nets are estimated on M5, and trunks
-run on M5 to M7. The clock control sits beside the PLL pins so that the
+run on M5 to M7. The clock control sits between the PLL pins, and the AXI
+gate hangs on the ``core_clk`` root beside it (section 2.3), so that the
 ``axi_clk`` path stays short. Skew and insertion are reported for every clock,
 mode and corner (``make clock-report``).
 
@@ -482,12 +559,15 @@ The trees are built by OpenROAD's tree builder with its latency balancing.
 The generated clocks (``core_clk``, ``axi_clk`` and ``axi_clk_out``) are
 deleted while it runs and restored with the constraints after it, because
 the balancing finds no path to a register below a generated clock and then
-strings delay buffers ahead of its gate. The builder takes each partition's
-``core_clk`` insertion from the partition's timing model and balances the
-partition pins against the top's registers. The memory clock pins are taken
-off the tree while it is built, because the builder clocks memories on a
-tree of their own, ahead of the registers. Each memory then gets a BUFx12f
-beside its pins, fed by the net that drives the nearest register leaf.
+strings delay buffers ahead of its gate. Left to itself, the builder hung the
+AXI gate on a leaf of the balanced ``core_clk`` tree, so the gate and the
+divider are kept on the root, ahead of the tree. The builder takes each
+partition's ``core_clk`` insertion from the partition's timing model and
+balances the partition pins against the top's registers. The memory clock
+pins are taken off the tree while it is built, because the builder clocks
+memories on a tree of their own, ahead of the registers. Each memory then
+gets a BUFx12f beside its pins, fed by the net that drives the nearest
+register leaf.
 
 Repair runs with one corner loaded in each session, because a generated
 clock's latency mixes the corners when both are loaded. Setup is repaired
@@ -500,8 +580,8 @@ from, so its ports need hold buffers in that mode.
 7. Power grid and IR drop
 =========================
 
-Static IR drop is at most 3% per rail for the block. Because the drops of the
-two levels add, the limit is shared out as below.
+The specification limits static IR drop to 3% per rail for the block.
+Because the drops of the two levels add, the limit is shared out as below.
 
 ===========  =========  ===============
 Level        Share      At TT (0.70 V)
@@ -540,8 +620,8 @@ grid connects to the top's M7 straps through its M6 supply pins.
 =====================
 
 LVT is the main threshold flavour, for logic, flops and every clock cell.
-SLVT cells are used only where timing repair needs them, and are at most 25%
-of all cells at each level.
+SLVT cells are used only where timing repair needs them, and the
+specification limits them to 25% of all cells at each level.
 
 
 9. Test features
