@@ -80,3 +80,53 @@ $(HANDOFF_WORK)/thrasher_ed/thrasher_ed_%.lib: $(HANDOFF_WORK)/thrasher_ed/thras
 	$(call handoff_session,thrasher_ed,model,HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_SDC=$< \
 	    HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	    HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/thrasher_ed/parasitics/$(call handoff_corner,$*).spef,$(HANDOFF_WORK)/thrasher_ed/$*_model.log)
+
+# =============================================================================
+# Timing in place from the folder alone
+# =============================================================================
+# The top is timed from its netlist, each partition from its abstract, with
+# the folder's SPEF and SDC, against the sign-off run's figures. The top's
+# own model then stands in a wrapper with the neighbours' budgets, against
+# the port slacks in place.
+HANDOFF_TIMING        ?= build/handoff_timing
+HANDOFF_TIMING_RUNS   ?= fast:SS fast:FF slow:SS slow:FF shift:SS shift:FF
+HANDOFF_SIGNOFF_TOP   ?= $(HANDOFF_SIGNOFF)/thrasher_ed
+# The top's model cannot follow in-place timing to 0.5 ps. write_timing_model
+# folds each input's clock insertion and data delay into one check without
+# OCV, gives each output only its latest path, and splits the forwarded AXI
+# clock from the registers it shares a tree with, so no reconvergence credit
+# remains. Run 21 measured -38.2 to +73.7 ps (wrapper less in-place slack).
+HANDOFF_WRAPPER_PS    ?= 80
+HANDOFF_STA           := sta -no_init -no_splash -threads 1 -exit
+
+# $(1) script, $(2) tag suffix, $(3) more environment
+define handoff_runs
+	echo $(HANDOFF_TIMING_RUNS) | tr ' ' '\n' | tr ':' ' ' | xargs -P $(HANDOFF_JOBS) -L 1 sh -c \
+	    'tag=$$0_$$(echo $$1 | tr A-Z a-z); \
+	     MODE=$$0 CORNER=$$1 HANDOFF_DIR=$(HANDOFF) OUT_DIR=$(HANDOFF_TIMING) FLOW_KIT=$(KIT) \
+	     HANDOFF_KIT=$(HANDOFF_TIMING)/kit $(3) $(HANDOFF_STA) $(1) > $(HANDOFF_TIMING)/$${tag}$(2).log 2>&1; \
+	     echo $$? > $(HANDOFF_TIMING)/$${tag}$(2).rc' || true
+endef
+
+.PHONY: handoff-timing
+handoff-timing:
+	rm -rf $(HANDOFF_TIMING)
+	mkdir -p $(HANDOFF_TIMING)
+	tclsh tests/handoff_check.tcl $(HANDOFF) "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)"
+	tclsh flow/handoff_kit.tcl $(LIBRARY_DIR) $(HANDOFF_TIMING)/kit > $(HANDOFF_TIMING)/kit.log
+	$(call handoff_runs,tests/handoff_timing.tcl,,)
+	$(call handoff_runs,tests/handoff_wrapper.tcl,_wrapper, \
+	    FLAT_PORTS=$(HANDOFF_TIMING)/$${tag}_ports.csv WRAPPER_TOLERANCE_PS=$(HANDOFF_WRAPPER_PS))
+	status=0; \
+	for run in $(HANDOFF_TIMING_RUNS); do \
+	    tag=$$(echo $$run | tr ':' '_' | tr A-Z a-z); \
+	    for part in "" _wrapper; do \
+	        rc=$$(cat $(HANDOFF_TIMING)/$$tag$$part.rc 2>/dev/null || echo 3); \
+	        grep -h "cannot run\|FAIL\|PASS" $(HANDOFF_TIMING)/$$tag$$part.log; \
+	        [ $$rc -eq 0 ] || { echo "handoff-timing: $$tag$$part exited with $$rc"; status=1; }; \
+	    done; \
+	done; \
+	tclsh tests/handoff_compare.tcl $(HANDOFF) $(HANDOFF_TIMING) $(HANDOFF_SIGNOFF_TOP) "$(HANDOFF_TIMING_RUNS)" \
+	    || status=1; \
+	exit $$status
+
