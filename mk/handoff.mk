@@ -130,3 +130,41 @@ handoff-timing:
 	    || status=1; \
 	exit $$status
 
+# =============================================================================
+# Seen to fail
+# =============================================================================
+# The timing must stop on a folder without the FF SPEF, without the shift
+# constraints, or with another run's netlist under a matching manifest, and
+# must miss sign-off with the SS constraints at FF. The wrapper must miss
+# with the FF insertion at SS. The other netlist is the top's routed design
+# before its ECO.
+HANDOFF_CASES         ?= build/handoff_cases
+HANDOFF_OTHER_NETLIST ?= build/thrasher_ed/finish.v
+
+# $(1) case, $(2) runs
+handoff_case = tclsh tests/cases/handoff_damage.tcl $(HANDOFF) $(HANDOFF_CASES)/$(1) $(1) $(HANDOFF_OTHER_NETLIST) \
+	    > /dev/null && \
+	$(MAKE) --no-print-directory handoff-timing HANDOFF=$(HANDOFF_CASES)/$(1) \
+	    HANDOFF_TIMING=$(HANDOFF_CASES)/$(1)_timing HANDOFF_TIMING_RUNS="$(2)" \
+	    > $(HANDOFF_CASES)/$(1).log 2>&1; test $$? -ne 0
+
+.PHONY: handoff-selftest
+handoff-selftest:
+	rm -rf $(HANDOFF_CASES)
+	mkdir -p $(HANDOFF_CASES)
+	$(call handoff_case,missing_spef,fast:FF)
+	grep -q "^handoff_check: FAIL, 1 views missing: thrasher_ed_ff.spef" $(HANDOFF_CASES)/missing_spef.log
+	$(call handoff_case,missing_mode,shift:SS)
+	grep -q "^handoff_check: FAIL, 3 views missing: thrasher_ed_shift_ss.sdc, .*thrasher_ed_shift_ff.sdc" \
+	    $(HANDOFF_CASES)/missing_mode.log
+	$(call handoff_case,other_netlist,fast:SS)
+	grep -q "^handoff_timing: fast SS cannot run: .*thrasher_ed_ss.spef gives" $(HANDOFF_CASES)/other_netlist.log
+	grep -q "^handoff_compare: fast  SS not timed" $(HANDOFF_CASES)/other_netlist.log
+	$(call handoff_case,corner_constraints,fast:FF)
+	grep -q "^handoff_compare: fast  FF setup_input .* differs" $(HANDOFF_CASES)/corner_constraints.log
+	grep -q "^handoff_compare: FAIL" $(HANDOFF_CASES)/corner_constraints.log
+	$(call handoff_case,corner_insertion,fast:SS)
+	grep -q "^handoff_wrapper: fast SS FAIL" $(HANDOFF_CASES)/corner_insertion.log
+	grep -q "^handoff_compare: PASS" $(HANDOFF_CASES)/corner_insertion.log
+	@echo "handoff-selftest: a missing SPEF, a missing mode, another run's netlist, the SS constraints at FF"
+	@echo "handoff-selftest: and the FF insertion at SS each fail"
