@@ -136,10 +136,11 @@ handoff-timing:
 # The timing must stop on a folder without the FF SPEF, without the shift
 # constraints, or with another run's netlist under a matching manifest, and
 # must miss sign-off with the SS constraints at FF. The wrapper must miss
-# with the FF insertion at SS. The other netlist is the top's routed design
-# before its ECO.
+# with the FF insertion at SS. The other netlist and database are the top's
+# routed design before its ECO.
 HANDOFF_CASES         ?= build/handoff_cases
 HANDOFF_OTHER_NETLIST ?= build/thrasher_ed/finish.v
+HANDOFF_OTHER_DB      ?= build/thrasher_ed/finish.odb
 
 # $(1) case, $(2) runs
 handoff_case = tclsh tests/cases/handoff_damage.tcl $(HANDOFF) $(HANDOFF_CASES)/$(1) $(1) $(HANDOFF_OTHER_NETLIST) \
@@ -148,10 +149,21 @@ handoff_case = tclsh tests/cases/handoff_damage.tcl $(HANDOFF) $(HANDOFF_CASES)/
 	    HANDOFF_TIMING=$(HANDOFF_CASES)/$(1)_timing HANDOFF_TIMING_RUNS="$(2)" \
 	    > $(HANDOFF_CASES)/$(1).log 2>&1; test $$? -ne 0
 
+# Collection must stop before any session on a source that is not
+# committed and on a database that sign-off did not read.
+handoff_refused = $(MAKE) --no-print-directory handoff HANDOFF_RUN=0 HANDOFF=$(HANDOFF_CASES)/refused \
+	    HANDOFF_WORK=$(HANDOFF_CASES)/refused_work $(1) > $(HANDOFF_CASES)/$(2).log 2>&1; test $$? -ne 0
+
 .PHONY: handoff-selftest
 handoff-selftest:
 	rm -rf $(HANDOFF_CASES)
 	mkdir -p $(HANDOFF_CASES)
+	touch $(HANDOFF_CASES)/uncommitted.tcl
+	$(call handoff_refused,HANDOFF_SOURCES=$(HANDOFF_CASES)/uncommitted.tcl,uncommitted)
+	grep -q "^handoff: $(HANDOFF_CASES)/uncommitted.tcl is not committed" $(HANDOFF_CASES)/uncommitted.log
+	$(call handoff_refused,HANDOFF_TOP_DB=$(HANDOFF_OTHER_DB),other_database)
+	grep -q "^handoff: $(HANDOFF_OTHER_DB) is not the build/thrasher_ed/final.odb" $(HANDOFF_CASES)/other_database.log
+	test ! -e $(HANDOFF_CASES)/refused_work
 	$(call handoff_case,missing_spef,fast:FF)
 	grep -q "^handoff_check: FAIL, 1 views missing: thrasher_ed_ff.spef" $(HANDOFF_CASES)/missing_spef.log
 	$(call handoff_case,missing_mode,shift:SS)
@@ -166,5 +178,6 @@ handoff-selftest:
 	$(call handoff_case,corner_insertion,fast:SS)
 	grep -q "^handoff_wrapper: fast SS FAIL" $(HANDOFF_CASES)/corner_insertion.log
 	grep -q "^handoff_compare: PASS" $(HANDOFF_CASES)/corner_insertion.log
-	@echo "handoff-selftest: a missing SPEF, a missing mode, another run's netlist, the SS constraints at FF"
-	@echo "handoff-selftest: and the FF insertion at SS each fail"
+	@echo "handoff-selftest: collection refuses an uncommitted source and a database that sign-off did not read"
+	@echo "handoff-selftest: timing fails on a missing SPEF, a missing mode, another run's netlist,"
+	@echo "handoff-selftest: the SS constraints at FF and the FF insertion at SS"
