@@ -131,6 +131,49 @@ handoff-timing:
 	exit $$status
 
 # =============================================================================
+# Flat timing from the folder
+# =============================================================================
+# The project's flat timing, run on the folder's netlists, SPEF and SDC with
+# the same clock gate views, sets the abstract's own error apart. It needs
+# a completed handoff-timing for the in-place figures that it lists beside.
+HANDOFF_FLAT      ?= build/handoff_flat
+HANDOFF_FLAT_HOME  = $(abspath $(HANDOFF_FLAT))/home
+HANDOFF_FLAT_LIBS  = $(HANDOFF_FLAT_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: handoff-flat
+handoff-flat:
+	rm -rf $(HANDOFF_FLAT)
+	mkdir -p $(HANDOFF_FLAT_LIBS)
+	tclsh flow/handoff_kit.tcl $(LIBRARY_DIR) $(HANDOFF_FLAT_LIBS) > $(HANDOFF_FLAT)/kit.log
+	for lib in $(LIBRARY_DIR)/*; do \
+	    test -e $(HANDOFF_FLAT_LIBS)/$$(basename $$lib) || ln -s $$lib $(HANDOFF_FLAT_LIBS)/ || exit 1; \
+	done
+	echo $(HANDOFF_TIMING_RUNS) | tr ' ' '\n' | tr ':' ' ' | xargs -P $(HANDOFF_JOBS) -L 1 sh -c \
+	    'tag=$$0_$$(echo $$1 | tr A-Z a-z); suffix=$$(echo $$1 | tr A-Z a-z); \
+	     env FLOW_HOME=$(HANDOFF_FLAT_HOME) FLOW_KIT=$(KIT) DEV=0 CLOCK_TREE_BUILT=1 MODE=$$0 CORNER=$$1 \
+	     OUT_DIR=$(HANDOFF_FLAT) TOP_NETLIST=$(HANDOFF)/thrasher_ed.v BLOCK_NETLIST=$(HANDOFF)/lane_group.v \
+	     "TOP_SPEF_$$1=$(HANDOFF)/thrasher_ed_$$suffix.spef" "BLOCK_SPEF_$$1=$(HANDOFF)/lane_group_$$suffix.spef" \
+	     MODE_SDC=$(HANDOFF)/thrasher_ed_$${tag}.sdc $(HANDOFF_STA) tests/flat_timing.tcl \
+	     > $(HANDOFF_FLAT)/$${tag}.log 2>&1; echo $$? > $(HANDOFF_FLAT)/$${tag}.rc' || true
+	status=0; \
+	printf "%-6s %-6s %14s %14s %14s %14s\n" mode corner "flat setup" "abstract setup" "flat hold" \
+	    "abstract hold" > $(HANDOFF_FLAT)/summary.txt; \
+	for run in $(HANDOFF_TIMING_RUNS); do \
+	    tag=$$(echo $$run | tr ':' '_' | tr A-Z a-z); \
+	    [ "$$(cat $(HANDOFF_FLAT)/$$tag.rc 2>/dev/null)" = 0 ] || { grep "^flat_timing" $(HANDOFF_FLAT)/$$tag.log | tail -3; status=1; }; \
+	    flat=$$(cut -d, -f3,4 $(HANDOFF_FLAT)/$$tag.csv 2>/dev/null || echo "-,"); \
+	    setup=$$(grep ",setup_all," $(HANDOFF_TIMING)/$$tag.csv 2>/dev/null | cut -d, -f4); \
+	    hold=$$(grep ",hold_all," $(HANDOFF_TIMING)/$$tag.csv 2>/dev/null | cut -d, -f4); \
+	    echo "$$run,$$flat,$$setup,$$hold" | tr ':' ',' | awk -F, \
+	        '{ s = $$3 == "-" || $$3 == "" ? "-" : sprintf("%.1f", 1000 * $$3); \
+	           h = $$4 == "" ? "-" : sprintf("%.1f", 1000 * $$4); \
+	           printf "%-6s %-6s %14s %14s %14s %14s\n", $$1, $$2, s, $$5, h, $$6 }' \
+	        >> $(HANDOFF_FLAT)/summary.txt; \
+	done; \
+	cat $(HANDOFF_FLAT)/summary.txt; \
+	exit $$status
+
+# =============================================================================
 # Seen to fail
 # =============================================================================
 # The timing must stop on a folder without the FF SPEF, without the shift
