@@ -95,3 +95,7 @@ of every mode and corner, here in ``shift`` at FF. Run 22 is the
 partition's sign-off run with ``--record`` at 8948aab, on run 20's
 partition as built in run 17's build, with the testbench that holds group
 clocks (SIGNOFF PASS).
+
+The record "Hand-off of run 21" gives the hand-off folder made from run
+21's final databases and its timing in place. It is no new run of the
+flow, and the table above has no row for it.

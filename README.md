@@ -121,6 +121,16 @@ The project checks of run 21 were run by `make -k project-checks` on
 its build. The top's flat timing and clock report read the final
 netlists and the hand-off parasitics of each level (`build/*/views`).
 
+The hand-off folder of run 21 was made by `make handoff HANDOFF_RUN=21`
+at commit 8d8f99f. Timed in place from that folder alone (`make
+handoff-timing`), the top with its partition abstracts gives every worst
+setup, hold and port figure of the sign-off run, in every mode at SS and
+FF, to 0.001 ps. The partitions' netlists give up to 2.4 ps less setup
+slack and 5.2 ps more hold slack than their abstracts (`make
+handoff-flat`), and the top's own timing model differs from in-place port
+slacks by -38.2 to +73.7 ps. The Integration Notes give the figures and
+the model's limits.
+
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off,
@@ -164,6 +174,9 @@ the machine's memory, as happened to run 11.
 | `make eco-incremental LEVEL=thrasher_ed ECO_SPEF=...` | a second pass on the ECO's routed top, timed by the sign-off run on it, which also takes the hold endpoints of that run's report; it routes only the nets that it changes |
 | `make views LEVEL=...` | GDS, LEF, Liberty, netlists, SPEF per corner, a standalone SDC per mode written from the routed layout, and the pin order, with a manifest |
 | `make views-sdc LEVEL=...` | each mode timed at SS with the project's constraints and with the hand-off SDC alone, every figure within 0.5 ps |
+| `make handoff HANDOFF_RUN=N` | the hand-off folder of both levels (`build/handoff`) with its manifest: GDS, netlists, sign-off SPEF, the partition abstract, the top's LEF and timing model and a standalone SDC for each mode and corner, clock insertion and pin order |
+| `make handoff-timing` | the top timed from the folder alone, partitions by their abstracts, against the sign-off run's figures within 0.5 ps, and the top's model in a wrapper with the neighbours' budgets |
+| `make handoff-flat` | the project's flat timing on the folder's netlists, SPEF and SDC, listed beside the abstract-based figures |
 | `make signoff` | both levels rebuilt, signed off and checked |
 | `make scan-shift LEVEL=...` | a pseudo-random flush of every scan chain |
 | `make four-state` | the top's RTL in Icarus from unknown registers, every control output known after reset |
@@ -189,7 +202,7 @@ stage saves its database and reruns when the content of its inputs changes. `bui
 
 | Folder | Contents |
 |---|---|
-| `doc/` | design plan, interface specification, review table |
+| `doc/` | design plan, interface specification, integration notes, review table |
 | `rtl/` | SystemVerilog of the wrappers, the partition and the top |
 | `sim/` | own simulation models of the macros and kit cells |
 | `model/`, `tb/` | reference model and self-checking testbench |
