@@ -3,8 +3,6 @@
 # Hand-off folder and its manifest
 # =============================================================================
 
-# tclsh flow/handoff_collect.tcl check|collect, with the HANDOFF_* variables
-# of mk/handoff.mk in the environment
 set step      [lindex $argv 0]
 set folder    $::env(HANDOFF)
 set work      $::env(HANDOFF_WORK)

@@ -1,9 +1,8 @@
 # =============================================================================
 # handoff_kit.tcl
-# Run-time copies of the kit's sequential views for hand-off timing
+# Kit sequential views for hand-off timing
 # =============================================================================
 
-# tclsh flow/handoff_kit.tcl LIBRARY_FOLDER OUTPUT_FOLDER
 lassign $argv library_dir out_dir
 file mkdir $out_dir
 

@@ -1,6 +1,6 @@
 # =============================================================================
 # handoff.mk
-# Hand-off folder of both levels and its timing in place
+# Hand-off folder and its timing
 # =============================================================================
 
 HANDOFF             ?= build/handoff

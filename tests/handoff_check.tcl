@@ -1,9 +1,8 @@
 # =============================================================================
 # handoff_check.tcl
-# Hand-off folder against its manifest and the expected views
+# Hand-off folder against its manifest
 # =============================================================================
 
-# tclsh tests/handoff_check.tcl FOLDER "MODES" "CORNERS"
 lassign $argv folder modes corners
 set top   thrasher_ed
 set block lane_group

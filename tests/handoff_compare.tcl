@@ -1,10 +1,9 @@
 # =============================================================================
 # handoff_compare.tcl
-# In-place timing of the hand-off against the sign-off run
+# Hand-off timing against the sign-off run
 # =============================================================================
 
-# tclsh tests/handoff_compare.tcl HANDOFF_FOLDER TIMING_FOLDER SIGNOFF_FOLDER "RUNS"
-# RUNS are mode:CORNER pairs. SIGNOFF_FOLDER is the top's sign-off output.
+# Runs are given as mode:CORNER, and signoff is the top's sign-off output.
 lassign $argv folder timing signoff runs
 set top thrasher_ed
 

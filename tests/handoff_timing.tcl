@@ -1,6 +1,6 @@
 # =============================================================================
 # handoff_timing.tcl
-# Top timed in place from the hand-off folder, one mode and corner
+# In-place timing of the hand-off folder
 # =============================================================================
 
 set mode     $::env(MODE)

@@ -1,6 +1,6 @@
 # =============================================================================
 # handoff_wrapper.tcl
-# Top as one cell in a wrapper, port slacks against in-place timing
+# The top's timing model in a wrapper
 # =============================================================================
 
 set mode     $::env(MODE)

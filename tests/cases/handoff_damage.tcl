@@ -3,12 +3,10 @@
 # Damaged copies of the hand-off folder
 # =============================================================================
 
-# tclsh tests/cases/handoff_damage.tcl FOLDER COPY CASE [OTHER_NETLIST]
-# Unchanged files are linked. Where a case keeps the manifest in step with
-# its damage, only the timing itself can find it.
 lassign $argv folder copy case other_netlist
 set top thrasher_ed
 
+# Unchanged files are linked
 file delete -force $copy
 file mkdir $copy
 foreach name [glob -tails -directory $folder *] {
@@ -26,7 +24,8 @@ proc drop {name} {
     set manifest [lsearch -all -inline -not -regexp $manifest "\\s$name\$"]
 }
 
-# The file is written in place of its link, and its manifest line follows.
+# The file is written in place of its link, and its manifest line follows,
+# so that only the timing itself can find the damage.
 proc replace {name text} {
     global copy manifest
     file delete $copy/$name
