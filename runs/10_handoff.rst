@@ -4,8 +4,9 @@ Hand-off of run 21
 
 The hand-off folder was made from run 21's final databases by ``make
 handoff HANDOFF_RUN=21`` at 8d8f99f, in 5 minutes 25 seconds on two
-threads, and timed in place by ``make handoff-timing`` in 2 minutes 3
-seconds. The views of ``make views`` did not serve as they stood, for the
+threads, and made again at 0fe4c1b with the same sha256 for every view.
+It was timed in place by ``make handoff-timing`` in 2 minutes, and ``make
+handoff-flat`` and ``make handoff-selftest`` took 2 minutes each. The views of ``make views`` did not serve as they stood, for the
 two causes below.
 
 

@@ -122,7 +122,8 @@ its build. The top's flat timing and clock report read the final
 netlists and the hand-off parasitics of each level (`build/*/views`).
 
 The hand-off folder of run 21 was made by `make handoff HANDOFF_RUN=21`
-at commit 8d8f99f. Timed in place from that folder alone (`make
+at commit 8d8f99f and again at 0fe4c1b, with the same sha256 for every
+view. Timed in place from that folder alone (`make
 handoff-timing`), the top with its partition abstracts gives every worst
 setup, hold and port figure of the sign-off run, in every mode at SS and
 FF, to 0.001 ps. The partitions' netlists give up to 2.4 ps less setup
