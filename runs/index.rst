@@ -100,3 +100,7 @@ clocks (SIGNOFF PASS).
 The clock figures of run 21 stand in the "Thrasher-ED Clock Report" in this
 folder, which ``make clock-report CLOCK_RUN="run 21"`` generated on run 21's
 final netlists and hand-off SPEF at commit f9d296b.
+
+The record "Hand-off of run 21" gives the hand-off folder made from run
+21's final databases and its timing in place. It is no new run of the
+flow, and the table above has no row for it.
