@@ -112,7 +112,7 @@ $(OUT)/scan.odb: $(OUT)/scan.inputs.sha
 	$(OPENROAD) -log $(OUT)/scan.log flow/scan.tcl
 
 $(OUT)/cts.inputs.sha: $(OUT)/scan.odb FORCE
-	@$(STAMP) $@ cts $(SETTINGS) flow/cts.tcl flow/balance.tcl $(COMMON) $(call checkpoint,scan)
+	@$(STAMP) $@ cts $(SETTINGS) flow/cts.tcl flow/balance.tcl flow/scan_order.tcl $(COMMON) $(call checkpoint,scan)
 
 $(OUT)/cts.odb: $(OUT)/cts.inputs.sha
 	$(OPENROAD) -log $(OUT)/cts.log flow/cts.tcl

@@ -144,7 +144,9 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
     puts [format "balance: round %d  %d sinks  arrivals %.1f to %.1f ps" $round $sinks $earliest $latest]
 
     # Late cones lose one delay buffer a round, the outermost first. A
-    # buffer above or below one already taken waits for the next round.
+    # buffer above or below one already taken waits for the next round. A
+    # cone that spreads wider than the window still loses the buffer, and
+    # its early leaves are padded below.
     set changes 0
     set taken {}
     array unset below
@@ -154,7 +156,8 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
     }
     foreach entry [lsort -real -decreasing -index 1 $by_lateness] {
         set name [lindex $entry 0]
-        if {$cone_max($name) <= $cts(balance_max) || $cone_min($name) - $cts(balance_step) < $low} {
+        set wide [expr {$cone_max($name) - $cone_min($name) > $cts(balance_skew)}]
+        if {$cone_max($name) <= $cts(balance_max) || (!$wide && $cone_min($name) - $cts(balance_step) < $low)} {
             continue
         }
         set line {}
@@ -182,12 +185,18 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
         incr changes
     }
 
-    # Early leaves get delay cells, short of pushing their cones out of the window.
+    # Early leaves get delay cells, short of pushing their cones out of the
+    # window. A memory's own buffer is filled only to a lower floor, so that
+    # the memory keeps some lead on the registers that launch its inputs.
     foreach name [lsort -unique $leaves] {
-        if {$name in $taken || ![info exists cone_min($name)] || $cone_min($name) >= $low} {
+        set floor $low
+        if {[string match clkbuf_memory_* $name] && [info exists cts(memory_floor)]} {
+            set floor $cts(memory_floor)
+        }
+        if {$name in $taken || ![info exists cone_min($name)] || $cone_min($name) >= $floor} {
             continue
         }
-        set short [expr {int(ceil(($low - $cone_min($name)) / $cts(balance_step)))}]
+        set short [expr {int(ceil(($floor - $cone_min($name)) / $cts(balance_step)))}]
         set room  [expr {int(floor(($cts(balance_max) - $cone_max($name)) / $cts(balance_step)))}]
         set count [expr {min($short, $room)}]
         set inst  [$block findInst $name]

@@ -9,18 +9,6 @@ set_dont_use $kit(dont_use)
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
-# Scan nets
-# -----------------------------------------------------------------------------
-# The rate modes hold scan_en and scan_mode by case analysis, so the resizer
-# leaves their nets and the scan_clk wire to the test mux unbuffered. Both
-# are lifted while it repairs them.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-estimate_parasitics -placement
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-detailed_placement
-
-# -----------------------------------------------------------------------------
 # Memory clock pins
 # -----------------------------------------------------------------------------
 # The tree builder would put the memories on a macro tree of their own,
@@ -40,6 +28,29 @@ foreach inst [$block getInsts] {
     }
 }
 puts "memory clock pins held out of the tree: [llength $memory_pins]"
+
+# -----------------------------------------------------------------------------
+# Root drive
+# -----------------------------------------------------------------------------
+# The tree builder puts its first buffer amid the sinks, so the core clock
+# mux alone drove the wire out from the clock control, 180 ps at SS. A
+# strong buffer beside the mux takes that wire, and the mux keeps a short
+# net of its own, which the AXI gate joins after the tree is built.
+if {[info exists cts(root_drive)]} {
+    set mux    [$block findInst $cts(core_root)]
+    set output [$mux findITerm Y]
+    set tree   [$output getNet]
+    set local  [odb::dbNet_create $block [$tree getName]_mux]
+    $local setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(root_drive)] clkbuf_core_root]
+    $output disconnect
+    $output connect $local
+    [$buffer findITerm A] connect $local
+    [$buffer findITerm Y] connect $tree
+    lassign [$mux getLocation] x y
+    $buffer setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+}
 
 # -----------------------------------------------------------------------------
 # Clock trees
@@ -74,6 +85,52 @@ proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The clock gate above the register that drives a net through buffers or
+# inverters, if any
+proc input_gate {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+            continue
+        }
+        set clock [$driver findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            return ""
+        }
+        set clock_net [$clock getNet]
+        for {set level 0} {$level < 40} {incr level} {
+            set upper ""
+            foreach iterm [$clock_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set upper [$iterm getInst]
+                }
+            }
+            if {$upper eq ""} {
+                return ""
+            }
+            if {[string match ICG* [[$upper getMaster] getName]]} {
+                return $upper
+            }
+            if {![regexp {^(BUF|HB)} [[$upper getMaster] getName]]} {
+                return ""
+            }
+            set clock_net [[$upper findITerm A] getNet]
+        }
+        return ""
+    }
+    return ""
+}
+
 set memory_buffer [[ord::get_db] findMaster $cts(memory_buffer)]
 set memories [dict create]
 foreach entry $memory_pins {
@@ -100,12 +157,38 @@ dict for {memory entries} $memories {
     if {$best eq ""} {
         error "no register leaf of $root for $memory"
     }
+    set source [[$best findITerm A] getNet]
+
+    # Where most of the memory's inputs come from registers behind one clock
+    # gate, the memory takes that gate's input net instead. The two clock
+    # paths then part only at the gate, so little OCV derate stands between
+    # them, and the gate's own delay puts the memory ahead of the registers
+    # whose data it must hold for 50 ps.
+    set gates {}
+    foreach iterm [[$block findInst $memory] getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set gate [input_gate [$iterm getNet]]
+        if {$gate ne ""} {
+            dict incr gates [$gate getName]
+        }
+    }
+    set inputs [llength [lmap iterm [[$block findInst $memory] getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set iterm}]]
+    foreach {gate count} $gates {
+        if {$count > $inputs / 2} {
+            set source [[[$block findInst $gate] findITerm CLK] getNet]
+            puts "memory $memory takes the input net of $gate, which clocks $count of its $inputs inputs"
+        }
+    }
 
     set name   clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} $memory _]
     set buffer [odb::dbInst_create $block $memory_buffer $name]
     set net    [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     foreach entry $entries {
         [lindex $entry 0] connect $net
@@ -113,6 +196,35 @@ dict for {memory entries} $memories {
     $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
     $buffer setPlacementStatus PLACED
 }
+
+# -----------------------------------------------------------------------------
+# AXI clock from the root
+# -----------------------------------------------------------------------------
+# The builder hangs the AXI gate on a leaf of the balanced core_clk tree,
+# some 150 ps below the root, which put axi_clk over its insertion limit.
+# The gate moves to the root net at the clock control and is sized for the
+# tree below it. Leaves left without a load go.
+set root_net [[[$block findInst $cts(core_root)] findITerm Y] getNet]
+foreach pin $cts(early_pins) {
+    lassign [split $pin /] name term
+    set iterm [[$block findInst $name] findITerm $term]
+    set net   [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $root_net
+    while {$net ne $root_net && [llength [$net getITerms]] == 1} {
+        set driver [lindex [$net getITerms] 0]
+        set inst   [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        set upper [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+}
+[$block findInst $cts(axi_gate)] swapMaster [[ord::get_db] findMaster $cts(axi_gate_master)]
+puts "AXI gate on [$root_net getName]"
 
 # The constraints propagate the clocks once the tree is built.
 set ::clock_tree_built 1
@@ -122,14 +234,78 @@ estimate_parasitics -placement
 if {[info exists cts(balance_max)]} {
     source flow/balance.tcl
 }
+# -----------------------------------------------------------------------------
+# Forwarded clock
+# -----------------------------------------------------------------------------
+# The forwarded clock's port branch leaves the gate ahead of the registers'
+# tree, and the inputs timed against that pin then missed hold at the
+# registers. Delay cells go ahead of the port's buffer until the pin is no
+# earlier than the latest register of its clock.
+if {[info exists cts(forwarded_port)]} {
+    set latest -1e9
+    foreach pin [all_registers -clock_pins] {
+        if {$cts(forwarded_clock) in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    set port_net [[$block findBTerm $cts(forwarded_port)] getNet]
+    set port_buffer ""
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set port_buffer [$iterm getInst]
+        }
+    }
+    set input [$port_buffer findITerm A]
+    set added_port 0
+    while {[get_property [get_pins [$port_buffer getName]/A] arrival_max_rise] < $latest - $cts(balance_step) / 2.0} {
+        lassign [$port_buffer getLocation] x y
+        set buffer [odb::dbInst_create $block $balance_master delaybuf_forward_$added_port]
+        set net    [odb::dbNet_create $block delaybuf_forward_net_$added_port]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        $input disconnect
+        $input connect $net
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set input [$buffer findITerm A]
+        incr added_port
+        estimate_parasitics -placement
+        if {$added_port > 20} {
+            error "the $cts(forwarded_port) branch stays ahead of its registers after 20 delay cells"
+        }
+    }
+    puts [format "forwarded clock: %d delay cells ahead of %s, registers at %.1f ps" $added_port \
+        $cts(forwarded_port) $latest]
+}
 
+if {[info exists cts(scan_order)] && $cts(scan_order)} {
+    source flow/scan_order.tcl
+}
+
+# -----------------------------------------------------------------------------
+# Scan nets
+# -----------------------------------------------------------------------------
+# The rate modes hold scan_en and scan_mode by case analysis, so the resizer
+# leaves their nets and the scan_clk wire to the test mux unbuffered. Both
+# are lifted while it repairs them. This comes after the chains have their
+# final order, since a buffer on a chain net would hide the next scan input.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
 # -----------------------------------------------------------------------------
 # Repair with the tree
 # -----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $place(max_utilization)
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $place(max_utilization)
+
+# A level that repairs hold in its own stage only leaves the tree as built,
+# so that the endpoints short of hold can be counted there.
+if {![info exists cts(hold_in_stage)] || !$cts(hold_in_stage)} {
+    repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $place(max_utilization)
+}
 detailed_placement
 global_connect
 check_placement -verbose

@@ -20,8 +20,59 @@ buffer_ports
 foreach tie [list $synth(tie_low) $synth(tie_high)] {
     repair_tie_fanout -separation 0 [join $tie /]
 }
+
+# Clock control beside the PLL pins, so that the core_clk root and the AXI
+# gate sit at the west end of the band and not where the placer pulls them
+# among their loads. A fence made the placer diverge (GPL-0304), so the
+# cells are set in the rows of that area, fixed while the placer runs and
+# free for legalization after it.
+set clock_cells {}
+if {[info exists place(clock_area)]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [lmap value $place(clock_area) {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+        foreach pattern $place(clock_cells) {
+            if {[string match $pattern [$inst getName]]} {
+                lappend clock_cells $inst
+                break
+            }
+        }
+    }
+    set waiting $clock_cells
+    foreach row [lsort -command {apply {{a b} {
+        expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]] {
+        lassign [$row getOrigin] row_x row_y
+        set box [$row getBBox]
+        if {$row_y < $y0 || $row_y + [[$row getSite] getHeight] > $y1 || [$box xMax] < $x1 || $row_x > $x0} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set x [expr {max($row_x, $row_x + int(ceil(double($x0 - $row_x) / $site)) * $site)}]
+        while {[llength $waiting]} {
+            set inst  [lindex $waiting 0]
+            set width [[$inst getMaster] getWidth]
+            if {$x + $width > $x1} {
+                break
+            }
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $row_y
+            $inst setPlacementStatus FIRM
+            set x [expr {$x + $width + 2 * $site}]
+            set waiting [lrange $waiting 1 end]
+        }
+    }
+    if {[llength $waiting]} {
+        error "[llength $waiting] clock control cells do not fit in $place(clock_area)"
+    }
+    puts "clock control: [llength $clock_cells] cells set beside the PLL pins"
+}
+
 global_placement -timing_driven -density $place(density) \
     -pad_left $place(padding) -pad_right $place(padding)
+foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # -----------------------------------------------------------------------------
 # Repair at SS

@@ -289,6 +289,18 @@ if {$partition} {
         $inst getName}]]
     set group_tree [lindex [clock_source [net_of [$block findInst [lindex $partitions 0]] core_clk]] 0]
     set tree_order [concat [list $group_tree] [lsearch -all -inline -not -exact $trees $group_tree]]
+
+    # A tree that the clock tree stage clocks ahead of the rest comes right
+    # after the partition, so that no chain ends on it and each crossing
+    # from it onto the later tree has its lockup.
+    if {[info exists scan(early_trees)]} {
+        set early [lmap tree $scan(early_trees) {
+            if {$tree ni $tree_order} {
+                error "SCAN: no tree $tree among $tree_order"
+            }
+            set tree}]
+        set tree_order [concat $early [lmap tree $tree_order {if {$tree in $early} continue; set tree}]]
+    }
     set groups [split_by_x $units $chains]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set group [lindex $groups $chain]

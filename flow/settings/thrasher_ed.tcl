@@ -81,6 +81,8 @@ set pdn(macro_grids)              {{lane_group        {0 0 0 0}              {{M
 # Scan
 # =============================================================================
 set scan(chains)                  16
+# The AXI tree runs ahead of the core tree once it hangs on the root
+set scan(early_trees)             {u_axi_clock.u_gate.u_icg}
 
 # =============================================================================
 # Placement
@@ -93,6 +95,10 @@ set place(cap_margin)             20
 set place(setup_margin)           0
 set place(max_utilization)        70
 set place(report_paths)           5
+# Clock control and AXI clock cells at the west edge, between the clk_a and
+# clk_b pins (um)
+set place(clock_cells)            {u_clock_control.* u_axi_clock.*}
+set place(clock_area)             {1.08 91.8 9.72 117.72}
 
 # =============================================================================
 # Clock tree
@@ -107,22 +113,46 @@ set cts(memory_buffer)            BUFx12f_ASAP7_75t_L
 set cts(cluster_size)             20
 set cts(cluster_diameter)         50
 set cts(setup_margin)             5
+# Hold is repaired in the hold stage alone, so that the tree stage leaves
+# the endpoints short of hold for the census.
+set cts(hold_in_stage)            1
 # Hold is repaired on placement parasitics, and the routed top came out
 # up to 26 ps shorter at FF, so the top repairs with 15 ps in hand.
 set cts(hold_margin)              15
+# The AXI gate takes the root net, ahead of the balanced tree, and drives
+# the AXI tree at this size. Its divider stays on the tree, a full cycle
+# ahead of the gate's next edge.
+set cts(core_root)                u_clock_control.u_test_mux.u_mux
+set cts(root_drive)               BUFx24_ASAP7_75t_L
+set cts(early_pins)               {u_axi_clock.u_gate.u_icg/CLK}
+set cts(axi_gate)                 u_axi_clock.u_gate.u_icg
+set cts(axi_gate_master)          ICGx4_ASAP7_75t_L
+# The forwarded AXI clock's pin follows its registers
+set cts(forwarded_port)           axi_clk_out
+set cts(forwarded_clock)          axi_clk
 # Skew balancing of core_clk after the tree (ps, placement parasitics). A
 # partition's pin counts with its own tree's planned insertion.
 set cts(core_clock_or)            u_clock_control.u_or.u_or
 set cts(partition_insertion)      110
-set cts(balance_max)              590
-set cts(balance_skew)             70
+set cts(balance_max)              580
+set cts(balance_skew)             50
 set cts(balance_step)             15
 set cts(balance_cell)             BUFx12f_ASAP7_75t_L
-set cts(balance_rounds)           6
+set cts(balance_rounds)           12
+# The memories' own buffers are filled only to this floor (ps), which keeps
+# them within the 100 ps skew limit of the window's latest sink and up to
+# about 50 ps ahead of the registers that launch their inputs
+set cts(memory_floor)             490
+
+# Each chain segment is restitched by clock arrival once the tree stands,
+# and a lockup goes where the next segment's latest clock comes this much
+# ahead of the lockup's own (ps at SS)
+set cts(scan_order)               1
+set cts(lockup_lead)              100
 
 # Hold is repaired in the main mode at the fast corner, then in shift,
 # whose ports and lockups see other clock arrivals, at both corners.
-set hold(passes)                  {fast:FF shift:FF shift:SS}
+set hold(passes)                  {fast:FF shift:FF fast:SS shift:SS}
 
 # =============================================================================
 # Routing
@@ -142,10 +172,10 @@ set eco(rounds)                   20
 # Hold cells at FF. The platform bars the xp cells for repair, and the
 # delay cell is named here on purpose.
 set eco(hold_cell)                HB1xp67_ASAP7_75t_R
-# The ECO of run 14 left every endpoint that it could treat at 5 ps or
-# more by the earlier parasitics, and its new route took the worst to
-# -13.2 ps, a change of 18.2 ps, so the margin is wider than that change.
-set eco(hold_margin)              20
+# The ECO's new route moved hold by up to 18 ps (run 14), and the
+# incremental pass after it repairs at 5 ps what that leaves short, so the
+# ECO itself works at 10 ps. At 20 ps it took 2,676 cells in run 19.
+set eco(hold_margin)              10
 set eco(hold_paths)               1000
 set eco(hold_rounds)              4
 set eco(hold_setup_guard)         150
