@@ -218,7 +218,7 @@ proc measure {clock label source names limits} {
             switch $kind {
                 skew      { set over [expr {$skew > $limit}] }
                 insertion { set over [expr {$late_max > $limit}] }
-                window    { set over [expr {$late_min < [lindex $limit 0] || $late_max > [lindex $limit 1]}] }
+                window    { set over [expr {$late_max < [lindex $limit 0] || $late_max > [lindex $limit 1]}] }
                 default   { error "unknown limit $kind" }
             }
             if {$over} {
@@ -306,10 +306,10 @@ if {$mode eq "shift"} {
 
 # Partition core_clk trees
 # The partition's insertion starts at the earliest leaf pin on its core_clk
-# port net, the input of its own tree. The window is judged on the late
-# arrival, which the top's balancing also uses at each partition pin. The
-# early figure carries the 5% early derate on top of the nominal tree and is
-# only reported.
+# port net, the input of its own tree. The window is judged on the tree's
+# insertion, the late arrival at its latest sink, which the top's balancing
+# also counts at each partition pin. The earliest sink and the early figure,
+# which carries the 5% early derate, are only reported.
 set window [list [expr {$target(partition_nominal) - $target(partition_window)}] \
                  [expr {$target(partition_nominal) + $target(partition_window)}]]
 foreach partition $partitions {

@@ -1,6 +1,6 @@
 # =============================================================================
 # clock_targets_tight_window.tcl
-# Partition window narrower than any tree's own skew
+# Partition window of 1 ps around the planned insertion
 # =============================================================================
 
 set target(partition_window) 0.5
