@@ -204,27 +204,29 @@ dict for {memory entries} $memories {
 # some 150 ps below the root, which put axi_clk over its insertion limit.
 # The gate moves to the root net at the clock control and is sized for the
 # tree below it. Leaves left without a load go.
-set root_net [[[$block findInst $cts(core_root)] findITerm Y] getNet]
-foreach pin $cts(early_pins) {
-    lassign [split $pin /] name term
-    set iterm [[$block findInst $name] findITerm $term]
-    set net   [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $root_net
-    while {$net ne $root_net && [llength [$net getITerms]] == 1} {
-        set driver [lindex [$net getITerms] 0]
-        set inst   [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            break
+if {[info exists cts(early_pins)]} {
+    set root_net [[[$block findInst $cts(core_root)] findITerm Y] getNet]
+    foreach pin $cts(early_pins) {
+        lassign [split $pin /] name term
+        set iterm [[$block findInst $name] findITerm $term]
+        set net   [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $root_net
+        while {$net ne $root_net && [llength [$net getITerms]] == 1} {
+            set driver [lindex [$net getITerms] 0]
+            set inst   [$driver getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                break
+            }
+            set upper [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            set net $upper
         }
-        set upper [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set net $upper
     }
+    [$block findInst $cts(axi_gate)] swapMaster [[ord::get_db] findMaster $cts(axi_gate_master)]
+    puts "AXI gate on [$root_net getName]"
 }
-[$block findInst $cts(axi_gate)] swapMaster [[ord::get_db] findMaster $cts(axi_gate_master)]
-puts "AXI gate on [$root_net getName]"
 
 # The constraints propagate the clocks once the tree is built.
 set ::clock_tree_built 1
