@@ -134,11 +134,11 @@ R17  A group clock stops for 24 edges while    medium    An underflow leaves the
      lane stays locked, so neither a rule
      that an underflow keeps lock nor one
      that it drops lock holds alone.
-R18  Run 21 gave ``axi_clk`` 534.6 ps of       high      The AXI gate (``u_axi_clock``) and the    ``make clock-report`` on the
-     insertion at SS in ``fast`` against the             divider register on its enable take       next top run: ``axi_clk`` and
-     420 ps limit, because the tree builder              their clock from the ``core_clk`` root    ``axi_clk_out`` insertion,
-     hung the AXI gate on a leaf of the                  at the clock control, ahead of the        ``core_clk`` skew and insertion,
-     balanced ``core_clk`` tree.                         balanced tree. The clock control cells    per mode and corner.
+R18  Run 21 gave ``axi_clk`` 534.6 ps of       high      The AXI gate (``u_axi_clock``) takes its  ``make clock-report`` on the
+     insertion at SS in ``fast`` against the             clock from the ``core_clk`` root at the   next top run: ``axi_clk`` and
+     420 ps limit, because the tree builder              clock control, ahead of the balanced      ``axi_clk_out`` insertion,
+     hung the AXI gate on a leaf of the                  tree, and its divider stays on the tree.  ``core_clk`` skew and insertion,
+     balanced ``core_clk`` tree.                         The clock control cells                   per mode and corner.
                                                          are placed at the west edge between the
                                                          ``clk_a`` and ``clk_b`` pins, and a
                                                          strong buffer beside the core clock mux

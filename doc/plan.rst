@@ -121,16 +121,16 @@ fabric is clocked from that pin. The fabric thus sees the phase of the
 block's own divider, also after a rate change, where the number of core
 edges before the switch can vary by one, and after a reset.
 
-The gate (``u_axi_clock``) and the divider register take their clock from
-the ``core_clk`` root at the clock control, ahead of the balanced tree. The
+The gate (``u_axi_clock``) takes its clock from the ``core_clk`` root at the
+clock control, ahead of the balanced tree. The
 clock control cells are placed at the west edge between the ``clk_a`` and
 ``clk_b`` pins, and a strong buffer beside the core clock mux drives the wire
 into the balanced tree. ``axi_clk`` therefore reaches the AXI registers well
 ahead of ``core_clk`` at the core registers, by about 200 ps at SS. The
 ``axi_clk`` insertion limit of 420 ps from the PLL pin applies as before, and
-so do the 590 ps and 100 ps of ``core_clk`` (section 6). The divider is not a
-``core_clk`` skew sink, because balancing it with the leaves would bring its
-enable too late for the gate. The handshake between the AXI slave and the
+so do the 590 ps and 100 ps of ``core_clk`` (section 6). The divider stays on
+the balanced tree, so its enable reaches the gate a full core cycle ahead of
+the gate's next edge, and it is left out of the ``core_clk`` skew. The handshake between the AXI slave and the
 register file is built for this lead (section 3.5).
 
 2.4 Test clocking
@@ -550,32 +550,55 @@ from ``clk_a`` across the hierarchy at SS (``make clock-report``).
 ---------------------
 
 Clock buffers and gates are LVT, clock nets are estimated on M5, and trunks
-run on M5 to M7. The clock control sits between the PLL pins, and the AXI
-gate hangs on the ``core_clk`` root beside it (section 2.3), so that the
-``axi_clk`` path stays short. Skew and insertion are reported for every clock,
-mode and corner (``make clock-report``).
+run on M5 to M7. The clock control cells are set in the rows at the west
+edge between the PLL pins before placement, and a BUFx24 beside the core
+clock mux drives the wire into the balanced tree. The AXI gate, an ICGx4,
+takes the mux's own short net, ahead of the balanced tree (section 2.3), so
+that the ``axi_clk`` path stays short. Its divider stays on the tree, a full
+core cycle ahead of the gate's next edge. Delay cells ahead of the
+``axi_clk_out`` port buffer bring the pin level with the latest AXI
+register, so that the fabric's data, which may change at the pin's edge, is
+held at the registers. Skew and insertion are reported for every clock, mode
+and corner (``make clock-report``).
 
 The trees are built by OpenROAD's tree builder with its latency balancing.
 The generated clocks (``core_clk``, ``axi_clk`` and ``axi_clk_out``) are
 deleted while it runs and restored with the constraints after it, because
 the balancing finds no path to a register below a generated clock and then
-strings delay buffers ahead of its gate. Left to itself, the builder hung the
-AXI gate on a leaf of the balanced ``core_clk`` tree, so the gate and the
-divider are kept on the root, ahead of the tree. The builder takes each
-partition's ``core_clk`` insertion from the partition's timing model and
-balances the partition pins against the top's registers. The memory clock
-pins are taken off the tree while it is built, because the builder clocks
-memories on a tree of their own, ahead of the registers. Each memory then
-gets a BUFx12f beside its pins, fed by the net that drives the nearest
-register leaf.
+strings delay buffers ahead of its gate. The builder takes each partition's
+``core_clk`` insertion from the partition's timing model and balances the
+partition pins against the top's registers. A balancing step then times
+every ``core_clk`` sink at SS on placement parasitics, counting each
+partition pin at 110 ps, takes the builder's delay buffers out of cones
+later than 580 ps and fills early leaves up to a 50 ps window below it.
+
+The memory clock pins are taken off the tree while it is built, because the
+builder clocks memories on a tree of their own, ahead of the registers.
+Each memory then gets a BUFx12f beside its pins. Where most of a memory's
+inputs come from registers behind one clock gate, as the pattern memories'
+write data do, the buffer takes that gate's input net, so that the two
+clock paths part only at the gate. Otherwise it takes the net that drives
+the nearest register leaf. The balancing fills a memory's buffer only to
+490 ps, which leaves each memory up to about 50 ps ahead of the registers
+that launch its inputs, against the memories' 50 ps hold time, and keeps it
+within the 100 ps skew limit.
+
+The scan chains are stitched by location before the tree exists. Once it
+stands, each segment between two lockups is restitched from its latest
+leaf to its earliest, with leaves grouped under their branches, so that a
+scan input seldom follows a flop on an earlier clock. The AXI tree's
+segment follows the partition in its chains, and no lockup stands ahead of
+it, because that tree runs well before the partition's.
 
 Repair runs with one corner loaded in each session, because a generated
 clock's latency mixes the corners when both are loaded. Setup is repaired
-at SS in mode ``fast``, and hold in ``fast`` at FF and in ``shift`` at FF and
-SS. In ``shift`` the partition's group registers are clocked through its test
-mux, well after the mean ``scan_clk`` arrival that the port budgets count
-from, so its ports need hold buffers in that mode.
-
+at SS in mode ``fast`` in the tree stage, and hold only in the hold stage,
+in ``fast`` and ``shift`` at FF and then at SS, with 15 ps in hand. The ECO
+on the routed top adds hold cells at 10 ps, and its incremental pass at
+5 ps, both on sign-off's parasitics. In ``shift`` the partition's group
+registers are clocked through its test mux, well after the mean
+``scan_clk`` arrival that the port budgets count from, so its ports need
+hold buffers in that mode.
 
 7. Power grid and IR drop
 =========================
