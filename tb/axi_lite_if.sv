@@ -34,6 +34,7 @@ interface axi_lite_if (input logic clk);
   bit     read_waiting = 1'b0;
   bit     write_taken = 1'b0;
   bit     read_taken = 1'b0;
+  bit     failed = 1'b0;
   real    rise_time = 0.0;
   real    write_accept_time = 0.0;
   real    read_accept_time = 0.0;

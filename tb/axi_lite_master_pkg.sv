@@ -22,10 +22,15 @@ package axi_lite_master_pkg;
       this.patience = patience;
     endfunction
 
+    // Held like the bench's own failure, so that no pass follows
     task stop(string message);
-      $display("[%0.3f ns] %s", $realtime, message);
-      $display("BENCH FAIL axi");
+      if (!port.failed) begin
+        port.failed = 1'b1;
+        $display("[%0.3f ns] %s", $realtime, message);
+        $display("BENCH FAIL axi");
+      end
       $finish;
+      forever #(1.0);
     endtask
 
     task take_write_port();

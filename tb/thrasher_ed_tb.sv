@@ -361,8 +361,8 @@ module thrasher_ed_tb;
     runs.run(bus.test_name);
     runs.note($sformatf("%0d writes, %0d reads, %0d beats, shortest axi_clk_out high %0.4f ns and low %0.4f ns, shortest capture output change %0.4f ns",
                         axi.writes, axi.reads, bus.beats_total, bus.shortest_high, bus.shortest_low, bus.shortest_output_gap));
-    bus.finished = 1'b1;
-    $display("BENCH PASS");
+    if (!bus.failed && !axi.failed)
+      $display("BENCH PASS");
     $finish;
   end
 

@@ -39,7 +39,7 @@ interface thrasher_ed_tb_if;
   real          clk_a_start = 0.0;
   real          clk_b_start = 0.0;
   bit           clocks_running = 1'b0;
-  bit           finished = 1'b0;
+  bit           failed = 1'b0;
 
   pattern_set   frames;
   pattern_set   stored;

@@ -72,13 +72,18 @@ package thrasher_ed_tb_pkg;
     // Failure and progress
     // ---------------------------------------------------------------------------
 
+    // $finish ends the run only at the end of the time step, so the caller
+    // is held here, or it would go on to print a match note or BENCH PASS.
+    // A constant wait (1'b0) in a class task does not block in the
+    // simulator, so a delay loop holds it.
     task fail(string message);
-      if (!bus.finished) begin
-        bus.finished = 1'b1;
+      if (!bus.failed) begin
+        bus.failed = 1'b1;
         $display("[%0.3f ns] %s: %s", $realtime, bus.test_name, message);
         $display("BENCH FAIL %s", bus.test_name);
-        $finish;
       end
+      $finish;
+      forever #(1.0);
     endtask
 
     task note(string message);
