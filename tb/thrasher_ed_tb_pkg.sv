@@ -56,6 +56,7 @@ package thrasher_ed_tb_pkg;
   localparam int  SCAN_RESET_CYCLES = 32;
 
   typedef enum int {KEEP, CLOSE, WITH_CLEAR} snapshot_kind;
+  typedef enum int {LOCK_KEPT, LOCK_LOST, LOCK_EITHER} hold_outcome;
 
   class thrasher_ed_runs;
     virtual thrasher_ed_tb_if bus;
@@ -853,15 +854,19 @@ package thrasher_ed_tb_pkg;
 
     // Group clock edges held back while comparing. The top restarts the FIFOs
     // no sooner than 32 core cycles after it stops comparing, so the short
-    // hold ends before the restart and the long one after it.
-    localparam int SHORT_HOLD = 24;
-    localparam int LONG_HOLD  = 50;
+    // hold's FIFO overflows before the restart and the long one's restart
+    // comes first. The holds of the sweep return while the restart request
+    // crosses to the write side.
+    localparam int SHORT_HOLD  = 24;
+    localparam int LONG_HOLD   = 50;
+    localparam int SWEEP_FIRST = 30;
+    localparam int SWEEP_LAST  = 37;
 
     // COMPARING falls on the 7th or 8th core edge after the last group edge,
     // as the FIFO holds 4 to 5 words (Interface Specification, section 8) and
     // COMPARE is left on the second edge after fifo_error (section 5.2). The
-    // overflow drops lock on the 10th group edge after the clock returns, as
-    // measured, lane_locked follows 2 or 3 core edges later and a new hunt
+    // overflow drops lock on the 10th group edge after the clock returns
+    // (section 8), lane_locked follows 2 or 3 core edges later and a new hunt
     // lasts 259 group cycles at 32 offsets (section 4). A register read samples
     // somewhere between its start and its end, so a value is held to a latest
     // time by the read's start and to an earliest one by its end, which allows
@@ -873,25 +878,54 @@ package thrasher_ed_tb_pkg;
     localparam real LOSS_LATEST    = 3.0;
     localparam int  HUNT_CYCLES    = 259;
 
+    // Soonest group edge, counted from the last one before the hold, on which
+    // the write side can act on the restart request. COMPARE is left on core
+    // edge 7 at the soonest, WAIT_LOCK lasts 32 cycles or more, the partition
+    // raises the request on the edge after the pulse (edge 40), and the
+    // two-flop synchronizer passes it to the write logic on the third group
+    // edge after that. A hold that overflows (on edge length + 9) sooner must
+    // drop its group's lock. Sections 5.1 and 8 give WAIT_LOCK only a least
+    // length and the request no latency, so a hold that overflows on this
+    // edge or later may end either way, up to the long hold.
+    localparam int  REQUEST_EDGE = 42;
+
+    // The long hold overflows on edge 59. COMPARE is left by core edge 8,
+    // WAIT_LOCK ends on edge 40 with every lane locked, and lane_valid returns
+    // about 14 cycles after the pulse (section 8), so the write side has seen
+    // the request by about edge 55.
+    localparam int  KEEP_HOLD = LONG_HOLD;
+
     // Group edges between the first STATUS read and the hold, so that the
     // read ends shortly before comparing can stop
     localparam int  HOLD_LEAD = 5;
 
     real hold_time = -1.0;
+    int  held_edges [GROUPS] = '{default: 0};
 
     function real group_period(int group);
       return (bus.group_slow[group] ? CLK_B_NS : bus.period_a) * (1.0 + bus.group_ppm[group] * 1.0e-6);
+    endfunction
+
+    function hold_outcome hold_expectation(int edges);
+      if (edges + OVERFLOW_EDGES - 1 < REQUEST_EDGE)
+        return LOCK_LOST;
+      if (edges >= KEEP_HOLD)
+        return LOCK_KEPT;
+      return LOCK_EITHER;
     endfunction
 
     task start_hold(int group, int edges);
       repeat (HOLD_LEAD) @(posedge bus.grp_clk[group]);
       hold_time = $realtime;
       bus.group_skip[group] = edges;
+      held_edges[group] += edges;
     endtask
 
-    // With overflow set, the held group's FIFO is written on into its stopped
-    // read side and its four lanes must drop lock
-    task hold_group(int group, int edges, bit overflow, longint realigns, string where);
+    // The held group's FIFO underflows, and the write side then writes on into
+    // its stopped read side. With LOCK_LOST its four lanes must drop lock on
+    // the overflow, with LOCK_KEPT every lane keeps its lock, and with
+    // LOCK_EITHER the four lanes must do one or the other together.
+    task hold_group(int group, int edges, hold_outcome outcome, longint realigns, string where, output bit dropped);
       logic [31:0] value;
       logic [3:0]  lost;
       real         started;
@@ -905,6 +939,7 @@ package thrasher_ed_tb_pkg;
       real         unlocked_start;
       real         limit;
       bit          closed;
+      bit          decided;
 
       // Comparing stops while the clock is held
       read_register(STATUS, value);
@@ -943,6 +978,8 @@ package thrasher_ed_tb_pkg;
       loss_last = resumed + (OVERFLOW_EDGES - 1) * group_period(group) + LOSS_LATEST * core_period();
       relock_first = loss_first + HUNT_CYCLES * group_period(group);
       lost = 4'h0;
+      decided = outcome != LOCK_EITHER;
+      dropped = outcome == LOCK_LOST;
       locked_end = -1.0;
       unlocked_start = -1.0;
       closed = 1'b0;
@@ -950,8 +987,22 @@ package thrasher_ed_tb_pkg;
       forever begin
         started = $realtime;
         read_register(LANE_LOCKED, value);
+
+        // Either outcome, settled by the first read started after the loss window
+        if (!decided && started >= loss_last) begin
+          if ($realtime >= relock_first)
+            fail($sformatf("%s: LANE_LOCKED read ended %0.1f core cycles after group %0d's clock returned, too late to tell a kept lock from a new one",
+                           where, ($realtime - resumed) / core_period(), group));
+          if (value[4 * group +: 4] == 4'h0)
+            dropped = 1'b1;
+          else if (value[4 * group +: 4] != 4'hF || lost != 4'h0)
+            fail($sformatf("%s: group %0d's lanes did not keep or lose lock together, LANE_LOCKED %h, lanes seen unlocked %b",
+                           where, group, value, lost));
+          decided = 1'b1;
+        end
+
         for (int p = 0; p < LANES; p++) begin
-          if (p / 4 != group || !overflow) begin
+          if (p / 4 != group || (decided && !dropped)) begin
             if (!value[p])
               fail($sformatf("%s: lane %0d lost lock, LANE_LOCKED %h", where, p, value));
           end
@@ -961,7 +1012,7 @@ package thrasher_ed_tb_pkg;
                              where, p, ($realtime - resumed) / core_period(), group));
             lost[p % 4] = 1'b1;
           end
-          else if (started >= loss_last && $realtime < relock_first)
+          else if (dropped && started >= loss_last && $realtime < relock_first)
             fail($sformatf("%s: lane %0d still locked in a read started %0.1f core cycles after group %0d's clock returned, LANE_LOCKED %h",
                            where, p, (started - resumed) / core_period(), group, value));
         end
@@ -971,8 +1022,8 @@ package thrasher_ed_tb_pkg;
           unlocked_start = started;
 
         // Counts closed once the lock window has passed
-        if (!closed && (overflow ? lost == 4'hF : started >= loss_last)) begin
-          if (overflow)
+        if (!closed && (dropped ? lost == 4'hF : decided && started >= loss_last)) begin
+          if (dropped)
             note($sformatf("%s: lanes %0d to %0d locked in a read ended %0.1f and unlocked in one started %0.1f core cycles after the clock returned",
                            where, 4 * group, 4 * group + 3, (locked_end - resumed) / core_period(), (unlocked_start - resumed) / core_period()));
           else
@@ -1002,38 +1053,63 @@ package thrasher_ed_tb_pkg;
       snapshot_check($sformatf("%s, realigned", where));
     endtask
 
-    // A short hold underflows and then overflows its FIFO, a long one
-    // underflows until the restart handshake empties it
-    task check_fifo_holds();
-      int short_group;
-      int long_group;
-      int base;
-      master.stall_percent = 0;
-      bus.errors.set_ratio(1.0e-4);
-      short_group = $urandom_range(GROUPS - 1, 0);
-      long_group = (short_group + 1 + $urandom_range(GROUPS - 2, 0)) % GROUPS;
-
-      // Each hold delays its group's stream by its length. The long hold's
-      // group starts furthest ahead, so the spread stays within MAX_SKEW.
-      base = LONG_HOLD - MAX_SKEW + 2;
-      for (int p = 0; p < LANES; p++)
-        if (p / 4 == long_group)
-          bus.layout.skew[p] = $urandom_range(1, 0);
-        else if (p / 4 == short_group)
-          bus.layout.skew[p] = base - SHORT_HOLD + $urandom_range(1, 0);
-        else
-          bus.layout.skew[p] = base + $urandom_range(2, 0);
-
+    // Each hold delays its group's stream by its length, so before each hold
+    // the block is stopped and relocked with the held group earliest and the
+    // others later by half the hold or more. The spread then stays within
+    // MAX_SKEW before and after the hold. The skew set here is measured from
+    // each group's own clock count, which lags by the edges held before.
+    task arrange_hold(int group, int edges, string where);
+      int later;
+      later = edges / 2;
+      if (later < edges - MAX_SKEW + 2)
+        later = edges - MAX_SKEW + 2;
+      write_register(CONTROL, 32'h0);
+      wait_core_cycles(20);
+      snapshot_check($sformatf("before the %s", where), CLOSE);
       capture_lost();
+      for (int p = 0; p < LANES; p++)
+        bus.layout.skew[p] = ((p / 4 == group) ? $urandom_range(1, 0) : later + $urandom_range(2, 0)) - held_edges[p / 4];
       write_register(CONTROL, ENABLE | RELOCK);
       wait_comparing(24);
-      check_lane_map("before the holds");
-      check_realigns(1, "before the holds");
-      wait_frames(1);
-      snapshot_check("before the holds");
+      check_lane_map($sformatf("before the %s", where));
+    endtask
 
-      hold_group(short_group, SHORT_HOLD, 1'b1, 2, "short hold");
-      hold_group(long_group, LONG_HOLD, 1'b0, 3, "long hold");
+    // The short hold, a sweep across the restart race, then the long hold.
+    // Stopping and relocking count no realignment, so every hold adds
+    // exactly one.
+    task check_fifo_holds();
+      int          edges [$];
+      int          group;
+      longint      realigns;
+      bit          dropped;
+      hold_outcome outcome;
+      string       where;
+      string       sweep;
+      master.stall_percent = 0;
+      bus.errors.set_ratio(1.0e-4);
+      edges.push_back(SHORT_HOLD);
+      for (int n = SWEEP_FIRST; n <= SWEEP_LAST; n++)
+        edges.push_back(n);
+      edges.push_back(LONG_HOLD);
+
+      // One realignment so far, after the eight errored markers
+      realigns = 1;
+      sweep = "";
+      foreach (edges[i]) begin
+        group = $urandom_range(GROUPS - 1, 0);
+        outcome = hold_expectation(edges[i]);
+        where = $sformatf("hold of %0d edges", edges[i]);
+        arrange_hold(group, edges[i], where);
+        check_realigns(realigns, $sformatf("before the %s", where));
+        realigns++;
+        hold_group(group, edges[i], outcome, realigns, where, dropped);
+        if (edges[i] >= SWEEP_FIRST && edges[i] <= SWEEP_LAST) begin
+          sweep = {sweep, $sformatf(" %0d %s", edges[i], dropped ? "lost" : "kept")};
+          if (outcome != LOCK_EITHER)
+            sweep = {sweep, " (required)"};
+        end
+      end
+      note($sformatf("holds across the restart race, lock by length:%s", sweep));
     endtask
 
     // A marker copy inside a stored frame, then a lane number seen twice

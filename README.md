@@ -91,11 +91,16 @@ Verification stands as follows:
   phase checks are judged once the resets have acted and each group clock
   has reset its group, and no capture beat is taken before the core reset
   has acted.
-* The `errors` run ends with two group clocks held while the block
-  compares: a short hold underflows the FIFO and the overflow that follows
-  drops exactly that group's lock, a long one outlasts the restart
-  handshake and every lane stays locked, and both realign with exact
-  counts.
+* The `errors` run ends with group clocks held while the block compares:
+  a short hold (24 edges) underflows the FIFO and the overflow that follows
+  drops exactly that group's lock, a long one (50 edges) outlasts the
+  restart handshake and every lane stays locked, and holds of 30 to 37
+  edges return while the restart request crosses to the write side. Up to
+  32 edges the overflow must come first. From 33 edges the Interface
+  Specification allows either outcome, and the group's four lanes must keep
+  or lose their lock together (the RTL loses it at 33 and keeps it from 34).
+  Every hold realigns with exact counts and adds exactly one to
+  REALIGN_COUNT.
 * The sign-off coverage check reaches 98.05% of lines and 96.92% of
   branches over all runs (90% needed), and runs in CI.
 * The cover check reaches 35 of the 36 RTL covers. `c_marker_realign` is not
