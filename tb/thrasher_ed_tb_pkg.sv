@@ -389,8 +389,9 @@ package thrasher_ed_tb_pkg;
       end
     endtask
 
-    // Dropped count against the errored words that left as beats
-    task check_dropped(string where);
+    // Dropped count against the errored words that left as beats, less the
+    // beats that a rate write discarded
+    task check_dropped(string where, longint discarded = 0);
       longint delivered;
       longint first;
       longint last;
@@ -406,9 +407,9 @@ package thrasher_ed_tb_pkg;
             delivered++;
         end
       end
-      if (snapshot_dropped != snapshot_errored - delivered)
-        fail($sformatf("%s: dropped count %0d, model %0d (%0d errored words, %0d beats)", where, snapshot_dropped,
-                       snapshot_errored - delivered, snapshot_errored, delivered));
+      if (snapshot_dropped != snapshot_errored - delivered - discarded)
+        fail($sformatf("%s: dropped count %0d, model %0d (%0d errored words, %0d beats, %0d discarded)", where, snapshot_dropped,
+                       snapshot_errored - delivered - discarded, snapshot_errored, delivered, discarded));
       note($sformatf("%s: %0d beats and %0d dropped for %0d errored words", where, delivered, snapshot_dropped, snapshot_errored));
     endtask
 
@@ -495,10 +496,15 @@ package thrasher_ed_tb_pkg;
     task change_rate(bit slow);
       real old_period;
       old_period = core_period();
+
+      // The write withdraws a held beat in its own cycle, which lies anywhere
+      // between the start of the access and its response, and cap_valid is
+      // low from the end of that cycle
+      bus.capture_unsettled_until = 1.0e30;
       write_register(RATE, {31'h0, slow});
       bus.rate_slow = slow;
-      bus.capture_quiet_from = axi.write_accept_time + 4.0 * old_period;
-      bus.capture_quiet_until = axi.write_accept_time + 24.0 * old_period;
+      bus.capture_quiet_from = master.write_done;
+      bus.capture_quiet_until = master.write_done + 20.0 * old_period;
       bus.capture_unsettled_until = axi.write_accept_time + 200.0;
       capture_lost();
       for (int g = 0; g < GROUPS; g++)
@@ -1442,6 +1448,18 @@ package thrasher_ed_tb_pkg;
       wait_frames(1);
       snapshot_check("capture drained");
       check_dropped("capture drained");
+
+      // A rate write while cap_ready holds a beat withdraws it and empties the
+      // full FIFO, and none of its beats is counted as dropped
+      start = (latest_aligned_word() / FRAME_WORDS + 1) * FRAME_WORDS;
+      plan_wide_errors(start, start + 4 * FRAME_WORDS);
+      bus.ready_percent = 0;
+      wait_frames(3);
+      change_rate(1'b1);
+      wait_rate_settled();
+      bus.ready_percent = 100;
+      snapshot_check("rate write with the capture FIFO full", CLOSE);
+      check_dropped("rate write with the capture FIFO full", CAPTURE_DEPTH);
     endtask
     // Each reset alone in traffic, all together, and inside transfers
     task check_after_core_reset(string where);
@@ -1458,6 +1476,8 @@ package thrasher_ed_tb_pkg;
     task run_resets();
       logic [31:0] value;
       logic [1:0]  response;
+      int          crossing;
+      int          stall;
       int          group;
       int          lane;
       int          word;
@@ -1574,9 +1594,18 @@ package thrasher_ed_tb_pkg;
       wait_frames(1);
       snapshot_check("after every reset together");
 
-      // Core reset in each cycle of a write's crossing into the core
+      // Core reset in each cycle of a write's crossing into the core, which
+      // is measured first from the acceptance to the response, with no stall
+      // and no background read
       background_on = 1'b0;
-      for (int k = 0; k < 8; k++) begin
+      wait (!axi.read_busy);
+      stall = master.stall_percent;
+      master.stall_percent = 0;
+      write_register(CONTROL, ENABLE);
+      crossing = int'($ceil((master.write_done - axi.write_accept_time) / bus.period_a));
+      master.stall_percent = stall;
+      note($sformatf("a write is answered %0d core cycles after it is accepted", crossing));
+      for (int k = 0; k <= crossing; k++) begin
         fork
           axi_write(CONTROL, ENABLE | SNAPSHOT, 4'hF, response);
           begin
@@ -1609,8 +1638,13 @@ package thrasher_ed_tb_pkg;
                          k, response, value, bus.stored.word[lane][word]));
       end
 
-      // AXI reset in each cycle of a read
-      for (int k = 0; k < 4; k++) begin
+      // AXI reset in each cycle of a read, measured as for the write
+      master.stall_percent = 0;
+      read_register(STATUS, value);
+      crossing = int'($ceil((master.read_done - axi.read_accept_time) / (2.0 * bus.period_a)));
+      master.stall_percent = stall;
+      note($sformatf("a read is answered %0d AXI cycles after it is accepted", crossing));
+      for (int k = 0; k <= crossing; k++) begin
         fork
           axi_read(STATUS, value, response);
           begin
