@@ -90,7 +90,11 @@ Verification stands as follows:
   `gatesim`, runs 21 and 22). The design's assertions and the bench's clock
   phase checks are judged once the resets have acted and each group clock
   has reset its group, and no capture beat is taken before the core reset
-  has acted.
+  has acted. The bench's later changes (the hold sweep, the rate write with
+  a held beat and the measured crossings in the `resets` run) have been run
+  on the RTL alone, and on a copy of it with one more core-clock stage on
+  the register file's request, where every run also passes. Their
+  gate-level, coverage and mutant runs have not been repeated.
 * The `errors` run ends with group clocks held while the block compares:
   a short hold (24 edges) underflows the FIFO and the overflow that follows
   drops exactly that group's lock, a long one (50 edges) outlasts the
@@ -181,6 +185,7 @@ the machine's memory, as happened to run 11.
 | `make formal` | proof of the counter and snapshot unit on smtbmc with z3 |
 | `make bench` | the sign-off checks that need only the sources, on both levels |
 | `make covers` | every RTL cover reached by the bench, misses as listed in `signoff/pending` |
+| `make bench-selftest` | each damaged bench expectation in `tests/cases` patched into a copy of the bench, which must stop on that check with nothing printed after its BENCH FAIL line |
 | `make early` | the early sign-off of both levels |
 | `make picture` | the layout picture above |
 
