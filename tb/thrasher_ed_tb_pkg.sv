@@ -565,20 +565,25 @@ package thrasher_ed_tb_pkg;
       bus.grp_rst_n[g] = 1'b1;
     endtask
 
-    // Register reads alongside the run, any answer but DECERR
+    // Register reads alongside the run, any answer but DECERR. The loops are
+    // counted, so that a step can wait until the last of their reads has
+    // ended.
     bit background_on = 1'b0;
+    int background_loops = 0;
 
     task background_reads();
       logic [31:0] value;
       logic [1:0]  response;
       logic [15:0] choice [4];
       choice = '{STATUS, LANE_LOCKED, RATE, REALIGN_COUNT};
+      background_loops++;
       while (background_on) begin
         axi_read(choice[$urandom_range(3, 0)], value, response);
         if (response === DECERR || (axi.rst_n && response === 2'bxx))
           fail($sformatf("background read answered %b", response));
         #(bus.period_a * $urandom_range(8, 0));
       end
+      background_loops--;
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1598,7 +1603,8 @@ package thrasher_ed_tb_pkg;
       // is measured first from the acceptance to the response, with no stall
       // and no background read
       background_on = 1'b0;
-      wait (!axi.read_busy);
+      while (background_loops > 0)
+        #(bus.period_a);
       stall = master.stall_percent;
       master.stall_percent = 0;
       write_register(CONTROL, ENABLE);
