@@ -94,9 +94,9 @@ Verification stands as follows:
   a held beat and the measured crossings in the `resets` run) have been run
   on the RTL alone, and on a copy of it with one more core-clock stage on
   the register file's request, where every run also passes. The sign-off
-  `bench`, `coverage` and `mutants` checks pass on them with the figures
-  below unchanged (the top's mutants have the same four survivors), and
-  their gate-level runs have not been repeated.
+  `bench`, `coverage` and `mutants` checks pass on both levels with the
+  figures below unchanged (the top's mutants have the same four
+  survivors), and their gate-level runs have not been repeated.
 * The `errors` run ends with group clocks held while the block compares:
   a short hold (24 edges) underflows the FIFO and the overflow that follows
   drops exactly that group's lock, a long one (50 edges) outlasts the
