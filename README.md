@@ -96,12 +96,23 @@ Verification stands as follows:
   `gatesim`, runs 21 and 22). The design's assertions and the bench's clock
   phase checks are judged once the resets have acted and each group clock
   has reset its group, and no capture beat is taken before the core reset
-  has acted.
-* The `errors` run ends with two group clocks held while the block
-  compares: a short hold underflows the FIFO and the overflow that follows
-  drops exactly that group's lock, a long one outlasts the restart
-  handshake and every lane stays locked, and both realign with exact
-  counts.
+  has acted. The bench's later changes (the hold sweep, the rate write with
+  a held beat and the measured crossings in the `resets` run) have been run
+  on the RTL alone, and on a copy of it with one more core-clock stage on
+  the register file's request, where every run also passes. The sign-off
+  `bench`, `coverage` and `mutants` checks pass on both levels with the
+  figures below unchanged (the top's mutants have the same four
+  survivors), and their gate-level runs have not been repeated.
+* The `errors` run ends with group clocks held while the block compares:
+  a short hold (24 edges) underflows the FIFO and the overflow that follows
+  drops exactly that group's lock, a long one (50 edges) outlasts the
+  restart handshake and every lane stays locked, and holds of 30 to 37
+  edges return while the restart request crosses to the write side. Up to
+  32 edges the overflow must come first. From 33 edges the Interface
+  Specification allows either outcome, and the group's four lanes must keep
+  or lose their lock together (the RTL loses it at 33 and keeps it from 34).
+  Every hold realigns with exact counts and adds exactly one to
+  REALIGN_COUNT.
 * The sign-off coverage check reaches 98.05% of lines and 96.92% of
   branches over all runs (90% needed), and runs in CI.
 * The cover check reaches 35 of the 36 RTL covers. `c_marker_realign` is not
@@ -200,6 +211,7 @@ the machine's memory, as happened to run 11.
 | `make formal` | proof of the counter and snapshot unit on smtbmc with z3 |
 | `make bench` | the sign-off checks that need only the sources, on both levels |
 | `make covers` | every RTL cover reached by the bench, misses as listed in `signoff/pending` |
+| `make bench-selftest` | each damaged bench expectation in `tests/cases` patched into a copy of the bench, which must stop on that check with nothing printed after its BENCH FAIL line |
 | `make early` | the early sign-off of both levels |
 | `make picture` | the layout picture above |
 
