@@ -1174,6 +1174,7 @@ package thrasher_ed_tb_pkg;
       write_register(CONTROL, 32'h0);
       wait_core_cycles(50);
       snapshot_check("before the lane map error", CLOSE);
+      capture_lost();
       other = (physical + 1 + $urandom_range(13, 0)) % LANES;
       bus.layout.logical[other] = bus.layout.logical[physical];
       write_register(CONTROL, ENABLE | RELOCK);
