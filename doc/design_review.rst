@@ -134,11 +134,11 @@ R17  A group clock stops for 24 edges while    medium    An underflow leaves the
      lane stays locked, so neither a rule
      that an underflow keeps lock nor one
      that it drops lock holds alone.
-R18  Run 21 gave ``axi_clk`` 534.6 ps of       high      The AXI gate (``u_axi_clock``) takes its  ``make clock-report`` on the
-     insertion at SS in ``fast`` against the             clock from the ``core_clk`` root at the   next top run: ``axi_clk`` and
-     420 ps limit, because the tree builder              clock control, ahead of the balanced      ``axi_clk_out`` insertion,
-     hung the AXI gate on a leaf of the                  tree, and its divider stays on the tree.  ``core_clk`` skew and insertion,
-     balanced ``core_clk`` tree.                         The clock control cells                   per mode and corner.
+R18  Run 21 gave ``axi_clk`` 534.6 ps of       high      The AXI gate (``u_axi_clock``) takes its  ``make clock-report``, run 23:
+     insertion at SS in ``fast`` against the             clock from the ``core_clk`` root at the   ``axi_clk`` 319.9 ps and
+     420 ps limit, because the tree builder              clock control, ahead of the balanced      ``axi_clk_out`` 361.4 ps at SS.
+     hung the AXI gate on a leaf of the                  tree, and its divider stays on the tree.  ``core_clk`` skew and insertion
+     balanced ``core_clk`` tree.                         The clock control cells                   are over (``signoff/pending``).
                                                          are placed at the west edge between the
                                                          ``clk_a`` and ``clk_b`` pins, and a
                                                          strong buffer beside the core clock mux
@@ -148,8 +148,8 @@ R18  Run 21 gave ``axi_clk`` 534.6 ps of       high      The AXI gate (``u_axi_c
 R19  With ``axi_clk`` ahead of ``core_clk``    high      The register file registers the request   Assertion
      by about 200 ps at SS (R18), the request            once (``request_seen``) before it acts    ``a_request_fields_held`` in the
      fields that the AXI slave launches on an            on it, so the write flag, address, write  register file, in every bench
-     ``axi_clk`` edge change before the                  data and strobes wait a full core cycle   run. Sign-off hold at FF on the
-     ``core_clk`` edge that the same root                and never change at a ``core_clk`` edge   next top run.
+     ``axi_clk`` edge change before the                  data and strobes wait a full core cycle   run. Sign-off hold at FF, run 23
+     ``core_clk`` edge that the same root                and never change at a ``core_clk`` edge   (met, +6.8 ps).
      edge gives the register file, which                 that loads them. Their hold check moves
      loads them there. Each of about 60                  one core cycle earlier
      request-field endpoints would need that             (``set_multicycle_path -hold 1`` from

@@ -298,10 +298,13 @@ The ``core_clk`` skew across the hierarchy is 71.3 ps at SS, 66.1 ps at TT
 and 63.2 ps at FF, against the specification's 100 ps, and the insertion
 stays under its 590 ps. The ``grpN_clk`` skew is 22.8 ps at SS against
 80 ps. The ``axi_clk`` figures of run 21 are over the specification's
-420 ps at SS (534.6 ps at the AXI registers, 525.6 ps at the pin), and the
-next top run moves the AXI clock gate onto the ``core_clk`` root, ahead of
-the balanced tree (Design Plan, section 2.3). The ``axi_clk_out`` rows
-therefore hold for run 21 alone.
+420 ps at SS (534.6 ps at the AXI registers, 525.6 ps at the pin). Run 23
+moved the AXI clock gate onto the ``core_clk`` root, ahead of the balanced
+tree (Design Plan, section 2.3), and gives 319.9 ps at the AXI registers and
+361.4 ps at the pin at SS, but its ``core_clk`` tree is over the
+specification's skew and insertion (108.0 ps and 591.0 ps at SS), so the
+table keeps run 21's figures until a run meets both. The ``axi_clk_out``
+rows therefore hold for run 21 alone.
 
 
 4. Ports

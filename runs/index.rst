@@ -33,6 +33,8 @@ Run  Commit    Level        Stage       WNS (ps)  TNS (ps)  Hold      Overflow  
 20   2a8f7d0   thrasher_ed  eco         -11.4     -21       -2.8      0         0      24697
 21   173e28f   thrasher_ed  eco         0.0       0         +0.4      0         0      24697
 22   8948aab   lane_group   finish      +21.8     0         +2.0      \-        0      1760
+23   d87db9c   thrasher_ed  eco         +11.9     0         +6.8      0         0      24491
+24   434b5ce   lane_group   finish      +23.5     0         +8.7      \-        0      1740
 ===  ========  ===========  ==========  ========  ========  ========  ========  =====  ===========
 
 Runs 5 to 7 give the flow's own figures after filler, from OpenRCX
@@ -82,7 +84,8 @@ behind each change: "First placement of both levels" (runs 1 and 2),
 top" (run 4), "Clock tree of the top" (trial trees on run 4's database),
 "Partition to GDS" (runs 5 to 7), "Routing the top" (runs 8 to 10),
 "Closing the top, pass two" (runs 11 to 15), "Closing the top, pass
-three" (runs 16 to 18), "Closing the top, pass four" (runs 19 on) and
+three" (runs 16 to 18), "Closing the top, pass four" (runs 19 to 22),
+"Closing the top, pass five" (runs 23 and 24) and
 "IR drop of the top as sign-off counts it" (run 21).
 
 Run 19 is ``make eco views`` of 2a8f7d0 on run 17's routed top, in run
@@ -97,9 +100,20 @@ partition's sign-off run with ``--record`` at 8948aab, on run 20's
 partition as built in run 17's build, with the testbench that holds group
 clocks (SIGNOFF PASS).
 
-The clock figures of run 21 stand in the "Thrasher-ED Clock Report" in this
-folder, which ``make clock-report CLOCK_RUN="run 21"`` generated on run 21's
-final netlists and hand-off SPEF at commit f9d296b.
+Run 23 is the top built from synthesis at d87db9c, on the run-20
+partition held old, with the tree and hold changes of the record "Closing
+the top, pass five". ``make groute`` built it to global route, and its
+route, ECO, incremental pass and sign-off ran as the steps of ``make
+signoff-thrasher_ed``, one at a time, those after the ECO's route by hand
+(``runs/12_top_tree_and_hold.rst`` gives why). Its sign-off runs used the
+testbench of 434b5ce. Area at the top is the design area after the route.
+Run 24 is the partition rebuilt to GDS with the flow of 9ba8ae4, whose
+kit, tree stage and check changes reach the partition too, and signed off
+with ``--record`` at 434b5ce (SIGNOFF PASS).
+
+The clock figures of run 23 stand in the "Thrasher-ED Clock Report" in this
+folder, which ``make clock-report CLOCK_RUN="run 23"`` generated on run 23's
+final netlists and hand-off SPEF at commit 434b5ce.
 
 The record "Hand-off of run 21" gives the hand-off folder made from run
 21's final databases and its timing in place. It is no new run of the
