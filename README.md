@@ -147,8 +147,10 @@ Every project check is seen to fail once on a damaged input in
 `tests/cases` (the `*-selftest` targets).
 
 The project checks of run 21 were run by `make -k project-checks` on
-its build. The top's flat timing and clock report read the final
-netlists and the hand-off parasitics of each level (`build/*/views`).
+its build. On run 23 only `make clock-report`, `make flat-timing` and
+`make targets` were run, and the scan shift, four-state and hand-off
+constraint checks were not. The top's flat timing and clock report read the
+final netlists and the hand-off parasitics of each level (`build/*/views`).
 
 The hand-off folder of run 21 was made by `make handoff HANDOFF_RUN=21`
 at commit 8d8f99f and again at 0fe4c1b, with the same sha256 for every
