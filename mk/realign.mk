@@ -6,8 +6,9 @@
 REALIGN       := build/formal/realign
 REALIGN_JOBS  ?= 2
 REALIGN_LANES := $(foreach lane,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,lane$(lane))
+MARKER_PORTS  := build/marker_ports
 
-.PHONY: realign-proof realign-proof-selftest
+.PHONY: realign-proof realign-proof-selftest marker-ports marker-ports-selftest
 
 # SBY fails on any task that does not pass, an undecided induction included.
 # A wrapper that names a signal it cannot see gets an undriven wire, which
@@ -27,3 +28,15 @@ realign-proof-selftest:
 	sby -f --prefix $(REALIGN)/selftest formal/marker_realign.sby slow_lock; test $$? -ne 0
 	grep -q "failed assertion marker_realign_check.a_marker_realign" $(REALIGN)/selftest_slow_lock/logfile.txt
 	@echo "realign-proof-selftest: the proof fails with the slow lock path"
+
+# The proof's port rules on every partition in every bench run
+marker-ports:
+	cd tests && JOBS=$(REALIGN_JOBS) python3 check_marker_ports.py marker_ports/port_check.sv ../$(MARKER_PORTS)
+
+# Lock status seen eight cycles late breaks the eighth-miss rule in the errors run
+marker-ports-selftest:
+	cd tests && JOBS=$(REALIGN_JOBS) PORT_RUNS="+test=errors" python3 check_marker_ports.py \
+	    cases/marker_ports_slow_lock.sv ../$(MARKER_PORTS)_selftest > ../$(MARKER_PORTS)_selftest.log 2>&1; \
+	    test $$? -ne 0
+	grep -q "port rule faults" $(MARKER_PORTS)_selftest.log
+	@echo "marker-ports-selftest: the check fails on the slow lock indication"
