@@ -18,7 +18,8 @@ architecture gets the same review, and its findings are added here.
 Every finding is listed below with its failing case, its severity, the fix
 now in the plan and the Interface Specification, and the test or run that
 covers it. R14 to R16 came from a later review of the plan, and their fixes
-are built in the RTL. Bench runs are named by their test name.
+are built in the RTL. R17 came from a proof that R14's marker rule cannot
+act. Bench runs are named by their test name.
 
 ===  ========================================  ========  ========================================  ================================
 #    Failing case                              Severity  Fix                                       Test or run
@@ -122,6 +123,14 @@ R16  The core reset falls while the AXI        high      In the RTL, the AXI res
      slave is then reset and never responds,             SLVERR.
      and the fabric, not being reset, waits
      forever.
+R17  The marker rule of R14 is reached in no   low       None in the RTL. The proof shows the      ``make realign-proof``
+     bench run. A lane's own check drops its             rule unreachable while the partitions     (induction on the alignment
+     lock on the same eighth missed marker,              keep four port rules. The lane's and the  unit, the lane and the FIFO read
+     and that lock loss leaves COMPARE at                FIFO read side's parts of them are        side) and ``make marker-ports``
+     least 3 core cycles before the top                  proven too, but the FIFO's transport of   (port rules in all 12 bench
+     counts the eighth missing flag. A FIFO              words and lock status is checked in       runs).
+     underflow or a lost write raises                    simulation only, so the rule stays as a
+     ``fifo_error`` first.                               listed backstop for it.
 ===  ========================================  ========  ========================================  ================================
 
 

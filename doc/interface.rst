@@ -401,6 +401,12 @@ one for every exit from COMPARE, except one caused by ENABLE or a rate
 change, which wins over any other event in the same cycle. CONTROL.RELOCK
 reaches the lanes also while ENABLE is 0 or a rate change is in progress.
 
+Event 5 cannot occur while the partitions work as sections 4 and 8
+specify. A lane's own check drops its lock at the same eighth missed
+marker, and that lock loss leaves COMPARE at least 3 core cycles before the
+eighth missing flag is counted, while a word lost on its way raises
+``fifo_error`` first (Thrasher-ED Design Review, R17).
+
 The deskew buffers absorb 28 words of skew between lanes with any bit
 offsets, as derived in the Design Plan, section 3.3.
 

@@ -7,8 +7,8 @@
 # so the proof holds for any stream. The cover task reaches an anchored flag
 # from reset. The first_flag task reaches a flag in the first cycle of a
 # relock that misses the new frame phase, which is why the monitor anchors
-# only from the second locked cycle. It takes about 520 steps and is not
-# part of make realign-proof.
+# only from the second locked cycle. It needs 514 steps, about 13 minutes,
+# and is not part of make realign-proof.
 [tasks]
 prove
 cover

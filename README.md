@@ -36,7 +36,7 @@ assumption, and at the specification's power the top drops 1.4% (`make
 ir-final`), so the locked limit misstates the specification here. The
 project's own checks leave the `axi_clk` insertion over its target, the
 early end of the partitions' own trees under theirs, and one RTL cover
-unreached.
+unreached, which a proof shows cannot be hit (review R17).
 Every miss stands in `signoff/pending` with its figure.
 
 The top of run 21 was built by the steps of `make signoff-thrasher_ed`
@@ -100,6 +100,16 @@ Verification stands as follows:
   branches over all runs (90% needed), and runs in CI.
 * The cover check reaches 35 of the 36 RTL covers. `c_marker_realign` is not
   reached and stands in `signoff/pending` with its reason.
+* The marker realignment of `align_control` is proved unreachable by
+  induction on the alignment unit (`make realign-proof`, 5 minutes on one
+  thread), assuming four rules at the partitions' core-side ports. The
+  lane's part of those rules and the FIFO read side's are proved as well,
+  and all four hold at every partition in the bench's twelve runs (`make
+  marker-ports`, 6 minutes). The FIFO's transport of words and lock status
+  between them is not proved, so the rule stays as its backstop (review
+  R17). With the lock status held back four core cycles the proof gets a
+  counterexample (`make realign-proof-selftest`), so its margin is 3
+  cycles.
 * The sign-off `mutants` check passes on both levels: 29 of 30 caught on
   the partition (20 of 20 in control logic) and 26 of 30 at the top (18 of
   20 in control logic), with the same survivors in run 21. The top's fifth catch comes from the `lock_time`
@@ -125,8 +135,8 @@ netlists and the hand-off parasitics of each level (`build/*/views`).
 
 The project needs the `signoff` command, which is the project's sign-off,
 and Yosys (with `read_slang`), OpenROAD with OpenSTA (`sta`), Verilator 5,
-Icarus Verilog, SymbiYosys with z3, KLayout, and Python with the KLayout
-module. The ASAP7 platform and the flow's `def2stream.py` and
+Icarus Verilog, SymbiYosys with z3 and Yices, KLayout, and Python with the
+KLayout module. The ASAP7 platform and the flow's `def2stream.py` and
 `generate_klayout_tech.py` are read where they are installed
 (`$FLOW_HOME`).
 
@@ -174,6 +184,8 @@ the machine's memory, as happened to run 11.
 | `make ir-final` | the routed top's drop with the sign-off run's cell powers and each memory at the specification's power (`MACRO_POWER=liberty` counts the memories as sign-off does) |
 | `make bumps` | the bump feed points of the top, written to `signoff/thrasher_ed.power.toml` |
 | `make formal` | proof of the counter and snapshot unit on smtbmc with z3 |
+| `make realign-proof` | proof that the marker realignment is unreachable under the partitions' port rules, on smtbmc with Yices |
+| `make marker-ports` | the bench's twelve runs with the port rules checked at every partition |
 | `make bench` | the sign-off checks that need only the sources, on both levels |
 | `make covers` | every RTL cover reached by the bench, misses as listed in `signoff/pending` |
 | `make early` | the early sign-off of both levels |
@@ -193,7 +205,7 @@ stage saves its database and reruns when the content of its inputs changes. `bui
 | `rtl/` | SystemVerilog of the wrappers, the partition and the top |
 | `sim/` | own simulation models of the macros and kit cells |
 | `model/`, `tb/` | reference model and self-checking testbench |
-| `formal/` | proof of the count bank |
+| `formal/` | proofs of the count bank and of the marker realignment |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
