@@ -108,8 +108,8 @@ Verification stands as follows:
   marker-ports`, 6 minutes). The FIFO's transport of words and lock status
   between them is not proved, so the rule stays as its backstop (review
   R17). With the lock status held back four core cycles the proof gets a
-  counterexample (`make realign-proof-selftest`), so its margin is 3
-  cycles.
+  counterexample (`make realign-proof-selftest`), and a single run with
+  three cycles found none within 10 cycles, so the margin is 3 cycles.
 * The sign-off `mutants` check passes on both levels: 29 of 30 caught on
   the partition (20 of 20 in control logic) and 26 of 30 at the top (18 of
   20 in control logic), with the same survivors in run 21. The top's fifth catch comes from the `lock_time`
