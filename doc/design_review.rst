@@ -19,8 +19,8 @@ Every finding is listed below with its failing case, its severity, the fix
 now in the plan and the Interface Specification, and the test or run that
 covers it. R14 to R16 came from a later review of the plan, and their fixes
 are built in the RTL. R17 came from the bench in run 21, R18 and R20 from
-that run's clock tree, and R19 from the fix of R18. Bench runs are named by
-their test name.
+that run's clock tree, and R19 from the fix of R18. R21 came from a proof that R14's marker rule
+cannot act. Bench runs are named by their test name.
 
 ===  ========================================  ========  ========================================  ================================
 #    Failing case                              Severity  Fix                                       Test or run
@@ -167,6 +167,14 @@ R20  The plan built the partition's tree to    low       The partition's tree is
      30 ps of skew left to the partitions was            section 6.2).
      the whole planned window, not the spread
      of the tree as built.
+R21  The marker rule of R14 is reached in no   low       None in the RTL. The proof shows the      ``make realign-proof``
+     bench run. A lane's own check drops its             rule unreachable while the partitions     (induction on the alignment
+     lock on the same eighth missed marker,              keep four port rules. The lane's and the  unit, the lane and the FIFO read
+     and that lock loss leaves COMPARE at                FIFO read side's parts of them are        side) and ``make marker-ports``
+     least 3 core cycles before the top                  proven too, but the FIFO's transport of   (port rules in all 12 bench
+     counts the eighth missing flag. A FIFO              words and lock status is checked in       runs).
+     underflow or a lost write raises                    simulation only, so the rule stays as a
+     ``fifo_error`` first.                               listed backstop for it.
 ===  ========================================  ========  ========================================  ================================
 
 

@@ -55,7 +55,8 @@ targets: 108.0 ps of skew against 100 ps and 591.0 ps of insertion from
 `scan_clk` in `shift`, where the `scan_clk` pin at the north edge now feeds
 the test mux at the west edge. `axi_clk` meets its 420 ps (319.9 ps at SS,
 `axi_clk_out` 361.4 ps), each partition copy's own tree lies in its window,
-and one RTL cover stays unreached. Every miss stands in `signoff/pending`
+and one RTL cover stays unreached, which a proof shows cannot be hit
+(review R21). Every miss stands in `signoff/pending`
 with its figure and cause.
 
 Run 23 was built from synthesis to global route by `make groute`, and its
@@ -129,6 +130,16 @@ Verification stands as follows:
   branches over all runs (90% needed), and runs in CI.
 * The cover check reaches 36 of the 37 RTL covers (CI dry run at 434b5ce). `c_marker_realign` is not
   reached and stands in `signoff/pending` with its reason.
+* The marker realignment of `align_control` is proved unreachable by
+  induction on the alignment unit (`make realign-proof`, 5 minutes on one
+  thread), assuming four rules at the partitions' core-side ports. The
+  lane's part of those rules and the FIFO read side's are proved as well,
+  and all four hold at every partition in the bench's twelve runs (`make
+  marker-ports`, 6 minutes). The FIFO's transport of words and lock status
+  between them is not proved, so the rule stays as its backstop (review
+  R21). With the lock status held back four core cycles the proof gets a
+  counterexample (`make realign-proof-selftest`), and a single run with
+  three cycles found none within 10 cycles, so the margin is 3 cycles.
 * The sign-off `mutants` check passes on both levels: 29 of 30 caught on
   the partition (20 of 20 in control logic) and 26 of 30 at the top (18 of
   20 in control logic), with the same survivors in run 21. The top's fifth catch comes from the `lock_time`
@@ -167,8 +178,8 @@ the model's limits.
 
 The project needs the `signoff` command, which is the project's sign-off,
 and Yosys (with `read_slang`), OpenROAD with OpenSTA (`sta`), Verilator 5,
-Icarus Verilog, SymbiYosys with z3, KLayout, and Python with the KLayout
-module. The ASAP7 platform and the flow's `def2stream.py` and
+Icarus Verilog, SymbiYosys with z3 and Yices, KLayout, and Python with the
+KLayout module. The ASAP7 platform and the flow's `def2stream.py` and
 `generate_klayout_tech.py` are read where they are installed
 (`$FLOW_HOME`).
 
@@ -223,6 +234,8 @@ the machine's memory, as happened to run 11.
 | `make ir-map` | the map of the top's drop as the last sign-off run counts the memories, drawn to `doc/images/thrasher_ed_ir_signoff.png`, with the worst instances and the layers on their path to the bumps |
 | `make bumps` | the bump feed points of the top, written to `signoff/thrasher_ed.power.toml` |
 | `make formal` | proof of the counter and snapshot unit on smtbmc with z3 |
+| `make realign-proof` | proof that the marker realignment is unreachable under the partitions' port rules, on smtbmc with Yices |
+| `make marker-ports` | the bench's twelve runs with the port rules checked at every partition |
 | `make bench` | the sign-off checks that need only the sources, on both levels |
 | `make covers` | every RTL cover reached by the bench, misses as listed in `signoff/pending` |
 | `make bench-selftest` | each damaged bench expectation in `tests/cases` patched into a copy of the bench, which must stop on that check with nothing printed after its BENCH FAIL line |
@@ -243,7 +256,7 @@ stage saves its database and reruns when the content of its inputs changes. `bui
 | `rtl/` | SystemVerilog of the wrappers, the partition and the top |
 | `sim/` | own simulation models of the macros and kit cells |
 | `model/`, `tb/` | reference model and self-checking testbench |
-| `formal/` | proof of the count bank |
+| `formal/` | proofs of the count bank and of the marker realignment |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
