@@ -7,9 +7,9 @@
 # lane, with the logical lanes that read it, by induction from reset, so the
 # 16 tasks together cover every lane. The cover tasks show that the port
 # assumptions leave the scenario open: start_cover and compare_cover from
-# reset, deep_cover from any state that meets the invariants. COMPARE is
-# first reached about 330 steps after reset, so compare_cover runs for long
-# and is not part of make realign-proof. The deep task checks the cover
+# reset, deep_cover from any state that meets the invariants. COMPARE
+# needs about 330 steps from reset, and compare_cover, stopped once at step
+# 250 after an hour, is not part of make realign-proof. The deep task checks the cover
 # condition for 10 cycles from such a state, and slow_lock repeats it with
 # the lock status held back four cycles, one more than the margin, and
 # must fail.
