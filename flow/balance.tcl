@@ -46,6 +46,22 @@ proc bypass {inst} {
     odb::dbNet_destroy $net
 }
 
+# A delay cell ahead of a clock input, placed at x y. Returns the new cell's
+# input, so that cells can be chained.
+proc insert_delay {input name net_name x y} {
+    global block balance_master
+    set buffer [odb::dbInst_create $block $balance_master $name]
+    set net    [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [$buffer findITerm A]
+}
+
 # -----------------------------------------------------------------------------
 # PLL branches
 # -----------------------------------------------------------------------------
@@ -203,16 +219,7 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
         set input [clock_input $inst]
         lassign [$inst getLocation] x y
         for {set i 0} {$i < $count} {incr i} {
-            set buffer [odb::dbInst_create $block $balance_master delaybuf_balance_$added]
-            set net    [odb::dbNet_create $block delaybuf_balance_net_$added]
-            $net setSigType CLOCK
-            [$buffer findITerm A] connect [$input getNet]
-            $input disconnect
-            $input connect $net
-            [$buffer findITerm Y] connect $net
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set input [$buffer findITerm A]
+            set input [insert_delay $input delaybuf_balance_$added delaybuf_balance_net_$added $x $y]
             incr added
             incr changes
         }

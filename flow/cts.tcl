@@ -261,16 +261,7 @@ if {[info exists cts(forwarded_port)]} {
     set added_port 0
     while {[get_property [get_pins [$port_buffer getName]/A] arrival_max_rise] < $latest - $cts(balance_step) / 2.0} {
         lassign [$port_buffer getLocation] x y
-        set buffer [odb::dbInst_create $block $balance_master delaybuf_forward_$added_port]
-        set net    [odb::dbNet_create $block delaybuf_forward_net_$added_port]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [$input getNet]
-        $input disconnect
-        $input connect $net
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set input [$buffer findITerm A]
+        set input [insert_delay $input delaybuf_forward_$added_port delaybuf_forward_net_$added_port $x $y]
         incr added_port
         estimate_parasitics -placement
         if {$added_port > 20} {
