@@ -333,6 +333,9 @@ ci:
 # the top's levels check reads the partition's run. The project's own
 # scripts then run on the final databases, all of them even where one fails.
 SIGNOFF_THREADS ?= 6
+# The final run of each level, such as SIGNOFF_FLAGS=--record for a run that
+# writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS   ?=
 PROJECT_CHECKS  := four-state targets flat-timing clock-report scan-shift-lane_group scan-shift-thrasher_ed \
                    views-sdc-lane_group views-sdc-thrasher_ed
 .PHONY: signoff signoff-lane_group signoff-thrasher_ed project-checks scan-shift-lane_group \
@@ -345,7 +348,7 @@ signoff:
 
 signoff-lane_group:
 	$(MAKE) gds abstract views LEVEL=lane_group THREADS=$(SIGNOFF_THREADS)
-	signoff run signoff/lane_group.toml -j $(SIGNOFF_THREADS) --out build/signoff/lane_group
+	signoff run signoff/lane_group.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/lane_group
 
 signoff-thrasher_ed:
 	$(MAKE) finish LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS)
@@ -361,7 +364,7 @@ signoff-thrasher_ed:
 	    --out build/signoff/thrasher_ed_eco; \
 	$(MAKE) eco-incremental views LEVEL=thrasher_ed THREADS=$(SIGNOFF_THREADS) \
 	    ECO_SPEF=build/signoff/thrasher_ed_eco/parasitics/SS.spef || status=1; \
-	signoff run signoff/thrasher_ed.toml -j $(SIGNOFF_THREADS) --out build/signoff/thrasher_ed || status=1; \
+	signoff run signoff/thrasher_ed.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/thrasher_ed || status=1; \
 	exit $$status
 
 project-checks: $(PROJECT_CHECKS)

@@ -116,6 +116,8 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
     array unset parent
     set leaves {}
     set sinks 0
+    set partition_sinks {}
+    set partition_leaves {}
     set earliest 1e9
     set latest   -1e9
     foreach pin [concat [all_registers -clock_pins] $memory_clock_pins] {
@@ -127,7 +129,8 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
             continue
         }
         set iterm [sta::sta_to_db_pin $pin]
-        if {[[[$iterm getInst] getMaster] getName] in $flow(blocks)} {
+        set partition [expr {[[[$iterm getInst] getMaster] getName] in $flow(blocks)}]
+        if {$partition} {
             set time [expr {$time + $cts(partition_insertion)}]
         }
         incr sinks
@@ -139,6 +142,10 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
         }
         set name [[$driver getInst] getName]
         lappend leaves $name
+        if {$partition} {
+            lappend partition_sinks [list $iterm $time]
+            lappend partition_leaves $name
+        }
         while {$name ne ""} {
             set inst [$block findInst $name]
             if {[clock_input $inst] eq ""} {
@@ -209,7 +216,8 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
         if {[string match clkbuf_memory_* $name] && [info exists cts(memory_floor)]} {
             set floor $cts(memory_floor)
         }
-        if {$name in $taken || ![info exists cone_min($name)] || $cone_min($name) >= $floor} {
+        if {$name in $taken || $name in $partition_leaves || ![info exists cone_min($name)] ||
+            $cone_min($name) >= $floor} {
             continue
         }
         set short [expr {int(ceil(($floor - $cone_min($name)) / $cts(balance_step)))}]
@@ -219,6 +227,27 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
         set input [clock_input $inst]
         lassign [$inst getLocation] x y
         for {set i 0} {$i < $count} {incr i} {
+            set input [insert_delay $input delaybuf_balance_$added delaybuf_balance_net_$added $x $y]
+            incr added
+            incr changes
+        }
+    }
+
+    # A partition's pin gets its delay cells at the pin itself, up to its
+    # own floor, since the builder hangs a partition amid its delay chains,
+    # whose later sinks leave the leaf no room: group 0 came out 45 ps
+    # ahead of the other partitions and was the earliest sink of the top.
+    set partition_floor [expr {[info exists cts(partition_floor)] ? $cts(partition_floor) : $low}]
+    foreach entry $partition_sinks {
+        lassign $entry iterm time
+        if {$time >= $partition_floor} {
+            continue
+        }
+        set short [expr {int(ceil(($partition_floor - $time) / $cts(balance_step)))}]
+        set room  [expr {int(floor(($cts(balance_max) - $time) / $cts(balance_step)))}]
+        lassign [centre [$iterm getBBox]] x y
+        set input $iterm
+        for {set i 0} {$i < min($short, $room)} {incr i} {
             set input [insert_delay $input delaybuf_balance_$added delaybuf_balance_net_$added $x $y]
             incr added
             incr changes

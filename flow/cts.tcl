@@ -233,6 +233,62 @@ set ::clock_tree_built 1
 read_sdc $out_dir/scan.sdc
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Clock drivers by slew
+# -----------------------------------------------------------------------------
+# The builder sizes a leaf by its load, so long or crowded leaves came out
+# slow once routed: 77 ps of slew at SS (67.6 ps at TT, over the 60 ps
+# limit) on a crossbar leaf whose BUFx8 gave 54 ps on placement parasitics.
+# A clock buffer or gate whose slowest load is over cts(drive_slew) takes
+# the next size of its family in cts(drive_ladder), once a round. This comes
+# ahead of the balancing, which then times the new sizes.
+if {[info exists cts(drive_slew)]} {
+    set upsized 0
+    for {set round 0} {$round < $cts(drive_rounds)} {incr round} {
+        set swaps {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set driver ""
+            set worst  0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                    continue
+                }
+                set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set slew [get_property $pin slew_max]
+                if {$slew ne "" && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+            if {$driver eq "" || $worst <= $cts(drive_slew)} {
+                continue
+            }
+            set master [[$driver getMaster] getName]
+            foreach family $cts(drive_ladder) {
+                set index [lsearch -exact $family $master]
+                if {$index >= 0 && $index < [llength $family] - 1} {
+                    lappend swaps [list $driver [lindex $family [expr {$index + 1}]] $worst]
+                }
+            }
+        }
+        foreach swap $swaps {
+            lassign $swap driver master worst
+            puts [format "clock driver: %s %s -> %s (%.1f ps)" [$driver getName] \
+                [[$driver getMaster] getName] $master $worst]
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            incr upsized
+        }
+        estimate_parasitics -placement
+        if {[llength $swaps] == 0} {
+            break
+        }
+    }
+    puts "clock driver: $upsized swaps"
+}
+
 if {[info exists cts(balance_max)]} {
     source flow/balance.tcl
 }

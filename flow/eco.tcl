@@ -30,6 +30,14 @@ set resized [eco_fix_slew $eco(slew_target) $eco(slew_rounds)]
 puts "ECO: [llength $resized] drivers upsized for slew at SS"
 eco_note_cells $resized
 
+# Clock drivers with a load over the clock slew target at SS, ahead of the
+# swaps, which then time the new clock arrivals
+if {[info exists eco(clock_slew_target)]} {
+    set resized [eco_fix_clock_slew $eco(clock_slew_target) $eco(slew_rounds)]
+    puts "ECO: [llength $resized] clock drivers upsized for slew at SS"
+    eco_note_cells $resized
+}
+
 set swaps 0
 for {set round 0} {$round < $eco(rounds)} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count $eco(paths) \

@@ -180,6 +180,66 @@ proc eco_fix_slew {target rounds} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock slew
+# -----------------------------------------------------------------------------
+# The tree stage sizes clock drivers on placement parasitics, and routed
+# leaves came out up to 23 ps slower than it saw. A clock buffer or gate
+# with a load pin over the target (ps, at SS) takes the next stronger
+# master of its family, on the routed wires as extracted. Only the sinks
+# count here, the register, latch and macro clock pins that sign-off
+# judges; the tree stage sizes the drivers inside the tree. Returns the
+# cells that were resized.
+proc eco_fix_clock_slew {target rounds} {
+    set resized {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set drivers [dict create]
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {![regexp {^(BUF|ICG)x[0-9]+f?_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $driver || [$iterm isOutputSignal] ||
+                    [regexp {^(BUF|ICG|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                    continue
+                }
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set slew [eco_pin_slew $pin]
+                if {$slew > $target} {
+                    dict set drivers [$inst getName] [list $inst $slew]
+                    break
+                }
+            }
+        }
+        set changed 0
+        dict for {name entry} $drivers {
+            lassign $entry inst slew
+            set master [eco_stronger [$inst getMaster]]
+            if {$master eq "NULL"} {
+                puts "ECO: clock slew: no stronger master for $name ([[$inst getMaster] getName])"
+                continue
+            }
+            puts [format "ECO: clock slew: %s %s -> %s (%.1f ps)" $name [[$inst getMaster] getName] \
+                [$master getName] $slew]
+            $inst swapMaster $master
+            lappend resized $inst
+            incr changed
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+    return [lsort -unique $resized]
+}
+
+# -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
 # A net whose pins an earlier ECO session changed keeps a stale network in

@@ -382,7 +382,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         incr length $block_length($index)
     }
 
-    # Segments, a lockup ahead of each change of tree
+    # Segments, a lockup ahead of each change of tree. The tree builder
+    # hangs a lockup on a leaf of the launching tree near where it stands,
+    # so with scan(lockup_at_launch) a lockup after a segment stands beside
+    # that segment's last flop, amid its own tree's leaves. Set beside the
+    # next flop, the lockups after the top's AXI segment shared one long
+    # AXI leaf across the die (79 ps of clock slew at TT).
+    set last ""
     foreach segment $segments($chain) {
         lassign $segment tree ordered
         if {[llength $ordered] == 0} {
@@ -392,7 +398,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             foreach name $unit_flops($unit) {
                 set inst $flop_inst($name)
                 if {$from_clock ne ""} {
-                    set from [add_lockup $chain $from $from_clock $inst]
+                    set near $inst
+                    if {$last ne "" && [info exists scan(lockup_at_launch)] && $scan(lockup_at_launch)} {
+                        set near $last
+                    }
+                    set from [add_lockup $chain $from $from_clock $near]
                     lappend elements [format {{"inst": "%s", "kind": "lockup"}} [lindex $lockups end]]
                     set from_clock ""
                 }
@@ -404,6 +414,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
                 }
                 lappend elements [format {{"inst": "%s", "kind": "flop"}} $name]
                 incr length
+                set last $inst
             }
         }
         set from_clock [net_of $inst CLK]

@@ -282,8 +282,15 @@ if {$mode ne "shift"} {
 }
 
 # Core, group and AXI clocks
-measure $core_clock "every register and macro" $core_port_pin $core_sinks \
-    [dict create skew $target(core_skew) insertion $target(core_insertion)]
+# The core_clk insertion limit runs from either PLL pin, as the
+# requirements' clock targets state it. In shift scan_clk comes from its own
+# pin at the north edge, and its insertion is reported; the skew limit holds
+# in every mode, since the same tree carries it.
+set core_limits [dict create skew $target(core_skew)]
+if {$mode ne "shift"} {
+    dict set core_limits insertion $target(core_insertion)
+}
+measure $core_clock "every register and macro" $core_port_pin $core_sinks $core_limits
 
 foreach group {0 1 2 3} {
     if {$mode ne "shift"} {

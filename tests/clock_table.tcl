@@ -176,6 +176,12 @@ foreach mode $modes {
     }
     lappend text [paragraph "The table below gives each clock of mode ``$mode`` as insertion / skew\
         at each corner, with its target beside it."]
+    if {$mode eq "shift"} {
+        lappend text ""
+        lappend text [paragraph "The core_clk insertion limit runs from either PLL pin. In shift\
+            ``scan_clk`` comes from its own pin at the north edge, so its insertion is reported\
+            and its skew judged."]
+    }
     lappend text ""
     set rows {}
     foreach key $row_order($mode) {
@@ -206,7 +212,7 @@ foreach mode $modes {
             lappend figures $figure
             lappend results $corner [dict get $values result]
         }
-        set target [expr {$target in {"- / -" ""} ? "none" : [string map {"/ -" "/ none"} $target]}]
+        set target [expr {$target in {"- / -" ""} ? "none" : [string map {"/ -" "/ none" "- /" "none /"} $target]}]
         lappend rows [list "``$clock``" [expr {$from eq "" ? "\\-" : "``$from``"}] $sinks [cell $count] $target {*}$figures [verdict $results]]
     }
     lappend text [table [list Clock From Sinks Count "Target (ps)" "SS (ps)" "TT (ps)" "FF (ps)" Result] $rows]

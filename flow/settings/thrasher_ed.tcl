@@ -83,6 +83,8 @@ set pdn(macro_grids)              {{lane_group        {0 0 0 0}              {{M
 set scan(chains)                  16
 # The AXI tree runs ahead of the core tree once it hangs on the root
 set scan(early_trees)             {u_axi_clock.u_gate.u_icg}
+# A lockup after a segment stands beside its last flop, on its own tree's leaves
+set scan(lockup_at_launch)        1
 
 # =============================================================================
 # Placement
@@ -130,6 +132,13 @@ set cts(axi_gate_master)          ICGx4_ASAP7_75t_L
 # The forwarded AXI clock's pin follows its registers
 set cts(forwarded_port)           axi_clk_out
 set cts(forwarded_clock)          axi_clk
+# A clock driver whose slowest load is over 49 ps at SS on placement
+# parasitics takes the next size, at most twice: the routed slews came out
+# up to 23 ps over the placement figure.
+set cts(drive_slew)               49
+set cts(drive_rounds)             2
+set cts(drive_ladder)             {{BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+                                   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}}
 # Skew balancing of core_clk after the tree (ps, placement parasitics). A
 # partition's pin counts with its own tree's planned insertion.
 set cts(core_clock_or)            u_clock_control.u_or.u_or
@@ -143,6 +152,10 @@ set cts(balance_rounds)           12
 # them within the 100 ps skew limit of the window's latest sink and up to
 # about 50 ps ahead of the registers that launch their inputs
 set cts(memory_floor)             490
+# A partition's pin is padded at the pin itself to this floor (ps, with
+# its planned insertion), since the routed partition pins came out 26 to
+# 36 ps earlier than placement parasitics gave (run 23)
+set cts(partition_floor)          545
 
 # Each chain segment is restitched by clock arrival once the tree stands,
 # and a lockup goes where the next segment's latest clock comes this much
@@ -188,6 +201,9 @@ set eco(hold_modes)               {fast shift}
 # the new route, which moves every wire.
 set eco(slew_target)              260
 set eco(slew_rounds)              3
+# Clock pins: sign-off's limit is 60 ps at TT, and SS runs about 12% slower
+# on the same wires, so 62 ps at SS leaves some 5 ps in hand at TT
+set eco(clock_slew_target)        62
 # The incremental pass times the routed wires that it keeps, so it works
 # close to the limits: a hold margin of 5 ps and a slew target 20 ps under
 # the library's limit.
