@@ -70,3 +70,20 @@ hold-census-selftest:
 	$(call census_case,fast,unclocked,SDC_DIR=tests/cases/hold_census_unclocked)
 	grep -Eq "none of [0-9]+ endpoints is timed for hold" $(CENSUS_CASES)/unclocked.log
 	@echo "hold-census-selftest: missing database, mode file and library, a lacking library and an unclocked mode each fail"
+
+# -----------------------------------------------------------------------------
+# Clock arrivals by unit
+# -----------------------------------------------------------------------------
+# A probe of one stage's tree (tests/clock_arrivals.tcl): the core_clk
+# arrival range of each unit and the clock nets over a slew, at SS.
+ARRIVALS_STAGE ?= cts
+ARRIVALS_SPEF  ?=
+ARRIVALS_SLEW  ?= 50
+.PHONY: clock-arrivals
+ARRIVALS_LOG    = build/census/clock_arrivals_$(ARRIVALS_STAGE).log
+clock-arrivals:
+	mkdir -p build/census
+	FLOW_LEVEL=thrasher_ed FLOW_BUILD=build/thrasher_ed ARRIVALS_STAGE=$(ARRIVALS_STAGE) \
+	    ARRIVALS_SPEF=$(ARRIVALS_SPEF) ARRIVALS_SLEW=$(ARRIVALS_SLEW) \
+	    openroad -no_init -no_splash -threads 1 -exit tests/clock_arrivals.tcl > $(ARRIVALS_LOG) 2>&1; \
+	    status=$$?; grep "^clock_arrivals:\|ERROR\|Error" $(ARRIVALS_LOG); exit $$status
