@@ -570,7 +570,22 @@ strings delay buffers ahead of its gate. The builder takes each partition's
 partition pins against the top's registers. A balancing step then times
 every ``core_clk`` sink at SS on placement parasitics, counting each
 partition pin at 110 ps, takes the builder's delay buffers out of cones
-later than 580 ps and fills early leaves up to a 50 ps window below it.
+later than 580 ps and fills early leaves up to a 50 ps window below it. A
+partition pin gets its delay cells at the pin itself, up to 545 ps with the
+110 ps counted, since the builder can hang a partition on a net amid its
+own delay chain, whose later sinks leave that net's driver no room. The
+floor lies above the window's, because the routed partition pins came out
+26 to 36 ps earlier than placement parasitics gave in run 23.
+
+Ahead of the balancing, a clock buffer or gate whose slowest load is over
+49 ps at SS on placement parasitics takes the next size of its family,
+BUFx4 to BUFx24 or ICGx1 to ICGx5, at most twice. The builder sizes a leaf
+by its load alone, and each clock gate drove the wire to its tree's root
+buffer as an ICGx1, at up to 166 ps of slew. Routed clock slews came out up
+to 23 ps above the placement figure, so the ECO on the routed top upsizes,
+on sign-off's parasitics, any clock buffer or gate with a register, latch or
+macro clock pin over 62 ps at SS, which leaves about 5 ps in hand against
+the 60 ps limit at TT.
 
 The memory clock pins are taken off the tree while it is built, because the
 builder clocks memories on a tree of their own, ahead of the registers.
@@ -588,7 +603,10 @@ stands, each segment between two lockups is restitched from its latest
 leaf to its earliest, with leaves grouped under their branches, so that a
 scan input seldom follows a flop on an earlier clock. The AXI tree's
 segment follows the partition in its chains, and no lockup stands ahead of
-it, because that tree runs well before the partition's.
+it, because that tree runs well before the partition's. A lockup after a
+top segment stands beside that segment's last flop, so that the builder
+hangs it on a leaf among its own tree's sinks; set beside the next flop,
+the lockups after the AXI segment shared one AXI leaf across the die.
 
 Repair runs with one corner loaded in each session, because a generated
 clock's latency mixes the corners when both are loaded. Setup is repaired

@@ -187,13 +187,23 @@ proc eco_fix_slew {target rounds} {
 # with a load pin over the target (ps, at SS) takes the next stronger
 # master of its family, on the routed wires as extracted. Only the sinks
 # count here, the register, latch and macro clock pins that sign-off
-# judges; the tree stage sizes the drivers inside the tree. Returns the
-# cells that were resized.
+# judges; the tree stage sizes the drivers inside the tree. A leaf buffer
+# that is still over once upsized, or has no stronger master, is over
+# because of its wire: in run 26 the router took a crossbar leaf 60 um
+# round a lockup, and its BUFx16f gave 104.6 ps there. Such a leaf's sinks
+# over the target move to a copy of its buffer, set among them and driven
+# from the same net, so that they keep about the same arrival. Returns the
+# cells that were resized or added.
 proc eco_fix_clock_slew {target rounds} {
+    global eco_stem
+    set block [ord::get_db_block]
     set resized {}
+    set upsized [dict create]
+    set parted  [dict create]
+    set split 0
     for {set round 0} {$round < $rounds} {incr round} {
         set drivers [dict create]
-        foreach net [[ord::get_db_block] getNets] {
+        foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK"} {
                 continue
             }
@@ -202,34 +212,73 @@ proc eco_fix_clock_slew {target rounds} {
                 continue
             }
             set inst [$driver getInst]
-            if {![regexp {^(BUF|ICG)x[0-9]+f?_} [[$inst getMaster] getName]]} {
+            if {![regexp {^(BUF|ICG)x[0-9]+f?_} [[$inst getMaster] getName]] ||
+                [dict exists $parted [$inst getName]] || [string match *_clock_split_* [$inst getName]]} {
                 continue
             }
+            set over {}
+            set sinks 0
+            set worst 0.0
             foreach iterm [$net getITerms] {
                 if {$iterm eq $driver || [$iterm isOutputSignal] ||
                     [regexp {^(BUF|ICG|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
                     continue
                 }
+                incr sinks
                 set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
                 set slew [eco_pin_slew $pin]
                 if {$slew > $target} {
-                    dict set drivers [$inst getName] [list $inst $slew]
-                    break
+                    lappend over $iterm
+                    set worst [expr {max($worst, $slew)}]
                 }
+            }
+            if {[llength $over]} {
+                dict set drivers [$inst getName] [list $inst $worst $over $sinks]
             }
         }
         set changed 0
         dict for {name entry} $drivers {
-            lassign $entry inst slew
+            lassign $entry inst worst over sinks
+            set buffer [string match BUF* [[$inst getMaster] getName]]
             set master [eco_stronger [$inst getMaster]]
-            if {$master eq "NULL"} {
-                puts "ECO: clock slew: no stronger master for $name ([[$inst getMaster] getName])"
+            if {$master ne "NULL" && ![dict exists $upsized $name]} {
+                puts [format "ECO: clock slew: %s %s -> %s (%.1f ps)" $name [[$inst getMaster] getName] \
+                    [$master getName] $worst]
+                $inst swapMaster $master
+                dict set upsized $name 1
+                lappend resized $inst
+                incr changed
                 continue
             }
-            puts [format "ECO: clock slew: %s %s -> %s (%.1f ps)" $name [[$inst getMaster] getName] \
-                [$master getName] $slew]
-            $inst swapMaster $master
-            lappend resized $inst
+            if {!$buffer || [llength $over] == $sinks} {
+                puts [format "ECO: clock slew: %s (%s) stays at %.1f ps" $name [[$inst getMaster] getName] $worst]
+                continue
+            }
+            # A copy of the leaf buffer among the sinks over the target
+            set leaf   [[$inst findITerm Y] getNet]
+            set source [[$inst findITerm A] getNet]
+            set copy   [odb::dbInst_create $block [$inst getMaster] ${eco_stem}_clock_split_$split]
+            set net    [odb::dbNet_create $block ${eco_stem}_clock_split_net_$split]
+            $net setSigType CLOCK
+            [$copy findITerm A] connect $source
+            [$copy findITerm Y] connect $net
+            set x 0
+            set y 0
+            foreach iterm $over {
+                lassign [[$iterm getInst] getLocation] sink_x sink_y
+                set x [expr {$x + $sink_x}]
+                set y [expr {$y + $sink_y}]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setLocation [expr {$x / [llength $over]}] [expr {$y / [llength $over]}]
+            $copy setPlacementStatus PLACED
+            puts [format "ECO: clock slew: %d sinks of %s (%.1f ps) move to %s" [llength $over] $name $worst \
+                [$copy getName]]
+            eco_note_nets [list $leaf $source]
+            dict set parted $name 1
+            lappend resized $copy
+            incr split
             incr changed
         }
         if {$changed == 0} {
