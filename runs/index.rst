@@ -35,6 +35,9 @@ Run  Commit    Level        Stage       WNS (ps)  TNS (ps)  Hold      Overflow  
 22   8948aab   lane_group   finish      +21.8     0         +2.0      \-        0      1760
 23   d87db9c   thrasher_ed  eco         +11.9     0         +6.8      0         0      24491
 24   434b5ce   lane_group   finish      +23.5     0         +8.7      \-        0      1740
+25   217165a   thrasher_ed  route       -33.1     -683      -38.6     0         \-     24533
+26   217165a   lane_group   finish      +23.3     0         +8.7      \-        0      1740
+26   217165a   thrasher_ed  route       -77.4     -4141     -18.1     0         \-     24605
 ===  ========  ===========  ==========  ========  ========  ========  ========  =====  ===========
 
 Runs 5 to 7 give the flow's own figures after filler, from OpenRCX
@@ -110,6 +113,18 @@ testbench of 434b5ce. Area at the top is the design area after the route.
 Run 24 is the partition rebuilt to GDS with the flow of 9ba8ae4, whose
 kit, tree stage and check changes reach the partition too, and signed off
 with ``--record`` at 434b5ce (SIGNOFF PASS).
+
+Run 25 is a trial of the tree-stage changes of 217165a on run 23's placed
+top (run-20 partition): the stages from scan to finish ran by their
+scripts one at a time in a build of its own, and the row gives ``signoff
+run --only parasitics,slack,clocks`` before any ECO. Run 26 is ``make
+signoff SIGNOFF_FLAGS=--record`` from a fresh clone at 217165a into an
+empty build folder. It signed off the partition (SIGNOFF PASS, recorded,
+and SIGNOFF PASS again under ``--release``) and built the top to its
+routed database, whose row gives sign-off's timing run before the ECO. It
+was stopped in the ECO's route, since a crossbar leaf stayed over the
+clock slew limit after the ECO's upsizing; the record "Closing the top,
+pass six" gives the cause.
 
 The clock figures of run 23 stand in the "Thrasher-ED Clock Report" in this
 folder, which ``make clock-report CLOCK_RUN="run 23"`` generated on run 23's
