@@ -164,3 +164,66 @@ sign-off and the project's checks. In the ECO the clock slew step upsized
 the leaves ``clkbuf_leaf_85_core_clk_regs`` (BUFx8 to BUFx16f, 68.7 ps)
 and ``clkbuf_leaf_105_core_clk_regs`` (BUFx16f to BUFx24, 106.6 ps), and
 moved 10 of the latter's 20 sinks to a copy of it (104.6 ps before).
+
+The ECO's route left every register, latch and macro clock pin at 60.9 ps
+or less at SS (``make clock-arrivals`` with the sign-off run's SS SPEF
+after the ECO), so the slew misses of runs 23 and 26 are gone. It also
+made the clock later where the split hangs. The net above the two leaves,
+``clknet_3_5__leaf_core_clk_regs`` (a BUFx24 with 18 loads), now carried
+two BUFx24 inputs, the upsized leaf and its copy 41 um east of the driver,
+and was routed again among the 33,014 signal nets of the ECO's route. At
+SS the slew at its loads rose to 174 to 218 ps, and the leaves below it
+came out about 60 ps later than before:
+
+==================================================  ============  ==========
+Pin, after the ECO                                  Arrival (ps)  Slew (ps)
+==================================================  ============  ==========
+``clkbuf_3_5__f_core_clk_regs/Y``                   464.5         26.4
+``clkbuf_leaf_104_core_clk_regs/A``                 520.4         173.8
+``clkbuf_leaf_105_core_clk_regs/A``                 524.8         185.5
+``eco_clock_split_0/A``                             536.6         217.6
+``u_align.u_crossbar.cmp_word[224]_reg/CLK``        599.0         30.9
+``scan_lockup_15_19/CLK``                           601.2         32.2
+==================================================  ============  ==========
+
+The sign-off timing run after the ECO gave setup -37.9 ps at SS in
+``fast`` (109 endpoints, launched by ``u_error_compare.lane_error`` on
+leaf 104 at 586 ps), hold -39.8 ps at FF in ``shift`` (input ``cap_ready``
+to ``u_capture_stream.read_pointer``) and four data pins over the 320 ps
+slew limit, and ``make clock-arrivals`` gave ``core_clk`` sinks from
+480.1 to 613.4 ps. The clock slew step judged only the sinks' slew, and
+neither the load that a bigger leaf and its copy put on the net above nor
+that net's new route. A copy of the leaf's original size, set beside the
+leaf and given the far sinks over a net of its own, would have kept the
+upper net as it was.
+
+The incremental pass took setup from -37.9 to -14.7 ps on the flow's own
+timing with 249 threshold swaps and six upsizes, and added 52 hold cells.
+The sign-off run with ``--record`` then gave SIGNOFF FAIL on ``slack``
+(setup -14.6 ps at SS in ``fast``, 2 of 13,908 endpoints, from
+``u_error_compare.lane_error[1]`` to ``u_count_bank.dropped_count[15]``)
+and ``clocks``: the capture stream's ``core_clk`` port registers spread
+74.8 ps at SS in ``fast`` (44.4 ps allowed, 10 of 90 over) and in
+``slow`` (62.1 ps allowed, 4 over), with ``read_pointer[2]`` at 566.4 ps
+against a mean of 491.5 ps. Hold met in every mode and corner, and the
+clock slew at every register, latch and macro clock pin met its 60 ps at
+TT, so the pending row for clock slew was taken out. Load, equivalence,
+LVS, crossings, routing and macros passed. The remaining checks of that
+run and the project's checks were still running when this record was
+first committed.
+
+6. Not done, or weak
+====================
+
+* The top is not signed off, and release 1.0 was not made: its
+  ``make signoff`` and the hand-off belong to a top that signs off.
+* The ECO's clock-slew split loads the net above the leaf and lets the
+  ECO's route move it; the next attempt copies the leaf at its own size
+  beside it and gives the far sinks a net of their own, and checks the
+  slew at the upper net's loads as well.
+* The balancing still works on placement parasitics, whose offsets from
+  the routed arrivals differ by unit by up to 65 ps. A balancing step on
+  the routed top, on sign-off's parasitics, is not written.
+* Run 27 is ``make signoff`` in run 26's clone and build folder; only the
+  ECO script differs between 217165a and abc9112, and make reran no stage
+  before the ECO. It is not a run from an empty build folder.
