@@ -207,10 +207,14 @@ and ``clocks``: the capture stream's ``core_clk`` port registers spread
 ``slow`` (62.1 ps allowed, 4 over), with ``read_pointer[2]`` at 566.4 ps
 against a mean of 491.5 ps. Hold met in every mode and corner, and the
 clock slew at every register, latch and macro clock pin met its 60 ps at
-TT, so the pending row for clock slew was taken out. Load, equivalence,
-LVS, crossings, routing and macros passed. The remaining checks of that
-run and the project's checks were still running when this record was
-first committed.
+TT, so the pending row for clock slew was taken out. Hold was +1.8 ps at FF in ``shift``. Every
+other check passed (load, port budgets, equivalence, LVS, DRC, crossings,
+routing, macros, bench, gate-level runs, coverage, mutants and levels),
+and IR drop stays open with its ``tool:`` reason at 6.97% on VDD and
+7.03% on VSS. The verdict line reads ``SIGNOFF FAIL thrasher_ed: 26
+passed; failed: slack, clocks; open: ir``. The top has 31,832 placed
+cells and draws 156.6 mW at TT on the workload at sign-off's memory
+count. The run's figures are recorded in ``runs/signoff.csv``.
 
 6. Not done, or weak
 ====================

@@ -38,7 +38,7 @@ Run  Commit    Level        Stage       WNS (ps)  TNS (ps)  Hold      Overflow  
 25   217165a   thrasher_ed  route       -33.1     -683      -38.6     0         \-     24533
 26   217165a   lane_group   finish      +23.3     0         +8.7      \-        0      1740
 26   217165a   thrasher_ed  route       -77.4     -4141     -18.1     0         \-     24605
-27   abc9112   thrasher_ed  eco         -14.6     -17       \-        0         \-     24605
+27   abc9112   thrasher_ed  eco         -14.6     -17       +1.8      0         0      24605
 ===  ========  ===========  ==========  ========  ========  ========  ========  =====  ===========
 
 Runs 5 to 7 give the flow's own figures after filler, from OpenRCX
@@ -131,8 +131,8 @@ Run 27 is ``make signoff SIGNOFF_FLAGS=--record`` at abc9112 in run 26's
 clone and build folder: make reran no stage of either level before the
 top's ECO, and its partition signed off again (SIGNOFF PASS). Its top row
 gives the sign-off run after the incremental pass (SIGNOFF FAIL on setup
-and on the capture stream's port skew; hold met, shown as a dash until
-that run's hold figure is read into this table).
+and on the capture stream's port skew, IR open), with hold at FF in
+``shift`` and the deck's DRC.
 
 The clock figures of run 23 stand in the "Thrasher-ED Clock Report" in this
 folder, which ``make clock-report CLOCK_RUN="run 23"`` generated on run 23's
