@@ -134,9 +134,10 @@ gives the sign-off run after the incremental pass (SIGNOFF FAIL on setup
 and on the capture stream's port skew, IR open), with hold at FF in
 ``shift`` and the deck's DRC.
 
-The clock figures of run 23 stand in the "Thrasher-ED Clock Report" in this
-folder, which ``make clock-report CLOCK_RUN="run 23"`` generated on run 23's
-final netlists and hand-off SPEF at commit 434b5ce.
+The clock figures of run 27 stand in the "Thrasher-ED Clock Report" in this
+folder. ``make clock-report`` ran inside run 27's ``make signoff`` at
+abc9112, and ``tests/clock_table.tcl`` wrote the table from its results
+with ``CLOCK_RUN="run 27"``.
 
 The record "Hand-off of run 21" gives the hand-off folder made from run
 21's final databases and its timing in place. It is no new run of the
