@@ -216,6 +216,15 @@ passed; failed: slack, clocks; open: ir``. The top has 31,832 placed
 cells and draws 156.6 mW at TT on the workload at sign-off's memory
 count. The run's figures are recorded in ``runs/signoff.csv``.
 
+The project's checks in the same ``make signoff`` gave FOUR-STATE PASS,
+SCAN SHIFT PASS on both levels (4 chains in 667 shift cycles, 16 in
+1,043), the hand-off constraint check within 0.5 ps in every mode on both
+levels, and TARGETS PASS (22 figures, SLVT 6.01% in all). Flat timing
+gave setup -14.6 ps at SS in ``fast`` and hold +1.6 ps at FF, and the
+clock report 133.7 ps of ``core_clk`` skew and 613.6 ps of insertion from
+``clk_a`` (617.0 ps from ``clk_b``) at SS, with ``axi_clk`` at 296.6 ps
+and ``axi_clk_out`` at 344.1 ps. ``make signoff`` exited with status 2.
+
 6. Not done, or weak
 ====================
 

@@ -168,10 +168,11 @@ Verification stands as follows:
 Every project check is seen to fail once on a damaged input in
 `tests/cases` (the `*-selftest` targets).
 
-The project checks of run 21 were run by `make -k project-checks` on
-its build. On run 23 only `make clock-report`, `make flat-timing` and
-`make targets` were run, and the scan shift, four-state and hand-off
-constraint checks were not. The top's flat timing and clock report read the
+The project checks of run 27 ran inside its `make signoff` (`make -k
+project-checks`): the four-state simulation, the scan shift of both levels
+(4 and 16 chains), the hand-off constraint check of both levels and the
+targets pass, and flat timing and the clock report fail on the misses
+given above; `make signoff` exited with status 2. The top's flat timing and clock report read the
 final netlists and the hand-off parasitics of each level (`build/*/views`).
 
 The hand-off folder of run 21 was made by `make handoff HANDOFF_RUN=21`
