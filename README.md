@@ -40,7 +40,7 @@ registers of the capture stream spread 74.8 ps at SS in `fast` against the
 44.4 ps allowed (10 of 90 over; 74.8 ps against 62.1 ps in `slow`). Hold
 meets in every mode and corner (+1.8 ps at FF in `shift`), clock slew now
 meets at every register, latch and memory clock pin, and every other check
-passes: load, port budgets, equivalence, the GDS trace, the deck's DRC,
+passes: load, constraints, equivalence, the GDS trace, the deck's DRC,
 routing, macros, crossings, the bench, gate-level runs, coverage, mutants
 and the levels check. IR drop stays open with its `tool:` reason (6.97%
 on VDD, 7.03% on VSS at sign-off's memory count).
