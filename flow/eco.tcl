@@ -30,12 +30,19 @@ set resized [eco_fix_slew $eco(slew_target) $eco(slew_rounds)]
 puts "ECO: [llength $resized] drivers upsized for slew at SS"
 eco_note_cells $resized
 
-# Clock drivers with a load over the clock slew target at SS, ahead of the
-# swaps, which then time the new clock arrivals
+# Clock sinks, ahead of the swaps, which then time the new arrivals: pads
+# in front of early memory clock pins, then splits of leaf nets with sinks
+# over the clock slew target
+if {[info exists eco(clock_pad_before)]} {
+    set added [eco_pad_memory_clocks $eco(clock_pad_clock) $eco(clock_pad_before) $eco(clock_pad_master) \
+                   $kit(macros)]
+    puts "ECO: [llength $added] memory clock pins padded"
+    eco_note_cells $added
+}
 if {[info exists eco(clock_slew_target)]} {
-    set resized [eco_fix_clock_slew $eco(clock_slew_target) $eco(slew_rounds)]
-    puts "ECO: [llength $resized] clock drivers upsized for slew at SS"
-    eco_note_cells $resized
+    set added [eco_fix_clock_slew $eco(clock_slew_target) $eco(clock_split_radius) $eco(clock_split_master)]
+    puts "ECO: [llength $added] clock leaf nets split for slew at SS"
+    eco_note_cells $added
 }
 
 set swaps 0

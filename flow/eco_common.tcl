@@ -180,112 +180,175 @@ proc eco_fix_slew {target rounds} {
 }
 
 # -----------------------------------------------------------------------------
-# Clock slew
+# Clock sinks
 # -----------------------------------------------------------------------------
-# The tree stage sizes clock drivers on placement parasitics, and routed
-# leaves came out up to 23 ps slower than it saw. A clock buffer or gate
-# with a load pin over the target (ps, at SS) takes the next stronger
-# master of its family, on the routed wires as extracted. Only the sinks
-# count here, the register, latch and macro clock pins that sign-off
-# judges; the tree stage sizes the drivers inside the tree. A leaf buffer
-# that is still over once upsized, or has no stronger master, is over
-# because of its wire: in run 26 the router took a crossbar leaf 60 um
-# round a lockup, and its BUFx16f gave 104.6 ps there. Such a leaf's sinks
-# over the target move to a copy of its buffer, set among them and driven
-# from the same net, so that they keep about the same arrival. Returns the
-# cells that were resized or added.
-proc eco_fix_clock_slew {target rounds} {
+# The tree stage sizes and balances on placement parasitics, and the routed
+# leaves differ from them. This ECO mends what sign-off's parasitics show at
+# the sinks, the register, latch and macro clock pins that sign-off judges,
+# without touching a cell that is already in the tree. A clock cell that is
+# resized moves its input pin, so the ECO's route has to route the net above
+# it again among all the signal nets: in run 27 the net above two upsized
+# crossbar leaves went from 61-95 ps of slew at its loads to 166-222 ps,
+# and every leaf under it came out about 60 ps late. So a change here only
+# ever adds a buffer on a leaf net, in front of some of its sinks. The
+# driver and the net above it keep their wires, and only the leaf net and
+# the new buffer's net are routed again.
+
+# A clock sink pin of a leaf net: not a tree cell's input
+proc eco_clock_sink {iterm} {
+    return [expr {![$iterm isOutputSignal] &&
+                  ![regexp {^(BUF|ICG|HB|INV)} [[[$iterm getInst] getMaster] getName]]}]
+}
+
+proc eco_sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# A new buffer of the given master on the leaf net, at the sinks' centroid,
+# driving those sinks. Returns the buffer.
+proc eco_clock_buffer {leaf master sinks tag} {
     global eco_stem
     set block [ord::get_db_block]
-    set resized {}
-    set upsized [dict create]
-    set parted  [dict create]
-    set split 0
-    for {set round 0} {$round < $rounds} {incr round} {
-        set drivers [dict create]
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK"} {
+    set name  ${eco_stem}_clock_${tag}
+    set buffer [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    eco_note_nets [list $leaf]
+    return $buffer
+}
+
+# Clock slew. Run 26's route took a crossbar leaf 60 um round a lockup,
+# and its BUFx16f gave 104.6 ps there. A leaf net with sinks over the
+# target (ps, at SS) gives the sinks over it that lie within the radius
+# (um) of the farthest of them from the driver to a new buffer at their
+# centroid: the leaf's own master where the driver is a buffer, else the
+# given one. The leaf net then carries one pin there in place of a group of
+# them, and those sinks take the buffer's delay in place of the slow edge
+# that they had. Each leaf net is split once, since its parasitics are
+# stale from then on. Returns the buffers.
+proc eco_fix_clock_slew {target radius gate_master} {
+    set block [ord::get_db_block]
+    set added {}
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set over {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![eco_clock_sink $iterm]} {
                 continue
             }
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                continue
-            }
-            set inst [$driver getInst]
-            if {![regexp {^(BUF|ICG)x[0-9]+f?_} [[$inst getMaster] getName]] ||
-                [dict exists $parted [$inst getName]] || [string match *_clock_split_* [$inst getName]]} {
-                continue
-            }
-            set over {}
-            set sinks 0
-            set worst 0.0
-            foreach iterm [$net getITerms] {
-                if {$iterm eq $driver || [$iterm isOutputSignal] ||
-                    [regexp {^(BUF|ICG|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
-                    continue
-                }
-                incr sinks
-                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                set slew [eco_pin_slew $pin]
-                if {$slew > $target} {
-                    lappend over $iterm
-                    set worst [expr {max($worst, $slew)}]
-                }
-            }
-            if {[llength $over]} {
-                dict set drivers [$inst getName] [list $inst $worst $over $sinks]
+            set slew [eco_pin_slew [eco_sta_pin $iterm]]
+            if {$slew > $target} {
+                lappend over $iterm
+                set worst [expr {max($worst, $slew)}]
             }
         }
-        set changed 0
-        dict for {name entry} $drivers {
-            lassign $entry inst worst over sinks
-            set buffer [string match BUF* [[$inst getMaster] getName]]
-            set master [eco_stronger [$inst getMaster]]
-            if {$master ne "NULL" && ![dict exists $upsized $name]} {
-                puts [format "ECO: clock slew: %s %s -> %s (%.1f ps)" $name [[$inst getMaster] getName] \
-                    [$master getName] $worst]
-                $inst swapMaster $master
-                dict set upsized $name 1
-                lappend resized $inst
-                incr changed
-                continue
-            }
-            if {!$buffer || [llength $over] == $sinks} {
-                puts [format "ECO: clock slew: %s (%s) stays at %.1f ps" $name [[$inst getMaster] getName] $worst]
-                continue
-            }
-            # A copy of the leaf buffer among the sinks over the target
-            set leaf   [[$inst findITerm Y] getNet]
-            set source [[$inst findITerm A] getNet]
-            set copy   [odb::dbInst_create $block [$inst getMaster] ${eco_stem}_clock_split_$split]
-            set net    [odb::dbNet_create $block ${eco_stem}_clock_split_net_$split]
-            $net setSigType CLOCK
-            [$copy findITerm A] connect $source
-            [$copy findITerm Y] connect $net
-            set x 0
-            set y 0
-            foreach iterm $over {
-                lassign [[$iterm getInst] getLocation] sink_x sink_y
-                set x [expr {$x + $sink_x}]
-                set y [expr {$y + $sink_y}]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            $copy setLocation [expr {$x / [llength $over]}] [expr {$y / [llength $over]}]
-            $copy setPlacementStatus PLACED
-            puts [format "ECO: clock slew: %d sinks of %s (%.1f ps) move to %s" [llength $over] $name $worst \
-                [$copy getName]]
-            eco_note_nets [list $leaf $source]
-            dict set parted $name 1
-            lappend resized $copy
-            incr split
-            incr changed
-        }
-        if {$changed == 0} {
-            break
+        if {[llength $over]} {
+            lappend leaves [list $net $driver $worst $over]
         }
     }
-    return [lsort -unique $resized]
+    set count 0
+    foreach entry $leaves {
+        lassign $entry net driver worst over
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]]} {
+            set master [[ord::get_db] findMaster $gate_master]
+        }
+        # The farthest sink over the target, and those near it
+        lassign [$inst getLocation] driver_x driver_y
+        set far ""
+        set far_distance -1
+        foreach iterm $over {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
+            if {$distance > $far_distance} {
+                set far $iterm
+                set far_distance $distance
+            }
+        }
+        lassign [[$far getInst] getLocation] far_x far_y
+        set group {}
+        foreach iterm $over {
+            lassign [[$iterm getInst] getLocation] x y
+            if {hypot($x - $far_x, $y - $far_y) <= $radius * 1000} {
+                lappend group $iterm
+            }
+        }
+        set buffer [eco_clock_buffer $net $master $group split_$count]
+        puts [format "ECO: clock slew: %d of %d sinks over the target on %s (%.1f ps) move to %s (%s)" \
+            [llength $group] [llength $over] [$net getName] $worst [$buffer getName] [$master getName]]
+        lappend added $buffer
+        incr count
+    }
+    return $added
+}
+
+# Clock pads. The memories' clock pins sit on buffers of their own, and in
+# run 26 the pattern memories were the earliest core_clk sinks, 485.6 to
+# 494.5 ps at SS. A sink earlier than the insertion limit less the skew
+# limit can never lie within the skew limit of a sink at the insertion
+# limit. A memory clock pin that carries the clock and arrives before the
+# given time (ps, late, at SS) gets a buffer of the given master in front
+# of it. Returns the buffers.
+proc eco_pad_memory_clocks {clock before master_name macros} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "ECO: no master $master_name for the clock pads"
+    }
+    set added {}
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $macros} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [eco_sta_pin $iterm]
+            if {$clock ni [lmap c [get_property $pin clocks] {get_name $c}]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || $arrival >= $before} {
+                continue
+            }
+            # A pin padded by the first pass stays as it is in the second
+            set net [$iterm getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [string match *_clock_pad_* [[$driver getInst] getName]]} {
+                continue
+            }
+            set buffer [eco_clock_buffer $net $master [list $iterm] pad_$count]
+            puts [format "ECO: clock pad: %s at %.1f ps takes %s (%s)" [get_full_name $pin] $arrival \
+                [$buffer getName] $master_name]
+            lappend added $buffer
+            incr count
+        }
+    }
+    return $added
 }
 
 # -----------------------------------------------------------------------------

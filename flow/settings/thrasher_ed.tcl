@@ -204,6 +204,15 @@ set eco(slew_rounds)              3
 # Clock pins: sign-off's limit is 60 ps at TT, and SS runs about 12% slower
 # on the same wires, so 62 ps at SS leaves some 5 ps in hand at TT
 set eco(clock_slew_target)        62
+# A leaf net with sinks over it gives those within 20 um of the farthest to
+# a new buffer among them; under a clock gate the buffer is a BUFx12f.
+set eco(clock_split_radius)       20
+set eco(clock_split_master)       BUFx12f_ASAP7_75t_L
+# Memory clock pins earlier than the core_clk insertion limit (590 ps) less
+# its skew limit (100 ps), with 8 ps in hand, take a buffer in front
+set eco(clock_pad_clock)          core_clk
+set eco(clock_pad_before)         498
+set eco(clock_pad_master)         BUFx4f_ASAP7_75t_L
 # The incremental pass times the routed wires that it keeps, so it works
 # close to the limits: a hold margin of 5 ps and a slew target 20 ps under
 # the library's limit.
