@@ -204,7 +204,17 @@ proc eco_sta_pin {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# A new buffer of the given master on the leaf net, at the sinks' centroid,
+# Where a pin lies (database units). A macro's origin can lie tens of um
+# from its clock pin, and a pad set there gave the pin 73 ps of wire at FF.
+proc eco_pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# A new buffer of the given master on the leaf net, at its sinks' centroid,
 # driving those sinks. Returns the buffer.
 proc eco_clock_buffer {leaf master sinks tag} {
     global eco_stem
@@ -218,7 +228,7 @@ proc eco_clock_buffer {leaf master sinks tag} {
     set x 0
     set y 0
     foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        lassign [eco_pin_xy $iterm] sink_x sink_y
         set x [expr {$x + $sink_x}]
         set y [expr {$y + $sink_y}]
         $iterm disconnect
@@ -276,21 +286,21 @@ proc eco_fix_clock_slew {target radius gate_master} {
             set master [[ord::get_db] findMaster $gate_master]
         }
         # The farthest sink over the target, and those near it
-        lassign [$inst getLocation] driver_x driver_y
+        lassign [eco_pin_xy $driver] driver_x driver_y
         set far ""
         set far_distance -1
         foreach iterm $over {
-            lassign [[$iterm getInst] getLocation] x y
+            lassign [eco_pin_xy $iterm] x y
             set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
             if {$distance > $far_distance} {
                 set far $iterm
                 set far_distance $distance
             }
         }
-        lassign [[$far getInst] getLocation] far_x far_y
+        lassign [eco_pin_xy $far] far_x far_y
         set group {}
         foreach iterm $over {
-            lassign [[$iterm getInst] getLocation] x y
+            lassign [eco_pin_xy $iterm] x y
             if {hypot($x - $far_x, $y - $far_y) <= $radius * 1000} {
                 lappend group $iterm
             }

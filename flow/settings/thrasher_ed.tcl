@@ -212,7 +212,7 @@ set eco(clock_split_master)       BUFx12f_ASAP7_75t_L
 # its skew limit (100 ps), with 8 ps in hand, take a buffer in front
 set eco(clock_pad_clock)          core_clk
 set eco(clock_pad_before)         498
-set eco(clock_pad_master)         BUFx4f_ASAP7_75t_L
+set eco(clock_pad_master)         BUFx12f_ASAP7_75t_L
 # The incremental pass times the routed wires that it keeps, so it works
 # close to the limits: a hold margin of 5 ps and a slew target 20 ps under
 # the library's limit.
