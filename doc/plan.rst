@@ -581,11 +581,27 @@ Ahead of the balancing, a clock buffer or gate whose slowest load is over
 49 ps at SS on placement parasitics takes the next size of its family,
 BUFx4 to BUFx24 or ICGx1 to ICGx5, at most twice. The builder sizes a leaf
 by its load alone, and each clock gate drove the wire to its tree's root
-buffer as an ICGx1, at up to 166 ps of slew. Routed clock slews came out up
-to 23 ps above the placement figure, so the ECO on the routed top upsizes,
-on sign-off's parasitics, any clock buffer or gate with a register, latch or
-macro clock pin over 62 ps at SS, which leaves about 5 ps in hand against
-the 60 ps limit at TT.
+buffer as an ICGx1, at up to 166 ps of slew.
+
+Routed clock slews came out up to 23 ps above the placement figure, and the
+router can take a leaf net round an obstacle: in run 26 a crossbar leaf gave
+104.6 ps at its far registers. The ECO on the routed top therefore works on
+sign-off's parasitics at SS, and never resizes a cell of the tree, since a
+resized cell moves its input pin and the ECO's route then routes the net
+above it again among all the signal nets (in run 27 that net went from 61 to
+95 ps of slew at its loads to 166 to 222 ps). It only adds buffers on leaf
+nets:
+
+- A leaf net with a register, latch or macro clock pin over 62 ps at SS,
+  which leaves about 5 ps in hand against the 60 ps limit at TT, gives its
+  pins over that figure within 20 um of the farthest of them to a new
+  buffer of the leaf's own master (a BUFx12f under a clock gate), set at
+  their centroid and driven from the leaf net. Those pins take the buffer's
+  delay in place of the slow edge that they had.
+- A memory clock pin earlier than 498 ps at SS, the 590 ps insertion limit
+  less the 100 ps skew limit with 8 ps in hand, takes a BUFx12f beside it.
+  In run 26 the pattern memories were the top's earliest sinks, 485.6 to
+  494.5 ps.
 
 The memory clock pins are taken off the tree while it is built, because the
 builder clocks memories on a tree of their own, ahead of the registers.
@@ -596,7 +612,10 @@ clock paths part only at the gate. Otherwise it takes the net that drives
 the nearest register leaf. The balancing fills a memory's buffer only to
 490 ps, which leaves each memory up to about 50 ps ahead of the registers
 that launch its inputs, against the memories' 50 ps hold time, and keeps it
-within the 100 ps skew limit.
+within the 100 ps skew limit. The ECO's pads then move the earliest ones
+about 16 ps later, to 502.0 to 510.7 ps on run 26's top with placement
+estimates on the new nets, and its hold cells take up what that leaves
+short at FF (the worst hold before them stayed at -18.1 ps, at registers).
 
 The scan chains are stitched by location before the tree exists. Once it
 stands, each segment between two lockups is restitched from its latest
