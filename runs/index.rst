@@ -39,6 +39,7 @@ Run  Commit    Level        Stage       WNS (ps)  TNS (ps)  Hold      Overflow  
 26   217165a   lane_group   finish      +23.3     0         +8.7      \-        0      1740
 26   217165a   thrasher_ed  route       -77.4     -4141     -18.1     0         \-     24605
 27   abc9112   thrasher_ed  eco         -14.6     -17       +1.8      0         0      24605
+28   6e3c7cb   thrasher_ed  eco         +4.8      0         +3.9      0         \-        24605
 ===  ========  ===========  ==========  ========  ========  ========  ========  =====  ===========
 
 Runs 5 to 7 give the flow's own figures after filler, from OpenRCX
@@ -133,6 +134,12 @@ top's ECO, and its partition signed off again (SIGNOFF PASS). Its top row
 gives the sign-off run after the incremental pass (SIGNOFF FAIL on setup
 and on the capture stream's port skew, IR open), with hold at FF in
 ``shift`` and the deck's DRC.
+
+Run 28 is a trial of the ECO's new clock steps (6e3c7cb) on a copy of run
+26's finished top: the ECO pass ran session by session as make runs it,
+and the row gives ``signoff run --only parasitics,slack,clocks`` on its
+result, with hold at FF. The incremental pass and the deck's DRC were not
+run. The record "Closing the top, pass seven" gives it.
 
 The clock figures of run 27 stand in the "Thrasher-ED Clock Report" in this
 folder. ``make clock-report`` ran inside run 27's ``make signoff`` at
