@@ -39,7 +39,9 @@ Run  Commit    Level        Stage       WNS (ps)  TNS (ps)  Hold      Overflow  
 26   217165a   lane_group   finish      +23.3     0         +8.7      \-        0      1740
 26   217165a   thrasher_ed  route       -77.4     -4141     -18.1     0         \-     24605
 27   abc9112   thrasher_ed  eco         -14.6     -17       +1.8      0         0      24605
-28   6e3c7cb   thrasher_ed  eco         +4.8      0         +3.9      0         \-        24605
+28   6e3c7cb   thrasher_ed  eco         +4.8      0         +3.9      0         \-     24605
+29   6e3c7cb   lane_group   finish      +23.3     0         +8.7      \-        0      1740
+29   6e3c7cb   thrasher_ed  eco         +5.2      0         +6.0      0         0      24605
 ===  ========  ===========  ==========  ========  ========  ========  ========  =====  ===========
 
 Runs 5 to 7 give the flow's own figures after filler, from OpenRCX
@@ -140,6 +142,13 @@ Run 28 is a trial of the ECO's new clock steps (6e3c7cb) on a copy of run
 and the row gives ``signoff run --only parasitics,slack,clocks`` on its
 result, with hold at FF. The incremental pass and the deck's DRC were not
 run. The record "Closing the top, pass seven" gives it.
+
+Run 29 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at
+6e3c7cb into an empty build folder, the release run. Its partition signed
+off (SIGNOFF PASS, recorded, and SIGNOFF PASS under ``--release``), and its
+finished top was identical to run 26's, so its ECO pass repeated run 28.
+The top row gives the sign-off run after the incremental pass (SIGNOFF
+OPEN on IR drop alone), with hold at FF and the deck's DRC.
 
 The clock figures of run 27 stand in the "Thrasher-ED Clock Report" in this
 folder. ``make clock-report`` ran inside run 27's ``make signoff`` at

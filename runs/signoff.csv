@@ -18,19 +18,19 @@ lane_group,wire_length_um,49304.5
 thrasher_ed,bench_bits_per_cycle,512
 thrasher_ed,bench_lock_cycles,270
 thrasher_ed,bench_slow_bits_per_cycle,512
-thrasher_ed,cell_area_um2,5101.98
+thrasher_ed,cell_area_um2,5107.97
 thrasher_ed,core_area_um2,42686.5
 thrasher_ed,die_area_um2,43655.3
 thrasher_ed,excepted_endpoints,322
 thrasher_ed,exceptions,12
-thrasher_ed,hold_slack_ns,0.001805
+thrasher_ed,hold_slack_ns,0.006043
 thrasher_ed,max_delays_ns,0.88
 thrasher_ed,multicycles,1
 thrasher_ed,period_ns,0.88888
-thrasher_ed,power_mw,156.582
-thrasher_ed,setup_slack_ns,-0.014558
+thrasher_ed,power_mw,156.572
+thrasher_ed,setup_slack_ns,0.005196
 thrasher_ed,synth_cells,26076
 thrasher_ed,throughput_gbps,576.006
 thrasher_ed,throughput_slow_gbps,412.501
 thrasher_ed,timed_endpoints,41563
-thrasher_ed,wire_length_um,429946
+thrasher_ed,wire_length_um,430200
