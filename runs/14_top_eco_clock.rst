@@ -85,3 +85,46 @@ gives the ``core_clk`` sinks from 500.0 ps to 579.0 ps (run 26 before the
 ECO: 485.6 to 596.6 ps); the memories lie at 500.0 ps and later, the
 error compare unit at 528.2 to 579.0 ps, and the slowest clock pin has
 61.5 ps at SS (``clknet_leaf_20_u_pattern_memory.data_clk``).
+
+4. Release run (run 29)
+=======================
+
+Run 29 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at
+6e3c7cb into an empty build folder. It took 5 hours 28 minutes on six
+threads and exited with status 0. The partition signed off as in run 26
+(SIGNOFF PASS, setup +23.3 ps, hold +8.7 ps), and ``signoff run
+--release`` on it also gives SIGNOFF PASS. The top's finished database was
+identical to run 26's (``finish.v`` and ``finish.def`` have the same
+md5), and its ECO pass printed the same lines as run 28's. The incremental
+pass moved 3 slew drivers, made 43 threshold swaps and put 4 hold cells in
+``fast`` and 3 in ``shift``. It added no pad and split no leaf.
+
+The table below sets the top's sign-off runs side by side.
+
+========================================  ===============  ===============
+Figure                                    Run 27           Run 29
+========================================  ===============  ===============
+verdict                                   FAIL             OPEN on IR alone
+setup, SS ``fast``                        -14.6 ps         +5.2 ps
+hold, FF                                  +1.8 ps          +6.0 ps
+capture-stream ``core_clk`` port skew     74.8 ps          26.9 ps
+(44.4 ps allowed in ``fast``)
+clock slew, TT (60 ps allowed)            met              50.0 ps
+``core_clk`` skew, SS (100 ps)            133.7 ps         77.6 ps
+``core_clk`` insertion from ``clk_a``,    613.6 ps         577.6 ps
+SS (590 ps)
+``axi_clk`` insertion, SS (420 ps)        296.6 ps         297.2 ps
+placed cells at the top                   31,832           31,926
+========================================  ===============  ===============
+
+The sign-off verdict is ``SIGNOFF OPEN thrasher_ed (not signed off): 28
+passed; open: ir``. The IR item keeps its ``tool:`` reason: 6.96% on VDD
+and 7.03% on VSS at sign-off's memory count, and ``make ir-final`` on run
+29's database gives 1.31% and 1.47% with every memory at the
+specification's power (44.9 mW). Every project check passed: the
+four-state simulation, the scan shift of both levels, the hand-off
+constraint check of both levels, the targets (SLVT 5.72% in all), flat
+timing (setup +5.2 ps, hold +2.6 ps at FF) and the clock report.
+
+The partition's ``--release`` run was made while the top was being built,
+from the same clone and build folder, and the top's levels check read it.
