@@ -169,16 +169,19 @@ targets, flat timing and the clock report all pass, and `make signoff`
 exited with status 0. The top's flat timing and clock report read the
 final netlists and the hand-off parasitics of each level (`build/*/views`).
 
-The hand-off folder of run 21 was made by `make handoff HANDOFF_RUN=21`
-at commit 8d8f99f and again at 0fe4c1b, with the same sha256 for every
-view. Timed in place from that folder alone (`make
-handoff-timing`), the top with its partition abstracts gives every worst
-setup, hold and port figure of the sign-off run, in every mode at SS and
-FF, to 0.001 ps. The partitions' netlists give up to 2.4 ps less setup
-slack and 5.2 ps more hold slack than their abstracts (`make
-handoff-flat`), and the top's own timing model differs from in-place port
-slacks by -38.2 to +73.7 ps. The Integration Notes give the figures and
-the model's limits.
+The hand-off folder of run 29 was made by `make handoff HANDOFF_RUN=29`
+in run 29's clone at 6e3c7cb, and its manifest lists 38 files. Timed in
+place from that folder alone (`make handoff-timing`), the top with its
+partition abstracts gives every worst setup, hold and port figure of the
+sign-off run, in every mode at SS and FF, to 0.000 ps. The partitions'
+netlists give up to 2.6 ps less setup slack and up to 4.9 ps less hold
+slack at FF than their abstracts (`make handoff-flat`). The top's own
+timing model in its wrapper stays within the 80 ps tolerance of in-place
+port slacks in `fast` and `slow` (at most 50.4 ps), but not at the AXI
+ports in `shift`, where it differs by up to 202.3 ps, so `make
+handoff-timing` exits with an error. That miss stands in `signoff/pending`
+with its cause. The Integration Notes give the figures and the model's
+limits.
 
 ## Tools
 
@@ -208,9 +211,10 @@ those parasitics, times it again with `--only parasitics,slack,electrical`,
 applies the incremental pass, runs `signoff run` on the whole top, and then
 runs the project's own checks. It runs every step even where a check
 fails, and fails at the end if any did. It runs outside CI. From a clean
-clone at 2a8f7d0, before the incremental pass existed, it took 3 hours 57
-minutes on six threads (run 20), of which the top's ECO route took 69
-minutes. The incremental pass's route took 30 minutes in run 21. Each top
+clone at 6e3c7cb it took 5 hours 28 minutes on six threads (run 29), of
+which the top's route took 67 minutes, the ECO's route 92 minutes, the
+incremental pass's route 39 minutes and the top's final sign-off run 47
+minutes. Each top
 route needs about 20 GB, so two `make signoff` runs at once can exhaust
 the machine's memory, as happened to run 11.
 
