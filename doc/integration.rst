@@ -10,11 +10,12 @@ the PLL clocks on the west edge. Its behaviour at the ports and registers is
 given in the Thrasher-ED Interface Specification, and its floorplan and
 clocking in the Thrasher-ED Design Plan.
 
-Figures name the run that made them. Timing figures at the top rest on the
-memories' typical-only timing views, and power figures on their Liberty
-views, so both are estimates. The design is not signed off: the top's last
-sign-off run (run 21) leaves the static IR drop open, for the reason given
-in section 6.
+Figures name the run that made them, which is run 29, the release run,
+unless another is named. Timing figures at the top rest on the memories'
+typical-only timing views, and power figures on their Liberty views, so both
+are estimates. The design is not signed off. In run 29 the top's sign-off
+leaves the static IR drop open, for the reason given in section 6, and the
+partition's sign-off passes.
 
 
 1. Block
@@ -30,7 +31,7 @@ Top level               ``thrasher_ed``, 309.744 x 140.94 um, core inset
 Partition               ``lane_group``, 47.088 x 64.26 um, placed four times
                         (``u_group0`` to ``u_group3``), all R0
 Memories                16 ``fakeregfile_32x46``, 4 ``fakeram_256x128``
-Placed cells, run 21    36,582 at the top, 11,160 in each partition
+Placed cells, run 29    31,926 at the top, 11,115 in each partition
 Routing                 M1 to M7 at the top, M1 to M6 in the partition
 Signal pins             740, on M5 on the north and south edges and on M4
                         on the west edge
@@ -39,8 +40,9 @@ Modes                   ``fast`` (``clk_a``), ``slow`` (``clk_b``),
                         ``shift`` (``scan_clk``), on one layout
 Corners                 SS (0.63 V, 100 C) for setup and hold, FF for hold,
                         TT (0.70 V) for power and IR drop
-Sign-off                top SIGNOFF OPEN on static IR drop alone (run 21),
-                        partition SIGNOFF PASS (runs 20 and 22)
+Sign-off                top SIGNOFF OPEN on static IR drop alone (run 29),
+                        partition SIGNOFF PASS (run 29, also as a release
+                        run)
 ======================  =====================================================
 
 
@@ -53,7 +55,7 @@ after their sign-off runs. The chip places the top once, with its four
 partitions ``u_group0`` to ``u_group3`` inside it. ``make handoff
 HANDOFF_RUN=N`` writes the folder (``build/handoff``) and ``make
 handoff-timing`` times the top in place from that folder alone. The
-figures below are those of run 21 and rest on the memories' typical-only
+figures below are those of run 29 and rest on the memories' typical-only
 timing views, so they are estimates.
 
 
@@ -126,44 +128,48 @@ the SPEF and the SDC of each mode at SS and FF, and times with on-chip
 variation, recovery, removal and clock gating checks, as sign-off does.
 Each endpoint is taken with its worst path, and a path that starts at an
 input or ends at an output is a port figure. The table below gives the
-sign-off figures of run 21. The hand-off timing gave every one of them to
-0.001 ps, within the 0.5 ps tolerance.
+sign-off figures of run 29. On run 21's folder the hand-off timing gave
+every sign-off figure to 0.001 ps, within the 0.5 ps tolerance. On run 29's
+folder ``make handoff-timing`` stopped with an error, because its wrapper
+check failed in ``shift`` (section 2.4), so its in-place figures are not
+quoted here.
 
 =====  ======  =======  ======  ===========  ==========  ============  ===========
 Mode   Corner  Setup    Hold    Input setup  Input hold  Output setup  Output hold
 =====  ======  =======  ======  ===========  ==========  ============  ===========
-fast   SS        0.0     30.1      20.4         53.6        154.2          79.5
-fast   FF      182.4     12.8     208.6         19.5        270.5          40.5
-slow   SS      163.7     30.1     362.2         53.6        319.8          79.5
-slow   FF      349.4     12.8     550.4         19.5        436.1          40.5
-shift  SS      247.2      7.9     784.0          7.9       2079.2          85.4
-shift  FF      502.7      0.4     828.1          0.4       2203.6          41.4
+fast   SS        5.2     23.6      31.5         65.5        111.7          23.6
+fast   FF      200.3      6.0     200.3         20.0        253.3           9.5
+slow   SS      237.3     23.6     373.1         65.5        277.4          23.6
+slow   FF      387.6      6.0     542.2         20.0        418.8           9.5
+shift  SS       36.3     23.6     813.8         47.7       2012.1          23.6
+shift  FF      362.9      6.0     846.8         20.0       2169.8           9.5
 =====  ======  =======  ======  ===========  ==========  ============  ===========
 
-All figures are in ps. The agreement is exact because sign-off also times
-the top with each partition by its abstract. Timing through the
-partitions' own netlists and SPEF, with the same SDC and views (``make
-handoff-flat``, the project's flat timing on the folder), does not agree to
-0.5 ps, as the table below shows. That timing leaves setup at FF out.
+All figures are in ps. The hand-off timing can agree exactly, because
+sign-off also times the top with each partition by its abstract. Timing
+through the partitions' own netlists and SPEF, with the same SDC and views
+(``make handoff-flat``, the project's flat timing on the folder), does not
+agree to 0.5 ps, as the table below shows for run 29. That timing leaves
+setup at FF out.
 
 =====  ======  ==========================  ==========================
 Mode   Corner  Setup, flat / abstract      Hold, flat / abstract
 =====  ======  ==========================  ==========================
-fast   SS      1.4 / 0.0                   24.9 / 30.1
-fast   FF      not timed / 182.4           8.3 / 12.8
-slow   SS      166.1 / 163.7               24.9 / 30.1
-slow   FF      not timed / 349.4           8.3 / 12.8
-shift  SS      247.2 / 247.2               not compared
-shift  FF      not timed / 502.7           not compared
+fast   SS      5.2 / 5.2                   23.6 / 23.6
+fast   FF      not timed / 200.3           2.6 / 6.0
+slow   SS      234.7 / 237.3               23.6 / 23.6
+slow   FF      not timed / 387.6           2.6 / 6.0
+shift  SS      36.3 / 36.3                 not compared
+shift  FF      not timed / 362.9           not compared
 =====  ======  ==========================  ==========================
 
-Against flat timing the abstract is up to 2.4 ps pessimistic on setup and
-up to 5.2 ps optimistic on hold, in ``fast`` and ``slow``. In ``shift`` the
-flat check sets apart the scan D pins whose SE is held at 1, where the
-abstract's worst hold lies, and it also times the scan inputs of the
+In run 29, against flat timing, the abstract is up to 2.6 ps optimistic on
+setup (``slow`` at SS) and up to 3.4 ps optimistic on hold (at FF), in
+``fast`` and ``slow``. In ``shift`` the flat check sets apart the scan D
+pins whose SE is held at 1, and it also times the scan inputs of the
 partitions, which the abstracts time against ``grp_clk``, a clock that
-``shift`` does not run. Its hold figures there (24.9 ps at SS, 6.5 ps at FF)
-are therefore not compared.
+``shift`` does not run. Its hold figures there (23.6 ps at SS, and 1.1 ps at
+FF through the partitions' scan inputs) are therefore not compared.
 
 
 2.4 The block as one cell
@@ -186,8 +192,8 @@ PLL clock, so the wrapper gives AXI transfers two core periods by multicycle
 paths between that clock and ``axi_clk_out``, with the setup uncertainty of
 ``axi_clk``. Each port's setup and hold slack in the wrapper is compared
 with its slack in place. The table below gives the wrapper's slack less the
-in-place slack, over the six runs, where a positive figure means that the
-model is optimistic.
+in-place slack, over the six runs on run 21's folder, where a positive
+figure means that the model is optimistic.
 
 ===============  ===================  ==================
 Ports            Setup (ps)           Hold (ps)
@@ -209,10 +215,14 @@ the outputs is taken from the latest path, derated early. The forwarded AXI
 clock and the AXI registers become separate arcs, so the reconvergence
 credit of their shared tree is lost and the model is pessimistic there. The
 wrapper check therefore holds every port within 80 ps, above the 73.7 ps
-measured in ``shift`` at SS. The deserializer ports, whose budgets are
-tightest, agree within 6.2 ps. The model serves floorplanning and early
-chip timing, and sign-off of the chip must time the block in place, from
-its netlist with the partition abstracts and the SPEF.
+measured in ``shift`` at SS in run 21. The deserializer ports, whose budgets
+are tightest, agree within 6.2 ps in run 21. On run 29's folder the wrapper
+check passed in ``fast`` and ``slow`` and failed in ``shift`` at SS and FF
+on the AXI inputs and outputs, so the table keeps run 21's figures and the
+model of run 29 must not be used for AXI timing in ``shift``. The model
+serves floorplanning and early chip timing, and sign-off of the chip must
+time the block in place, from its netlist with the partition abstracts and
+the SPEF.
 
 
 2.5 Checks
@@ -268,7 +278,7 @@ both rates (section 3.2).
 -------------------------
 
 The arrivals below are measured from the clock's own pin (``clk_a``,
-``clk_b``, ``grpN_clk`` or ``scan_clk``) in run 21 (``make clock-report``
+``clk_b``, ``grpN_clk`` or ``scan_clk``) in run 29 (``make clock-report``
 and the sign-off run). A range runs from the earliest arrival under the
 early derate to the latest under the late derate. The mean arrival at the
 capture-stream port registers is the reference of the capture stream's port
@@ -276,35 +286,32 @@ budgets, and the capture block's registers must see ``core_clk`` at that
 arrival.
 
 =====================================  ===============  ===============  ===============
-Clock and sinks, run 21                SS (ps)          TT (ps)          FF (ps)
+Clock and sinks, run 29                SS (ps)          TT (ps)          FF (ps)
 =====================================  ===============  ===============  ===============
-``core_clk`` from ``clk_a``, every     427.4 to 566.8   312.9 to 428.9   249.4 to 351.0
+``core_clk`` from ``clk_a``, every     429.5 to 577.6   324.2 to 441.4   264.4 to 367.6
 register and memory
-``core_clk`` from ``clk_b``, every     421.8 to 562.2   308.7 to 425.6   246.1 to 348.5
+``core_clk`` from ``clk_b``, every     430.5 to 580.0   325.7 to 444.1   266.0 to 370.2
 register and memory
-``core_clk`` from ``clk_a``, mean at   494.5            367.0            295.8
+``core_clk`` from ``clk_a``, mean at   489.0            370.1            303.1
 the capture-stream port registers
-``core_clk`` from ``clk_b``, mean at   489.4            363.3            292.8
+``core_clk`` from ``clk_b``, mean at   490.7            372.2            305.1
 the capture-stream port registers
-``axi_clk_out`` pin from ``clk_a``     454.1 to 525.6   334.6 to 386.3   268.3 to 308.3
-``axi_clk_out`` pin from ``clk_b``     448.5 to 521.0   330.4 to 383.1   264.9 to 305.8
-``grpN_clk``, group registers          181.6 to 244.4   134.0 to 179.3   106.6 to 143.8
-``scan_clk``, every register and       351.0 to 478.2   253.4 to 360.1   198.9 to 291.9
+``axi_clk_out`` pin from ``clk_a``     296.3 to 344.7   217.5 to 251.8   173.5 to 200.1
+``axi_clk_out`` pin from ``clk_b``     297.3 to 347.0   219.0 to 254.4   175.0 to 202.7
+``grpN_clk``, group registers          181.7 to 247.6   133.9 to 182.8   106.5 to 147.4
+``scan_clk``, every register and       490.9 to 643.6   371.3 to 492.4   303.4 to 409.6
 memory outside the groups and the
 AXI slave
 =====================================  ===============  ===============  ===============
 
-The ``core_clk`` skew across the hierarchy is 71.3 ps at SS, 66.1 ps at TT
-and 63.2 ps at FF, against the specification's 100 ps, and the insertion
-stays under its 590 ps. The ``grpN_clk`` skew is 22.8 ps at SS against
-80 ps. The ``axi_clk`` figures of run 21 are over the specification's
-420 ps at SS (534.6 ps at the AXI registers, 525.6 ps at the pin). Run 23
-moved the AXI clock gate onto the ``core_clk`` root, ahead of the balanced
-tree (Design Plan, section 2.3), and gives 319.9 ps at the AXI registers and
-361.4 ps at the pin at SS, but its ``core_clk`` tree is over the
-specification's skew and insertion (108.0 ps and 591.0 ps at SS), so the
-table keeps run 21's figures until a run meets both. The ``axi_clk_out``
-rows therefore hold for run 21 alone.
+The ``core_clk`` skew across the hierarchy is 77.6 ps at SS, 64.6 ps at TT
+and 61.9 ps at FF, against the specification's 100 ps, and the insertion at
+SS is 577.6 ps from ``clk_a`` and 580.0 ps from ``clk_b``, under its
+590 ps. The ``grpN_clk`` skew is 26.8 ps at SS against 80 ps, and its
+insertion 247.6 ps against 300 ps. ``axi_clk`` reaches the AXI registers
+at 297.2 ps from ``clk_a`` and 299.6 ps from ``clk_b`` at SS, and the
+``axi_clk_out`` pin at 344.7 ps and 347.0 ps, within the specification's
+420 ps.
 
 
 4. Ports
@@ -314,17 +321,17 @@ rows therefore hold for run 21 alone.
 ----------------
 
 The port budgets below are those of the Interface Specification, section
-2.3, as the sign-off run of run 21 timed them. Sign-off times the project's
+2.3, as the sign-off run of run 29 timed them. Sign-off times the project's
 constraints, and also checks that the registers on port paths lie within
 5% of the period of the clock's mean arrival at them.
 
 ==============================  ========================  =======================  ==============================
-Ports                           Reference                 Budget outside           Sign-off, run 21
+Ports                           Reference                 Budget outside           Sign-off, run 29
 ==============================  ========================  =======================  ==============================
 ``grpN_data``, input            ``grpN_clk`` rising at    changes 250 to 400 ps    met in every mode and corner
                                 its pin                   after the edge
 ``cap_ready``, input            ``core_clk`` at the port  changes 0 to 400 ps      met, port registers within
-                                registers                 after the edge           30.1 ps of their mean (44.4 ps
+                                registers                 after the edge           26.9 ps of their mean (44.4 ps
                                                                                    allowed in ``fast``)
 ``cap_data``, ``cap_valid``,    ``core_clk`` at the port  400 ps before the next   met, as ``cap_ready``
 output                          registers                 edge
@@ -334,8 +341,8 @@ AXI inputs                      ``axi_clk_out`` rising    changes 0 to 50% of th
 AXI outputs                     ``axi_clk_out`` rising    50% of the ``axi_clk``   met, as the AXI inputs
                                 at its pin                period before the next
                                                           edge
-``scan_out`` in ``fast`` and    ``core_clk`` at the port  50% of the ``core_clk``  met, +154.2 ps for setup at SS
-``slow``                        registers                 period before the next   (``scan_out[1]``)
+``scan_out`` in ``fast`` and    ``core_clk`` at the port  50% of the ``core_clk``  met, +111.7 ps for setup at SS
+``slow``                        registers                 period before the next   (``scan_out[0]``)
                                                           edge
 ``scan_in`` in ``fast`` and     none, asynchronous        at most 880 ps to the    met
 ``slow``, ``core_rst_n``,                                 first register or, for
@@ -343,19 +350,19 @@ AXI outputs                     ``axi_clk_out`` rising    50% of the ``axi_clk``
                                                           partition pin, no hold
                                                           check
 every port in ``shift``         ``scan_clk`` at the port  50% of the ``scan_clk``  met, port registers within
-                                registers                 period                   30.1 ps of their mean (250 ps
+                                registers                 period                   219.5 ps of their mean (250 ps
                                                                                    allowed)
 ==============================  ========================  =======================  ==============================
 
-The worst output hold slack of run 21 is +40.5 ps at FF (``axi_rdata[27]``),
-and the worst input hold slack +0.4 ps at FF in ``shift``
-(``axi_awaddr[4]``).
+The worst output hold slack of run 29 is +9.5 ps at FF (``axi_rdata[0]``),
+and the worst input hold slack +20.0 ps at FF, the same in every mode
+(``axi_araddr[12]``).
 
 4.2 Pin order
 -------------
 
 The pins lie as below, in the neighbours' order. Positions are in um from
-the die's south-west corner and are those of run 21.
+the die's south-west corner and are those of run 29, unchanged from run 21.
 
 ======  ==================================================  ==================  =====
 Side    Pins, from west to east or from south to north      Position            Layer
@@ -436,36 +443,36 @@ Power is estimated at TT on the activity of the sustained workload of the
 testbench. The specification assumes 1.2 mW for each ``fakeregfile_32x46``
 and 3.5 mW for each ``fakeram_256x128``. The sign-off command instead
 counts each memory at its Liberty power on the workload plus the
-specification's figure. Both counts are given below for run 21.
+specification's figure. Both counts are given below for run 29.
 
 ==========================  ===================  ==================================
-Part, run 21                Specification's      Sign-off count (Liberty power
+Part, run 29                Specification's      Sign-off count (Liberty power
                             memory power (mW)    plus the specification's) (mW)
 ==========================  ===================  ==================================
-top level cells             7.49                 7.49
-16 ``fakeregfile_32x46``    19.20 (1.2 each)     118.2 (6.19 + 1.2 each)
-4 ``fakeram_256x128``       14.00 (3.5 each)     26.7 (3.17 + 3.5 each)
-4 ``lane_group``            3.64 (0.91 each)     3.64
-total                       44.3                 156.0
+top level cells             8.05                 8.05
+16 ``fakeregfile_32x46``    19.20 (1.2 each)     118.15 (6.18 + 1.2 each)
+4 ``fakeram_256x128``       14.00 (3.5 each)     26.71 (3.18 + 3.5 each)
+4 ``lane_group``            3.66 (0.91 each)     3.66
+total                       44.91                156.57
 ==========================  ===================  ==================================
 
 6.2 IR drop
 -----------
 
 The specification allows 3% of static IR drop per rail across the block,
-shared as 2.5% at the top and 0.5% in the partition. The drops of run 21's
-routed top are listed below. The partition's own drop is 0.17% (run 20) and
+shared as 2.5% at the top and 0.5% in the partition. The drops of run 29's
+routed top are listed below. The partition's own drop is 0.17% (run 29) and
 adds to the top's.
 
-=====================================================  ========  =======  =======
-Run on run 21's database                               Power     VDD      VSS
-=====================================================  ========  =======  =======
-``make ir-final``, the specification's memory power    44.3 mW   1.36%    1.28%
-``make ir-final MACRO_POWER=liberty``                  156.0 mW  6.79%    6.81%
-sign-off ``ir`` check                                  156.0 mW  6.97%    7.03%
-=====================================================  ========  =======  =======
+=====================================================  =========  =======  =======
+Run on run 29's database                               Power      VDD      VSS
+=====================================================  =========  =======  =======
+``make ir-final``, the specification's memory power    44.91 mW   1.31%    1.47%
+``make ir-final MACRO_POWER=liberty``                  156.57 mW  6.79%    6.81%
+sign-off ``ir`` check                                  156.57 mW  6.96%    7.03%
+=====================================================  =========  =======  =======
 
-At the specification's memory power the block comes to about 1.5% of its 3%.
+At the specification's memory power the block comes to about 1.6% of its 3%.
 At sign-off's count, with the memories' Liberty power, it comes to about
 7.2%, and there is no margin. The drop then arises mostly in the deskew
 memories' own M4 pins, their V4 cuts and the single M5 strap over each, as
