@@ -128,11 +128,10 @@ the SPEF and the SDC of each mode at SS and FF, and times with on-chip
 variation, recovery, removal and clock gating checks, as sign-off does.
 Each endpoint is taken with its worst path, and a path that starts at an
 input or ends at an output is a port figure. The table below gives the
-sign-off figures of run 29. On run 21's folder the hand-off timing gave
-every sign-off figure to 0.001 ps, within the 0.5 ps tolerance. On run 29's
-folder ``make handoff-timing`` stopped with an error, because its wrapper
-check failed in ``shift`` (section 2.4), so its in-place figures are not
-quoted here.
+sign-off figures of run 29. Timed in place from run 29's folder, every one
+of them came out the same to 0.000 ps, within the 0.5 ps tolerance. ``make
+handoff-timing`` still ends with an error on that folder, because its
+wrapper check fails in ``shift`` (section 2.4).
 
 =====  ======  =======  ======  ===========  ==========  ============  ===========
 Mode   Corner  Setup    Hold    Input setup  Input hold  Output setup  Output hold
@@ -192,20 +191,21 @@ PLL clock, so the wrapper gives AXI transfers two core periods by multicycle
 paths between that clock and ``axi_clk_out``, with the setup uncertainty of
 ``axi_clk``. Each port's setup and hold slack in the wrapper is compared
 with its slack in place. The table below gives the wrapper's slack less the
-in-place slack, over the six runs on run 21's folder, where a positive
-figure means that the model is optimistic.
+in-place slack on run 29's folder, at SS and FF, where a positive figure
+means that the model is optimistic.
 
-===============  ===================  ==================
-Ports            Setup (ps)           Hold (ps)
-===============  ===================  ==================
-``grpN_data``     +2.3 to +6.2         -2.7 to -0.8
-``cap_ready``    +16.3 to +36.6        +7.3 to +33.6
-``cap_valid``,    -1.1 to +6.8        +10.1 to +33.3
+===============  =================  =================  ==================  ==================
+Ports            Setup, ``fast``    Hold, ``fast``     Setup, ``shift``    Hold, ``shift``
+                 and ``slow`` (ps)  and ``slow`` (ps)  (ps)                (ps)
+===============  =================  =================  ==================  ==================
+``grpN_data``     +2.3 to +6.2      -2.5 to -0.8       not timed           not timed
+``cap_ready``    +13.3 to +19.7     +14.6 to +26.1     +21.9 to +35.4      +24.1 to +39.1
+``cap_valid``,    +1.4 to +8.7      +11.3 to +29.4      +1.7 to +6.4       +10.9 to +27.3
 ``cap_data``
-AXI inputs       -29.9 to +36.4       -15.0 to +33.5
-AXI outputs      -38.2 to +6.5        -25.1 to +73.7
-``scan_out``      -1.1 to +5.6         +9.4 to +36.6
-===============  ===================  ==================
+AXI inputs        -6.0 to +7.4       -0.2 to +7.3      -186.7 to -119.6    +98.3 to +142.9
+AXI outputs       -9.7 to -4.8       -1.7 to +50.4     +135.9 to +202.2    -109.1 to -57.3
+``scan_out``      +1.4 to +6.5      +12.1 to +35.4      +1.7 to +4.2       +11.7 to +33.3
+===============  =================  =================  ==================  ==================
 
 The model cannot follow in-place timing to 0.5 ps, for three reasons. Each
 input check folds the clock insertion and the data delay into one nominal
@@ -214,12 +214,16 @@ about 5% of their sum. Each output carries only its latest path, so hold at
 the outputs is taken from the latest path, derated early. The forwarded AXI
 clock and the AXI registers become separate arcs, so the reconvergence
 credit of their shared tree is lost and the model is pessimistic there. The
-wrapper check therefore holds every port within 80 ps, above the 73.7 ps
-measured in ``shift`` at SS in run 21. The deserializer ports, whose budgets
-are tightest, agree within 6.2 ps in run 21. On run 29's folder the wrapper
-check passed in ``fast`` and ``slow`` and failed in ``shift`` at SS and FF
-on the AXI inputs and outputs, so the table keeps run 21's figures and the
-model of run 29 must not be used for AXI timing in ``shift``. The model
+wrapper check holds every port within 80 ps, above the 73.7 ps measured in
+``shift`` on run 21's folder. The deserializer ports, whose budgets are
+tightest, agree within 6.2 ps. On run 29's folder the AXI ports in
+``shift`` are off by up to 202.2 ps, and the check fails there. The wrapper
+refers every port in ``shift`` to the one reference register of the
+standalone SDC, at the mean arrival of the port registers (546.6 ps at
+SS), while the AXI registers now sit behind the AXI clock gate ahead of the
+balanced tree, about 200 ps earlier. That is taken to be the cause, but no
+run has confirmed it. The model must therefore not be used for AXI timing
+in ``shift``. The model
 serves floorplanning and early chip timing, and sign-off of the chip must
 time the block in place, from its netlist with the partition abstracts and
 the SPEF.
@@ -238,7 +242,7 @@ Manifest                every expected view is present, listed and matches    FF
                         its sha256                                            removed
 In-place timing         the netlist links to the abstract, every loaded net   pre-ECO netlist under a
                         is annotated and every SDC line matches               matching manifest
-Against sign-off        every figure of section 3 within 0.5 ps               SS constraints at FF
+Against sign-off        every figure of section 2.3 within 0.5 ps               SS constraints at FF
 Wrapper                 every port slack within 80 ps of in place             FF insertion at SS
 Collection              sources committed and databases judged by sign-off    uncommitted source; pre-ECO
                                                                               database

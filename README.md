@@ -178,7 +178,7 @@ netlists give up to 2.6 ps less setup slack and up to 4.9 ps less hold
 slack at FF than their abstracts (`make handoff-flat`). The top's own
 timing model in its wrapper stays within the 80 ps tolerance of in-place
 port slacks in `fast` and `slow` (at most 50.4 ps), but not at the AXI
-ports in `shift`, where it differs by up to 202.3 ps, so `make
+ports in `shift`, where it differs by up to 202.2 ps, so `make
 handoff-timing` exits with an error. That miss stands in `signoff/pending`
 with its cause. The Integration Notes give the figures and the model's
 limits.
