@@ -233,7 +233,8 @@ the SPEF.
 ----------
 
 The checks below run on the folder, and each is seen to fail on a damaged
-copy made by ``tests/cases/handoff_damage.tcl`` (``make handoff-selftest``).
+copy made by ``tests/cases/handoff_damage.tcl`` (``make handoff-selftest``,
+which passed on run 29's folder).
 
 ======================  ====================================================  ===============================
 Check                   Passes when                                           Damaged copy that fails it
@@ -242,7 +243,7 @@ Manifest                every expected view is present, listed and matches    FF
                         its sha256                                            removed
 In-place timing         the netlist links to the abstract, every loaded net   pre-ECO netlist under a
                         is annotated and every SDC line matches               matching manifest
-Against sign-off        every figure of section 2.3 within 0.5 ps               SS constraints at FF
+Against sign-off        every figure of section 2.3 within 0.5 ps             SS constraints at FF
 Wrapper                 every port slack within 80 ps of in place             FF insertion at SS
 Collection              sources committed and databases judged by sign-off    uncommitted source; pre-ECO
                                                                               database
