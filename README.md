@@ -223,7 +223,7 @@ the machine's memory, as happened to run 11.
 | `make gds LEVEL=lane_group` | the partition from synthesis to GDS |
 | `make abstract LEVEL=lane_group` | the partition's LEF and its Liberty at SS, TT and FF, each written in a session of its own |
 | `make gds LEVEL=thrasher_ed` | the top from synthesis to GDS, after the partition |
-| `make eco LEVEL=thrasher_ed` | on the finished top, timed by the sign-off SPEF: slew repair and threshold swaps at SS, hold cells at FF in `fast` and `shift`, then legalization of the changed cells, a new route of the signal nets (clock nets keep their wires) and a new GDS; it starts again from the routed top each time |
+| `make eco LEVEL=thrasher_ed` | on the finished top, timed by the sign-off SPEF: slew repair, clock leaf splits and memory clock pads and threshold swaps at SS, hold cells at FF in `fast` and `shift`, then legalization of the changed cells, a new route of the signal nets (clock nets keep their wires, except leaf nets that gained a buffer or a resized sink) and a new GDS; it starts again from the routed top each time |
 | `make eco-incremental LEVEL=thrasher_ed ECO_SPEF=...` | a second pass on the ECO's routed top, timed by the sign-off run on it, which also takes the hold endpoints of that run's report; it routes only the nets that it changes |
 | `make eco-hold-report-selftest` | the incremental pass's reader of the sign-off hold report on a good report, which must give its endpoints, and on a report with no path, a slack without an endpoint, an endpoint without a slack, a stray line, a cut end or no file, each of which must stop it |
 | `make spef-drop-selftest` | the ECO's SPEF filter, which drops the changed nets from the sign-off SPEF, on a small SPEF, which must lose exactly its two listed nets, and on a cut SPEF, one without nets and a list naming a net that the SPEF lacks, each of which must fail and leave no copy |
