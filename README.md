@@ -33,13 +33,13 @@ setup +23.3 ps and hold +8.7 ps, and SIGNOFF PASS again under `signoff run
 --release` (run 29).
 
 The top `thrasher_ed` is **signed off except for its static IR drop**:
-`SIGNOFF OPEN thrasher_ed: 28 passed; open: ir` (run 29). Setup meets by
-5.2 ps at SS in `fast` and hold by 6.0 ps at FF, the capture stream's
-`core_clk` port registers lie within 26.9 ps of their mean (44.4 ps
-allowed), clock slew is 50.0 ps at TT (60 ps allowed), and load,
-constraints, equivalence, the GDS trace, the deck's DRC, routing, macros,
-crossings, the bench, gate-level runs, coverage, mutants and the levels
-check pass. The IR item stays open with its `tool:` reason, below.
+`SIGNOFF OPEN thrasher_ed (not signed off): 28 passed; open: ir` (run 29).
+Setup meets by 5.2 ps at SS in `fast` and hold by 6.0 ps at FF, the
+capture stream's `core_clk` port registers lie within 26.9 ps of their
+mean (44.4 ps allowed), clock slew is 50.0 ps at TT (60 ps allowed), and
+load, constraints, equivalence, the GDS trace, the deck's DRC, routing,
+macros, crossings, the bench, gate-level runs, coverage, mutants and the
+levels check pass. The IR item stays open with its `tool:` reason, below.
 
 Run 27's setup and port-skew failures came from the ECO, which upsized two
 crossbar leaves and added a BUFx24 copy beside them. The route of the net
