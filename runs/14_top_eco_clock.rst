@@ -128,3 +128,19 @@ timing (setup +5.2 ps, hold +2.6 ps at FF) and the clock report.
 
 The partition's ``--release`` run was made while the top was being built,
 from the same clone and build folder, and the top's levels check read it.
+
+``signoff run --release`` on the top, from the same clone and build folder
+after run 29, gives ``SIGNOFF FAIL thrasher_ed (not signed off): 29 passed;
+failed: ir``: the release run accepts no open item, and IR is the only one.
+
+5. Hand-off of run 29
+=====================
+
+``make handoff HANDOFF_RUN=29`` in run 29's clone wrote the folder (38
+files in its manifest). ``make handoff-timing`` gave every sign-off figure
+of the in-place timing to 0.000 ps in every mode at SS and FF, and its
+wrapper check passed in ``fast`` and ``slow`` (at most 50.4 ps) but failed
+at the AXI ports in ``shift`` (up to 202.2 ps against 80 ps), so the target
+exited with status 2. ``make handoff-flat`` and ``make handoff-selftest``
+passed. The wrapper miss stands in ``signoff/pending`` with its probable
+cause, which no run has confirmed.

@@ -40,6 +40,11 @@ mean (44.4 ps allowed), clock slew is 50.0 ps at TT (60 ps allowed), and
 load, constraints, equivalence, the GDS trace, the deck's DRC, routing,
 macros, crossings, the bench, gate-level runs, coverage, mutants and the
 levels check pass. The IR item stays open with its `tool:` reason, below.
+`signoff run --release` on run 29's top, which accepts no open item, gives
+`SIGNOFF FAIL thrasher_ed (not signed off): 29 passed; failed: ir`, so
+release 1.0 is not signed off on the top's static IR drop, and `make
+ir-final` stands in for it. The release goes ahead with that item open,
+and with the hand-off wrapper's miss in `shift` given below.
 
 Run 27's setup and port-skew failures came from the ECO, which upsized two
 crossbar leaves and added a BUFx24 copy beside them. The route of the net
