@@ -24,8 +24,8 @@ Release 1.0 is commit 6e3c7cb. `make signoff SIGNOFF_FLAGS=--record` from
 a fresh clone at that commit into an empty build folder (run 29) built both
 levels to GDS, signed them off and ran the project's checks, and exited
 with status 0 after 5 hours 28 minutes on six threads. The commits after
-6e3c7cb change only documents, run records, `signoff/pending` and this
-file.
+6e3c7cb change only documents, the layout picture, run records,
+`signoff/pending` and this file.
 
 The partition `lane_group` is **signed off**: SIGNOFF PASS on every check
 of its level, in modes `fast`, `slow` and `shift` at SS, TT and FF, with
@@ -206,7 +206,8 @@ project's checks of the placed design and of the floorplan and scan
 settings (and shows both checks failing on a damaged copy), and runs
 `signoff run --early` on both levels. It took 21 minutes from a fresh clone
 at commits 2f5c847 and 7db0332, 24 minutes at a8f6dc3 beside other runs,
-23 minutes at 7dd5e77, 24 minutes at 173e28f and 22 minutes at 5cf27bd, mostly in the mutant and coverage checks and in
+23 minutes at 7dd5e77, 24 minutes at 173e28f, 22 minutes at 5cf27bd and
+26 minutes at ec83fe7 beside a sign-off run, mostly in the mutant and coverage checks and in
 building the bench with Verilator.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with their
