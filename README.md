@@ -115,16 +115,15 @@ Verification stands as follows:
 
 * The bench's twelve runs pass on the RTL and on both levels' synthesized
   and final netlists from random and all-ones starts (sign-off `bench` and
-  `gatesim`, runs 21 and 22). The design's assertions and the bench's clock
+  `gatesim`, run 29). The design's assertions and the bench's clock
   phase checks are judged once the resets have acted and each group clock
   has reset its group, and no capture beat is taken before the core reset
   has acted. The bench's later changes (the hold sweep, the rate write with
   a held beat and the measured crossings in the `resets` run) have been run
   on the RTL alone, and on a copy of it with one more core-clock stage on
   the register file's request, where every run also passes. The sign-off
-  `bench`, `coverage` and `mutants` checks pass on both levels with the
-  figures below unchanged (the top's mutants have the same four
-  survivors), and their gate-level runs have not been repeated.
+  `bench`, `gatesim`, `coverage` and `mutants` checks pass on both levels
+  in run 29, with the bench's present runs on the final netlists.
 * The `errors` run ends with group clocks held while the block compares:
   a short hold (24 edges) underflows the FIFO and the overflow that follows
   drops exactly that group's lock, a long one (50 edges) outlasts the
@@ -135,8 +134,8 @@ Verification stands as follows:
   or lose their lock together (the RTL loses it at 33 and keeps it from 34).
   Every hold realigns with exact counts and adds exactly one to
   REALIGN_COUNT.
-* The sign-off coverage check reaches 98.05% of lines and 96.92% of
-  branches over all runs (90% needed), and runs in CI.
+* The sign-off coverage check reaches 98.06% of lines and 96.94% of
+  branches at the top over all runs in run 29 (90% needed), and runs in CI.
 * The cover check reaches 36 of the 37 RTL covers (CI dry run at 434b5ce). `c_marker_realign` is not
   reached and stands in `signoff/pending` with its reason.
 * The marker realignment of `align_control` is proved unreachable by
