@@ -96,7 +96,7 @@ threads and exited with status 0. The partition signed off as in run 26
 --release`` on it also gives SIGNOFF PASS. The top's finished database was
 identical to run 26's (``finish.v`` and ``finish.def`` have the same
 md5), and its ECO pass printed the same lines as run 28's. The incremental
-pass moved 3 slew drivers, made 43 threshold swaps and put 4 hold cells in
+pass upsized 3 drivers for slew, made 43 threshold swaps and put 4 hold cells in
 ``fast`` and 3 in ``shift``. It added no pad and split no leaf.
 
 The table below sets the top's sign-off runs side by side.

@@ -178,8 +178,9 @@ in run 29's clone at 6e3c7cb, and its manifest lists 38 files. Timed in
 place from that folder alone (`make handoff-timing`), the top with its
 partition abstracts gives every worst setup, hold and port figure of the
 sign-off run, in every mode at SS and FF, to 0.000 ps. The partitions'
-netlists give up to 2.6 ps less setup slack and up to 4.9 ps less hold
-slack at FF than their abstracts (`make handoff-flat`). The top's own
+netlists give up to 2.6 ps less setup slack and up to 3.4 ps less hold
+slack at FF than their abstracts in `fast` and `slow` (`make
+handoff-flat`), which does not compare hold in `shift`. The top's own
 timing model in its wrapper stays within the 80 ps tolerance of in-place
 port slacks in `fast` and `slow` (at most 50.4 ps), but not at the AXI
 ports in `shift`, where it differs by up to 202.2 ps, so `make
