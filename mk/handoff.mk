@@ -218,9 +218,10 @@ handoff-selftest:
 	$(call handoff_case,corner_constraints,fast:FF)
 	grep -q "^handoff_compare: fast  FF setup_input .* differs" $(HANDOFF_CASES)/corner_constraints.log
 	grep -q "^handoff_compare: FAIL" $(HANDOFF_CASES)/corner_constraints.log
-	$(call handoff_case,corner_insertion,fast:SS)
+	$(call handoff_case,corner_insertion,fast:SS shift:SS)
 	grep -q "^handoff_wrapper: fast SS FAIL" $(HANDOFF_CASES)/corner_insertion.log
+	grep -q "^handoff_wrapper: shift SS FAIL" $(HANDOFF_CASES)/corner_insertion.log
 	grep -q "^handoff_compare: PASS" $(HANDOFF_CASES)/corner_insertion.log
 	@echo "handoff-selftest: collection refuses an uncommitted source and a database that sign-off did not read"
 	@echo "handoff-selftest: timing fails on a missing SPEF, a missing mode, another run's netlist,"
-	@echo "handoff-selftest: the SS constraints at FF and the FF insertion at SS"
+	@echo "handoff-selftest: the SS constraints at FF and the FF insertion at SS in fast and in shift"

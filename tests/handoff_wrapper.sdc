@@ -41,6 +41,15 @@ if {$sdc_mode ne "shift"} {
         [get_pins $block/axi_clk_out]
 } else {
     create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
+    # In shift the block forwards scan_clk on axi_clk_out, and the
+    # hand-off constraints count the AXI budgets from that pin, as in the
+    # rate modes. The model also gives axi_clk_out an arc from the falling
+    # edge of scan_clk with a negative rise delay. Given -divide_by 1, the
+    # timer followed that arc and put the forwarded edge at -2364 ps at SS,
+    # so the edges are tied to scan_clk's own rise and fall here.
+    create_generated_clock -name axi_clk_out -source [get_ports scan_clk] -edges {1 2 3} \
+        [get_pins $block/axi_clk_out]
 }
 
 # Setup margin is 3% of each period. A generated clock has no period until
@@ -53,6 +62,7 @@ if {$sdc_mode ne "shift"} {
     }
 } else {
     dict set clock_periods scan_clk $scan_period
+    dict set clock_periods axi_clk_out $scan_period
 }
 dict for {clock period} $clock_periods {
     set_clock_uncertainty -setup [expr {ceil(3.0 * $period) / 100.0}] [get_clocks $clock]
@@ -131,13 +141,21 @@ if {$sdc_mode ne "shift"} {
 # =============================================================================
 # Shift
 # =============================================================================
-# Every functional and scan port gets half the scan period outside, counted
-# from scan_clk as it reaches the block's registers.
+# Every functional and scan port gets half the scan period outside. The AXI
+# ports count it from axi_clk_out, as the hand-off constraints do in shift,
+# and the rest from scan_clk as it reaches the block's registers. The AXI
+# registers sit behind the AXI clock gate ahead of the balanced core tree,
+# about 200 ps before the reference register, so they cannot share it.
 if {$sdc_mode eq "shift"} {
     lassign [dict get $insertion scan_clk] early late
     set scan_budget  [expr {0.5 * $scan_period}]
-    set shift_inputs [concat [get_ports grp*_clk] $group_inputs $axi_inputs $capture_input [get_ports scan_in*]]
-    set shift_output [concat $axi_outputs $capture_output $scan_outputs]
+    set_input_delay  -clock axi_clk_out -min 0            $axi_inputs
+    set_input_delay  -clock axi_clk_out -max $scan_budget $axi_inputs
+    set_output_delay -clock axi_clk_out -min 0            $axi_outputs
+    set_output_delay -clock axi_clk_out -max $scan_budget $axi_outputs
+
+    set shift_inputs [concat [get_ports grp*_clk] $group_inputs $capture_input [get_ports scan_in*]]
+    set shift_output [concat $capture_output $scan_outputs]
     set_input_delay  -clock scan_clk -min [expr {$early}]               $shift_inputs
     set_input_delay  -clock scan_clk -max [expr {$scan_budget + $late}] $shift_inputs
     set_output_delay -clock scan_clk -min [expr {-$early}]              $shift_output
