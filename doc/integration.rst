@@ -129,9 +129,9 @@ variation, recovery, removal and clock gating checks, as sign-off does.
 Each endpoint is taken with its worst path, and a path that starts at an
 input or ends at an output is a port figure. The table below gives the
 sign-off figures of run 29. Timed in place from run 29's folder, every one
-of them came out the same to 0.000 ps, within the 0.5 ps tolerance. ``make
-handoff-timing`` still ends with an error on that folder, because its
-wrapper check fails in ``shift`` (section 2.4).
+of them came out the same to 0.000 ps, within the 0.5 ps tolerance, and
+with the wrapper of release 1.0.1 (section 2.4) ``make handoff-timing``
+passes on that folder.
 
 =====  ======  =======  ======  ===========  ==========  ============  ===========
 Mode   Corner  Setup    Hold    Input setup  Input hold  Output setup  Output hold
@@ -189,10 +189,16 @@ count from the PLL pin plus the insertion in ``thrasher_ed_insertion.csv``,
 late for setup and early for hold. The model times the AXI registers on the
 PLL clock, so the wrapper gives AXI transfers two core periods by multicycle
 paths between that clock and ``axi_clk_out``, with the setup uncertainty of
-``axi_clk``. Each port's setup and hold slack in the wrapper is compared
+``axi_clk``. In ``shift`` the AXI budgets count from ``axi_clk_out``, which
+then forwards ``scan_clk``, as the standalone SDC counts them, and every
+other port's budget counts from ``scan_clk`` plus the reference register's
+insertion. Each port's setup and hold slack in the wrapper is compared
 with its slack in place. The table below gives the wrapper's slack less the
 in-place slack on run 29's folder, at SS and FF, where a positive figure
-means that the model is optimistic.
+means that the model is optimistic. The ``fast`` and ``slow`` columns come
+from ``make handoff-timing`` in run 29's clone, and the ``shift`` columns
+from the same target with the wrapper of release 1.0.1 on the same
+folder.
 
 ===============  =================  =================  ==================  ==================
 Ports            Setup, ``fast``    Hold, ``fast``     Setup, ``shift``    Hold, ``shift``
@@ -202,8 +208,8 @@ Ports            Setup, ``fast``    Hold, ``fast``     Setup, ``shift``    Hold,
 ``cap_ready``    +13.3 to +19.7     +14.6 to +26.1     +21.9 to +35.4      +24.1 to +39.1
 ``cap_valid``,    +1.4 to +8.7      +11.3 to +29.4      +1.7 to +6.4       +10.9 to +27.3
 ``cap_data``
-AXI inputs        -6.0 to +7.4       -0.2 to +7.3      -186.7 to -119.6    +98.3 to +142.9
-AXI outputs       -9.7 to -4.8       -1.7 to +50.4     +135.9 to +202.2    -109.1 to -57.3
+AXI inputs        -6.0 to +7.4       -0.2 to +7.3        -7.3 to +4.3        -3.6 to +5.1
+AXI outputs       -9.7 to -4.8       -1.7 to +50.4      -16.5 to -9.2        -8.4 to +43.4
 ``scan_out``      +1.4 to +6.5      +12.1 to +35.4      +1.7 to +4.2       +11.7 to +33.3
 ===============  =================  =================  ==================  ==================
 
@@ -216,14 +222,19 @@ clock and the AXI registers become separate arcs, so the reconvergence
 credit of their shared tree is lost and the model is pessimistic there. The
 wrapper check holds every port within 80 ps, above the 73.7 ps measured in
 ``shift`` on run 21's folder. The deserializer ports, whose budgets are
-tightest, agree within 6.2 ps. On run 29's folder the AXI ports in
-``shift`` are off by up to 202.2 ps, and the check fails there. The wrapper
-refers every port in ``shift`` to the one reference register of the
-standalone SDC, at the mean arrival of the port registers (546.6 ps at
-SS), while the AXI registers now sit behind the AXI clock gate ahead of the
-balanced tree, about 200 ps earlier. That is taken to be the cause, but no
-run has confirmed it. The model must therefore not be used for AXI timing
-in ``shift``. The model
+tightest, agree within 6.2 ps, and the largest difference on run 29's
+folder is 50.4 ps, at an AXI output's hold in ``fast``. Release 1.0's
+wrapper referred every port in ``shift`` to the one reference register of
+the standalone SDC, at the mean arrival of the port registers (546.6 ps at
+SS), while the AXI registers sit behind the AXI clock gate ahead of the
+balanced tree, about 200 ps earlier, so its AXI ports in ``shift`` were off
+by up to 202.2 ps and the check failed. Counting the AXI budgets from
+``axi_clk_out`` brought them within 16.5 ps, except the AXI outputs' hold,
+which is taken from the latest path as above. The model also gives
+``axi_clk_out`` an arc from the falling edge of ``scan_clk`` with a
+negative delay, so a wrapper that derives the forwarded clock from
+``scan_clk`` must tie its edges to the rising edge (``-edges {1 2 3}``).
+The model
 serves floorplanning and early chip timing, and sign-off of the chip must
 time the block in place, from its netlist with the partition abstracts and
 the SPEF.
@@ -234,7 +245,7 @@ the SPEF.
 
 The checks below run on the folder, and each is seen to fail on a damaged
 copy made by ``tests/cases/handoff_damage.tcl`` (``make handoff-selftest``,
-which passed on run 29's folder).
+which passed on run 29's folder with the wrapper of release 1.0.1).
 
 ======================  ====================================================  ===============================
 Check                   Passes when                                           Damaged copy that fails it
@@ -244,7 +255,8 @@ Manifest                every expected view is present, listed and matches    FF
 In-place timing         the netlist links to the abstract, every loaded net   pre-ECO netlist under a
                         is annotated and every SDC line matches               matching manifest
 Against sign-off        every figure of section 2.3 within 0.5 ps             SS constraints at FF
-Wrapper                 every port slack within 80 ps of in place             FF insertion at SS
+Wrapper                 every port slack within 80 ps of in place             FF insertion at SS, in ``fast``
+                                                                              and in ``shift``
 Collection              sources committed and databases judged by sign-off    uncommitted source; pre-ECO
                                                                               database
 ======================  ====================================================  ===============================

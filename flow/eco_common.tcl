@@ -189,7 +189,8 @@ proc eco_fix_slew {target rounds} {
 # resized moves its input pin, so the ECO's route has to route the net above
 # it again among all the signal nets: in run 27 the net above two upsized
 # crossbar leaves went from 61-95 ps of slew at its loads to 166-222 ps,
-# and every leaf under it came out about 60 ps late. So a change here only
+# and the leaves under it came out late, the far ones by 40-47 ps and the
+# near ones by 2-3 ps. So a change here only
 # ever adds a buffer on a leaf net, in front of some of its sinks. The
 # driver and the net above it keep their wires, and only the leaf net and
 # the new buffer's net are routed again.

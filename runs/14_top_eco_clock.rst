@@ -142,5 +142,20 @@ of the in-place timing to 0.000 ps in every mode at SS and FF, and its
 wrapper check passed in ``fast`` and ``slow`` (at most 50.4 ps) but failed
 at the AXI ports in ``shift`` (up to 202.2 ps against 80 ps), so the target
 exited with status 2. ``make handoff-flat`` and ``make handoff-selftest``
-passed. The wrapper miss stands in ``signoff/pending`` with its probable
-cause, which no run has confirmed.
+passed.
+
+The wrapper referred every port in ``shift`` to the scan_clk reference
+register, at 546.6 ps at SS, while the standalone SDC counts the AXI
+budgets in ``shift`` from ``axi_clk_out``, whose edge the model puts at
+about 368 ps at SS, since the AXI registers sit behind the AXI clock gate
+ahead of the balanced tree. Release 1.0.1 (commit 2c43194 for this part)
+gives the wrapper a generated ``axi_clk_out`` in ``shift`` on the model's
+pin and counts the AXI budgets from it. Derived with ``-divide_by 1``, that
+clock followed the model's arc from the falling edge of ``scan_clk``, which
+has a negative rise delay, and its edge came out at -2364 ps; with ``-edges
+{1 2 3}`` it follows the rising edge. ``make handoff-timing`` on run 29's
+folder then passed, in ``shift`` at SS within 43.4 ps and at FF within
+24.1 ps, the AXI ports within 16.5 ps except the outputs' hold (up to
+43.4 ps, from the model's single latest path per output). ``make
+handoff-selftest`` passed with its FF insertion at SS now also failing the
+wrapper in ``shift`` (164 ports at SS).

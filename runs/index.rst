@@ -150,11 +150,25 @@ finished top was identical to run 26's, so its ECO pass repeated run 28.
 The top row gives the sign-off run after the incremental pass (SIGNOFF
 OPEN on IR drop alone), with hold at FF and the deck's DRC.
 
-The clock figures of run 27 stand in the "Thrasher-ED Clock Report" in this
-folder. ``make clock-report`` ran inside run 27's ``make signoff`` at
-abc9112, and ``tests/clock_table.tcl`` wrote the table from its results
-with ``CLOCK_RUN="run 27"``.
+Run 30 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at
+release 1.0.1 (tag ``v1.0.1``) into an empty build folder, followed by
+``make handoff handoff-timing``. Release 1.0.1 differs from 6e3c7cb only in
+the hand-off wrapper's constraints, the hand-off self-test, a comment and
+documents, so run 30 is to repeat run 29. It has a row here once it has
+finished.
+
+The clock figures of run 29 stand in the "Thrasher-ED Clock Report" in this
+folder. ``make clock-report`` ran inside run 29's ``make signoff`` at
+6e3c7cb, and ``tests/clock_table.tcl`` wrote the table from its results
+with ``CLOCK_RUN="run 29"``.
 
 The record "Hand-off of run 21" gives the hand-off folder made from run
 21's final databases and its timing in place. It is no new run of the
 flow, and the table above has no row for it.
+
+The hand-off folder of run 29 was made in run 29's clone at 6e3c7cb. There
+``make handoff-timing`` failed on the wrapper at the AXI ports in
+``shift``. The same target with release 1.0.1's wrapper, and ``make
+handoff-selftest``, were run again on that folder at commit 2c43194 and
+passed. Neither is a new run of the flow, and the table has no row for
+them.
