@@ -297,10 +297,13 @@ both rates (section 3.2).
 The arrivals below are measured from the clock's own pin (``clk_a``,
 ``clk_b``, ``grpN_clk`` or ``scan_clk``) in run 29 (``make clock-report``
 and the sign-off run). A range runs from the earliest arrival under the
-early derate to the latest under the late derate. The mean arrival at the
-capture-stream port registers is the reference of the capture stream's port
-budgets, and the capture block's registers must see ``core_clk`` at that
-arrival.
+early derate to the latest under the late derate. The mean rows give the
+mean arrival at the 90 registers on the port paths of ``core_clk`` (the
+capture stream's ports and, in ``fast`` and ``slow``, the scan outputs), as
+sign-off's clocks check counts them. The reference register of the port
+budgets on ``core_clk`` (``thrasher_ed_insertion.csv``) sits at that mean,
+midway between its early and late arrival, and the capture block's
+registers must see ``core_clk`` at that arrival.
 
 =====================================  ===============  ===============  ===============
 Clock and sinks, run 29                SS (ps)          TT (ps)          FF (ps)
@@ -310,9 +313,9 @@ register and memory
 ``core_clk`` from ``clk_b``, every     430.5 to 580.0   325.7 to 444.1   266.0 to 370.2
 register and memory
 ``core_clk`` from ``clk_a``, mean at   489.0            370.1            303.1
-the capture-stream port registers
+its port registers
 ``core_clk`` from ``clk_b``, mean at   490.7            372.2            305.1
-the capture-stream port registers
+its port registers
 ``axi_clk_out`` pin from ``clk_a``     296.3 to 344.7   217.5 to 251.8   173.5 to 200.1
 ``axi_clk_out`` pin from ``clk_b``     297.3 to 347.0   219.0 to 254.4   175.0 to 202.7
 ``grpN_clk``, group registers          181.7 to 247.6   133.9 to 182.8   106.5 to 147.4
