@@ -159,3 +159,34 @@ folder then passed, in ``shift`` at SS within 43.4 ps and at FF within
 43.4 ps, from the model's single latest path per output). ``make
 handoff-selftest`` passed with its FF insertion at SS now also failing the
 wrapper in ``shift`` (164 ports at SS).
+
+6. The error compare unit's late leaf
+=====================================
+
+Before the ECO the latest ``core_clk`` sinks were the error compare unit's
+registers under ``clknet_leaf_38_u_error_compare.mask_clk``, at 596.6 ps at
+SS (run 26, whose finished top run 29 repeated). After the ECO's route they
+came at 579.0 ps, though the ECO touched neither that leaf nor the nets
+above it. ``runs/probes/spef_net_caps.py`` on run 29's SS SPEF before the
+ECO (``signoff run --only parasitics,slack`` inside ``make signoff``) and
+after it (the final sign-off run) compares the 488 clock nets in both. The
+net above the leaf, ``clknet_2_3_0_u_error_compare.mask_clk``, a BUFx24
+that drives ten leaf buffers, one of them 84 um away, keeps its wires
+(4229.8 ohm in 57 segments in both) but falls from 31.2 fF to 25.6 fF. Its
+coupling capacitance falls from 16.6 fF to 8.0 fF, and its ground
+capacitance rises from 14.6 fF to 17.6 fF, because the ECO's route laid the
+signal nets around it anew. ``runs/probes/clock_path.tcl`` on run 29's
+``finish.odb`` and ``final.odb`` with those SPEFs, at SS in ``fast`` under
+the early derate, gives 91.0 ps before and 72.2 ps after for the stage from
+that BUFx24 through the wire to leaf 38's BUFx8, and the clock reaches
+``u_error_compare.error_index[9]_reg`` 23.5 ps earlier (513.0 ps before,
+489.5 ps after). Seven other clock nets keep their wires and move by 1.0 to
+3.5 fF.
+
+So the latest sinks of the tree depend on the signal routes beside its long
+nets as much as on the tree itself. The flow's clock nets have no
+non-default rule, wider spacing or shielding, and about half of that net's
+capacitance was coupling. A non-default rule on the upper clock nets is
+the mend that this suggests. It was not tried, and the margin of the
+``core_clk`` insertion (10 to 12 ps under 590 ps at SS) rests on routes that
+a later ECO may change again.
