@@ -1,9 +1,8 @@
 # =============================================================================
 # clock_path.tcl
-# The clock path, stage by stage, to the first sink of one clock net
+# Clock path to a clock net's first sink
 # =============================================================================
-# Used by the run record "Closing the top, pass seven" on run 29's top before
-# and after the ECO, at SS in fast. Run from the project's root:
+# At SS in fast, from the project's root:
 #   FLOW_LEVEL=thrasher_ed FLOW_KIT=build/kit FLOW_BUILD=OUT FLOW_THREADS=2 \
 #   PROBE_DB=.../finish.odb PROBE_SPEF=.../SS.spef PROBE_NET=NAME \
 #   openroad -no_init -no_splash -threads 2 -exit runs/probes/clock_path.tcl

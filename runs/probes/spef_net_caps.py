@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Ground and coupling capacitance and wire resistance of nets in two SPEFs.
+# =============================================================================
+# spef_net_caps.py
+# Net capacitance and resistance in two SPEFs
+# =============================================================================
+"""Usage: spef_net_caps.py BEFORE.spef AFTER.spef REGEX
 
-Usage: spef_net_caps.py BEFORE.spef AFTER.spef REGEX
-
-For every net whose name matches REGEX in both files, prints its total,
-ground and coupling capacitance (fF) and summed resistance (ohm) before and
-after, then the nets whose resistance is unchanged (same wires) but whose
-total capacitance moved by more than 1 fF. Used by the run record "Closing
-the top, pass seven" on run 29's SPEF before and after the ECO. Exits 1 on
-a missing file, a file with no name map, or no matching net.
+Gives the ground and coupling capacitance (fF) and summed resistance (ohm)
+of every net that matches REGEX in both files, then the nets whose
+resistance is unchanged but whose total capacitance moved by more than
+1 fF. A missing file, a file without a name map or no matching net is an
+error.
 """
 import re
 import sys
