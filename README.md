@@ -74,8 +74,9 @@ it counts each deskew memory at 7.39 mW where the specification assumes
 1.2 mW, and gave 6.96% on VDD and 7.03% on VSS against the top's 2.5% share
 in run 29. The check that stands in is `make ir-final`, which gives every
 memory the specification's power and measured 1.31% on VDD and 1.47% on
-VSS on run 29's database. The run record "IR drop of the top as sign-off counts it"
-maps the drop at sign-off's count and shows where it arises.
+VSS on run 29's database. The run record "IR drop of the top as sign-off
+counts it" maps run 21's drop at sign-off's count and shows where it
+arises.
 
 The project's own checks of run 29 (`make -k project-checks` inside `make
 signoff`) pass: `core_clk` has 77.6 ps of skew against 100 ps and 577.6 ps
@@ -97,7 +98,8 @@ made it. Run numbers refer to `runs/index.rst`, and sign-off figures are
 those that `runs/signoff.csv` records. The top's timing figures rest on
 the memories' typical-only timing views, so they are estimates. Since the
 partition's views carry its wires, flat timing across the hierarchy gives
-the same worst setup and hold as the sign-off run.
+the same worst setup as the sign-off run, and its worst hold at FF is
+3.4 ps lower (+2.6 ps against +6.0 ps).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -105,9 +107,9 @@ the same worst setup and hold as the sign-off run.
 | Setup, `thrasher_ed`, every mode and corner | met | +5.2 ps at SS in `fast`, +36.3 ps in `shift`, +237.3 ps in `slow` (-14.6 ps in run 27) | run 29, sign-off |
 | Hold, `thrasher_ed`, every mode and corner | met | +6.0 ps at FF in every mode | run 29, sign-off |
 | Flat timing across the hierarchy | met | setup +5.2 ps at SS in `fast`, hold +2.6 ps at FF; in `shift` the scan flops' D pins whose SE is held at 1 are set apart | run 29, `make flat-timing` |
-| Throughput, FAST | 576 Gb/s (512 bits a cycle) | 512 bits a cycle, 576 Gb/s | sign-off bench run `workload` |
-| Throughput, SLOW | 412.5 Gb/s | 512 bits a cycle, 412.5 Gb/s | sign-off bench run `slow` |
-| Live rate switches | 100, no `core_clk` phase under 444 ps, counts intact | 100, shortest `axi_clk_out` high phase 444.4 ps, counts intact | bench run `switch` |
+| Throughput, FAST | 576 Gb/s (512 bits a cycle) | 512 bits a cycle, 576 Gb/s | run 29, sign-off bench run `workload` |
+| Throughput, SLOW | 412.5 Gb/s | 512 bits a cycle, 412.5 Gb/s | run 29, sign-off bench run `slow` |
+| Live rate switches | 100, no `core_clk` phase under 444 ps, counts intact | 100, shortest `axi_clk_out` high phase 444.4 ps, counts intact | run 29, sign-off bench run `switch` |
 | `core_clk` skew and insertion | 100 ps, 590 ps | 77.6 ps, 577.6 ps from `clk_a` and 580.0 ps from `clk_b` at SS, with OCV derates (133.7 and 613.6 ps in run 27); `scan_clk` in `shift` 643.6 ps, reported, with the same 77.6 ps of skew | run 29, `make clock-report` |
 | Partition's own `core_clk` insertion | 110 ps within 15 ps, late arrival of the latest sink at SS | 99.0 to 104.8 ps across the four copies, 6.5 ps of skew inside each; early arrival from 79.7 ps, reported only | run 29, `make clock-report` |
 | `grp_clk` skew and insertion | 80 ps, 300 ps | 26.8 ps, 247.6 ps at SS | run 29, `make clock-report` |
@@ -115,7 +117,7 @@ the same worst setup and hold as the sign-off run.
 | Partition utilization | 58% | 59.9% of the core in cells | run 29, `make targets` |
 | Channels between partitions | at most 12 um | 4.32 um | run 29, `make targets` |
 | SLVT share | at most 25% | 4.83% `lane_group`, 6.95% `thrasher_ed`, 5.72% in all | run 29, `make targets` |
-| Static IR drop, partition | 0.5% | 0.17% | run 20, sign-off |
+| Static IR drop, partition | 0.5% | 0.17% | run 29, sign-off |
 | Static IR drop, top | 2.5% | 1.31% on VDD, 1.47% on VSS at the specification's memory power, the check that stands in; 6.96% and 7.03% as sign-off counts the memories, open with a `tool:` reason | run 29, `make ir-final` and sign-off |
 | Power | none | `lane_group` 0.91 mW, `thrasher_ed` 156.6 mW with macros and partitions, on the workload at TT | run 29, sign-off |
 | Cells | about 20,000, 18,000 and 98,000 in all (estimates) | 11,115 placed in each partition, 31,926 at the top (31,832 in run 27, 36,582 in run 21), 76,386 in all | run 29, `make targets` |
