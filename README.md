@@ -84,18 +84,18 @@ of insertion from `clk_a` (580.0 ps from `clk_b`) against 590 ps at SS,
 `axi_clk` meets its 420 ps (297.2 ps at SS, `axi_clk_out` 344.7 ps), each
 partition copy's own tree lies in its window, flat timing meets, and the
 utilization, channel and SLVT targets pass. One RTL cover stays unreached,
-which a proof shows cannot be hit (review R21). Every accepted miss stands
+which a proof shows cannot be hit (Thrasher-ED Design Review, R21). Every accepted miss stands
 in `signoff/pending` with its figure and cause.
 
 RTL freeze was declared at commit 4e1cd8c. The RTL has changed once since,
 at a9e33c7, where the register file registers the AXI request once before
-it acts on it, for the AXI clock's lead on the core clock (review R19). A
+it acts on it, for the AXI clock's lead on the core clock (Thrasher-ED Design Review, R19). A
 later RTL change needs a reason from a report, a review or a failing test. The gate-level failure of the top was a testbench fault, and
 its fix left the RTL unchanged.
 
 The targets are listed below with the measured figure and the run that
-made it. Run numbers refer to `runs/index.rst`, and sign-off figures are
-those that `runs/signoff.csv` records. The top's timing figures rest on
+made it. Run numbers refer to the run table of Thrasher-ED Runs, and sign-off
+figures are those that `runs/signoff.csv` records. The top's timing figures rest on
 the memories' typical-only timing views, so they are estimates. Since the
 partition's views carry its wires, flat timing across the hierarchy gives
 the same worst setup as the sign-off run, and its worst hold at FF is
