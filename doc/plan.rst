@@ -421,7 +421,7 @@ East block         x 208.656 to 307.888,           four ``fakeram_256x128`` upri
 =================  ==============================  =====================================================
 
 The channels between partitions are 4.32 um, within the specification's
-12 um. The deskew row starts 2.16 um above the partitions and holds macros
+12 um. The deskew row starts 2.268 um above the partitions and holds macros
 of 16.80 um. Each lane's quarter of a partition is 11.772 um wide, which
 leaves 5.69 um beside the 6.08 um macro for its pin channel and the 33 data
 registers. The east block's channels come to 7.904 to 8.336 um on the
