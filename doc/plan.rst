@@ -624,7 +624,7 @@ scan input seldom follows a flop on an earlier clock. The AXI tree's
 segment follows the partition in its chains, and no lockup stands ahead of
 it, because that tree runs well before the partition's. A lockup after a
 top segment stands beside that segment's last flop, so that the builder
-hangs it on a leaf among its own tree's sinks; set beside the next flop,
+hangs it on a leaf among its own tree's sinks. Set beside the next flop,
 the lockups after the AXI segment shared one AXI leaf across the die.
 
 Repair runs with one corner loaded in each session, because a generated
