@@ -514,37 +514,39 @@ The top's balancing counts each partition's ``core_clk`` pin at 110 ps, the
 planned insertion of the partition's own tree, and works on the late arrival
 at SS. The partition's tree is planned at 110 ps within 15 ps and is judged
 on the same figure, the late arrival at SS of each copy's latest sink. As
-built in run 21, the latest sink of each copy is reached 100.1 to 110.9 ps
-after its pin, and the sinks of one copy lie within 5.3 ps of each other, so
-every partition sink is reached 94.8 to 110.9 ps after its pin. The four copies share one
-layout and differ by the slew at which the top's tree delivers each pin,
-23.3 to 90.5 ps at SS in run 21, and their insertion rises with it. Under
-the 5% early derate the same sinks are reached after 81.9 to 91.6 ps. That
-early figure bounds hold inside the partition and is reported, not judged.
+built in run 29, the latest sink of each copy is reached 99.0 to 104.8 ps
+after its pin, and the sinks of one copy lie within 6.5 ps of each other,
+so every partition sink is reached 92.4 to 104.8 ps after its pin. The four
+copies share one layout and differ by the slew at which the top's tree
+delivers each pin (23.3 to 90.5 ps at SS in run 21), and their insertion
+rises with it. Under the 5% early derate the earliest sink of each copy is
+reached after 79.7 to 84.9 ps. That early figure bounds hold inside the
+partition and is reported, not judged.
 
 The specification's ``core_clk`` skew limit of 100 ps across the hierarchy
 is shared between the top's window and the partition's spread. The window
 holds the top's own sinks and the partition pins plus 110 ps, and the spread
 is how far the partition's sinks lie from the 110 ps counted. The budget is
-derived below from run 21's tree at SS.
+derived below from run 29's tree at SS.
 
 =================================================  ==========
 Quantity                                           Value (ps)
 =================================================  ==========
 skew across the hierarchy, the specification's     100
 limit
-earliest partition sink after its pin              94.8
-(100.1 - 5.3)
-latest partition sink after its pin                110.9
-partition's spread, 15.2 below and 0.9 above       16.1
+earliest partition sink after its pin              92.4
+latest partition sink after its pin                104.8
+partition's spread, 17.6 below and none above      17.6
 110 ps
-top's window (100 - 16.1)                          83.9
-latest partition pin arrival (590 - 110.9)         479.1
+top's window (100 - 17.6)                          82.4
+latest partition pin arrival (590 - 104.8)         485.2
 =================================================  ==========
 
-The balancing aims at a window of 70 ps below 590 ps, which keeps 13.9 ps of
-the budget in hand. Run 21 gives 71.3 ps of skew and 566.8 ps of insertion
-from ``clk_a`` across the hierarchy at SS (``make clock-report``).
+The balancing aims the registers at a window of 50 ps below 580 ps
+(section 6.3). Run 29 gives 77.6 ps of skew and 577.6 ps of insertion from
+``clk_a`` (580.0 ps from ``clk_b``) across the hierarchy at SS, with its
+earliest sink at 500.0 ps (``make clock-report``). That leaves 22.4 ps of
+the skew limit and 10.0 ps of the insertion limit in hand.
 
 6.3 Tree construction
 ---------------------
