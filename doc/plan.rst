@@ -357,8 +357,12 @@ all levels                                  98,000      about 64,600 cells      
 ==========================================  ==========  ======================  =================
 
 ``MARKER_OFFSETS`` is therefore set to 32, the setting nearest the estimate.
-The block comes to about two thirds of the estimated cell count, and no
-logic is added to reach a size.
+At the release commit 6e3c7cb the flow's synthesis gives the same 9,647
+cells and 2,406 flops in the partition and 26,076 cells at the top, about
+64,700 in all. Run 29 places 11,115 cells in each partition and 31,926 at
+the top, 76,386 in all (``make targets``). The block therefore comes to
+about two thirds of the estimated cell count after synthesis and about four
+fifths once placed, and no logic is added to reach a size.
 
 5.2 Outlines
 ------------
