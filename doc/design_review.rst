@@ -134,12 +134,12 @@ R17  A group clock stops for 24 edges while    medium    An underflow leaves the
      lane stays locked, so neither a rule
      that an underflow keeps lock nor one
      that it drops lock holds alone.
-R18  Run 21 gave ``axi_clk`` 534.6 ps of       high      The AXI gate (``u_axi_clock``) takes its  ``make clock-report``, run 23:
-     insertion at SS in ``fast`` against the             clock from the ``core_clk`` root at the   ``axi_clk`` 319.9 ps and
-     420 ps limit, because the tree builder              clock control, ahead of the balanced      ``axi_clk_out`` 361.4 ps at SS.
-     hung the AXI gate on a leaf of the                  tree, and its divider stays on the tree.  ``core_clk`` skew and insertion
-     balanced ``core_clk`` tree.                         The clock control cells                   are over (``signoff/pending``).
-                                                         are placed at the west edge between the
+R18  Run 21 gave ``axi_clk`` 534.6 ps of       high      The AXI gate (``u_axi_clock``) takes its  ``make clock-report``, run 29:
+     insertion at SS in ``fast`` against the             clock from the ``core_clk`` root at the   ``axi_clk`` 297.2 ps and
+     420 ps limit, because the tree builder              clock control, ahead of the balanced      ``axi_clk_out`` 344.7 ps at SS,
+     hung the AXI gate on a leaf of the                  tree, and its divider stays on the tree.  and ``core_clk`` skew and
+     balanced ``core_clk`` tree.                         The clock control cells                   insertion met (77.6 ps and 577.6
+                                                         are placed at the west edge between the   ps).
                                                          ``clk_a`` and ``clk_b`` pins, and a
                                                          strong buffer beside the core clock mux
                                                          drives the wire into the balanced tree.
@@ -156,14 +156,14 @@ R19  With ``axi_clk`` ahead of ``core_clk``    high      The register file regis
      much hold delay in buffers.                         those AXI slave registers to the
                                                          register file). Every access takes one
                                                          core cycle more.
-R20  The plan built the partition's tree to    low       The partition's tree is judged on the     ``make clock-report``, run 21:
+R20  The plan built the partition's tree to    low       The partition's tree is judged on the     ``make clock-report``, run 29:
      110 ps within 15 ps, and the clock                  late arrival at SS, the figure that the   the partition rows at SS, and
-     report judged its early end. Run 21 gave            balancing uses. As built, its sinks lie   71.3 ps of skew and 566.8 ps of
-     81.9 to 91.6 ps under the 5% early                  94.8 to 110.9 ps after the pin, a spread  insertion across the hierarchy.
-     derate, below 95 ps, while the top's                of 16.1 ps about the 110 ps counted,
-     balancing counts each partition pin at              which comes from the slew of the top's
-     110 ps on the late arrival at SS, where             tree at each pin. The top's window is
-     the copies reach 100.1 to 110.9 ps. The             100 - 16.1 = 83.9 ps (Design Plan,
+     report judged its early end. Run 21 gave            balancing uses. In run 29 its sinks lie   77.6 ps of skew and 577.6 ps of
+     81.9 to 91.6 ps under the 5% early                  92.4 to 104.8 ps after the pin, up to     insertion across the hierarchy.
+     derate, below 95 ps, while the top's                17.6 ps below the 110 ps counted, a
+     balancing counts each partition pin at              spread that comes from the slew of the
+     110 ps on the late arrival at SS, where             top's tree at each pin. The top's window
+     the copies reach 100.1 to 110.9 ps. The             is 100 - 17.6 = 82.4 ps (Design Plan,
      30 ps of skew left to the partitions was            section 6.2).
      the whole planned window, not the spread
      of the tree as built.
