@@ -2,14 +2,10 @@
 Thrasher-ED Design Review
 =========================
 
-The Design Plan was reviewed against the requirements before any design
-work. The reviewers had no part in the plan and worked from the requirements
-and the plan alone. They worked concrete cases through it step by step, among
-them area and pin counts against the floorplan, timing budgets across
-boundaries and corners, the clock and power plans and the design's own
-hazards, recomputed its budgets, and reported only faults that they could
-show with a failing case. The plan was then fixed. Any later change to the
-architecture gets the same review, and its findings are added here.
+The Design Plan was reviewed before any design work by reviewers who had no
+part in it and worked from the requirements and the plan alone. Each fault
+was shown with a failing case, and the plan was then fixed. A later change
+to the architecture gets the same review, and its findings are added here.
 
 
 1. Findings
@@ -19,8 +15,8 @@ Every finding is listed below with its failing case, its severity, the fix
 now in the plan and the Interface Specification, and the test or run that
 covers it. R14 to R16 came from a later review of the plan, and their fixes
 are built in the RTL. R17 came from the bench in run 21, R18 and R20 from
-that run's clock tree, and R19 from the fix of R18. R21 came from a proof that R14's marker rule
-cannot act. Bench runs are named by their test name.
+that run's clock tree, and R19 from the fix of R18. R21 came from a proof
+that R14's marker rule cannot act. Bench runs are named by their test name.
 
 ===  ========================================  ========  ========================================  ================================
 #    Failing case                              Severity  Fix                                       Test or run
