@@ -496,9 +496,9 @@ At the specification's memory power the block comes to about 1.6% of its 3%.
 At sign-off's count, with the memories' Liberty power, it comes to about
 7.2%, and there is no margin. The drop then arises mostly in the deskew
 memories' own M4 pins, their V4 cuts and the single M5 strap over each, as
-the run record "IR drop of the top as sign-off counts it" shows. The
-sign-off item stays open because the command cannot set a memory's power to
-the specification's assumption.
+the run record "IR drop of the top as sign-off counts it" shows for run 21.
+The sign-off item stays open because the command cannot set a memory's
+power to the specification's assumption.
 
 The drop is judged from an assumed bump array: one VDD and one VSS bump of
 16 um in every 50 um square, with the VDD bump at (12.5, 12.5) um and the
