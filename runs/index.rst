@@ -92,7 +92,8 @@ top" (run 4), "Clock tree of the top" (trial trees on run 4's database),
 "Partition to GDS" (runs 5 to 7), "Routing the top" (runs 8 to 10),
 "Closing the top, pass two" (runs 11 to 15), "Closing the top, pass
 three" (runs 16 to 18), "Closing the top, pass four" (runs 19 to 22),
-"Closing the top, pass five" (runs 23 and 24) and
+"Closing the top, pass five" (runs 23 and 24), "Closing the top, pass
+six" (runs 25 and 26), "Closing the top, pass seven" (runs 27 to 29) and
 "IR drop of the top as sign-off counts it" (run 21).
 
 Run 19 is ``make eco views`` of 2a8f7d0 on run 17's routed top, in run
@@ -112,7 +113,7 @@ partition held old, with the tree and hold changes of the record "Closing
 the top, pass five". ``make groute`` built it to global route, and its
 route, ECO, incremental pass and sign-off ran as the steps of ``make
 signoff-thrasher_ed``, one at a time, those after the ECO's route by hand
-(``runs/12_top_tree_and_hold.rst`` gives why). Its sign-off runs used the
+(that record gives why). Its sign-off runs used the
 testbench of 434b5ce. Area at the top is the design area after the route.
 Run 24 is the partition rebuilt to GDS with the flow of 9ba8ae4, whose
 kit, tree stage and check changes reach the partition too, and signed off
