@@ -55,7 +55,7 @@ Runs 11 to 15 are ``make signoff`` runs. Run 11, from a clean clone at
 202deb4, built and signed off the partition (SIGNOFF PASS) and was killed
 by the kernel for memory in the top's detailed route, while two other top
 routes ran beside it. Runs 12 to 14 are one ``make signoff`` in the working
-build: it rebuilt the partition's stages from the tree on and the top from
+build. It rebuilt the partition's stages from the tree on and the top from
 the floorplan on, and the partition's sign-off figures are those of run 7.
 It began at 27f3c5e, and the hold margin, the hold ECO, the bench fix and
 the flat timing change were each committed before the step that reads
@@ -63,7 +63,7 @@ them, so that its inputs are those of 85bf53f.
 Run 13 gives the sign-off timing run ahead of the ECO, and run 14 the
 sign-off run after the ECO's threshold swaps and 390 hold cells, with its
 one routing marker. Run 15 is a second ``make signoff`` from a clean clone
-at the same commit: its partition signed off again (SIGNOFF PASS), and its
+at the same commit. Its partition signed off again (SIGNOFF PASS), and its
 top reached the ECO with the same timing figures as run 13 to the last
 digit, which shows the flow repeats exactly at six threads. Its ECO also
 made 328 threshold swaps and 390 hold cells and ended its route with one
@@ -71,7 +71,7 @@ violation, as in run 14. Its last sign-off run was stopped unfinished so
 that this pass could land, and it read the pending list of 85bf53f.
 
 Run 16 is ``make signoff-thrasher_ed`` in the working build at 1ab8c0e, on
-run 14's routed top, with an ECO that also split long clock leaves; its
+run 14's routed top, with an ECO that also split long clock leaves. Its
 figures are those of its sign-off run. Run 17 rebuilt the top from its
 floorplan in a second build folder, after the partition's timing views
 were written with their extracted wires (e7c1798), and gives the sign-off
@@ -82,8 +82,8 @@ hand. Run 18 is
 ``make eco views`` of da56307 on run 17 and its sign-off run with
 ``--record``, made after the pending list took run 18's misses (a first
 sign-off run beside the partition's own run lacked the partition's run for
-its levels check and power); the stage scripts and stage settings of da56307 are those of
-e7c1798. The partition was signed off again on run 18's build with the
+its levels check and power). The stage scripts and stage settings of
+da56307 are those of e7c1798. The partition was signed off again on run 18's build with the
 testbench of da56307 (SIGNOFF PASS). Area at the top is the design area
 before the ECO. The records that follow give the cause and the fix
 behind each change: "First placement of both levels" (runs 1 and 2),
@@ -128,18 +128,18 @@ empty build folder. It signed off the partition (SIGNOFF PASS, recorded,
 and SIGNOFF PASS again under ``--release``) and built the top to its
 routed database, whose row gives sign-off's timing run before the ECO. It
 was stopped in the ECO's route, since a crossbar leaf stayed over the
-clock slew limit after the ECO's upsizing; the record "Closing the top,
+clock slew limit after the ECO's upsizing. The record "Closing the top,
 pass six" gives the cause.
 
 Run 27 is ``make signoff SIGNOFF_FLAGS=--record`` at abc9112 in run 26's
-clone and build folder: make reran no stage of either level before the
+clone and build folder. No stage of either level was rerun before the
 top's ECO, and its partition signed off again (SIGNOFF PASS). Its top row
 gives the sign-off run after the incremental pass (SIGNOFF FAIL on setup
 and on the capture stream's port skew, IR open), with hold at FF in
 ``shift`` and the deck's DRC.
 
 Run 28 is a trial of the ECO's new clock steps (6e3c7cb) on a copy of run
-26's finished top: the ECO pass ran session by session as make runs it,
+26's finished top. The ECO pass ran session by session as make runs it,
 and the row gives ``signoff run --only parasitics,slack,clocks`` on its
 result, with hold at FF. The incremental pass and the deck's DRC were not
 run. The record "Closing the top, pass seven" gives it.
