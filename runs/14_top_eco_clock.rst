@@ -34,8 +34,8 @@ registers on leaf 106 are among the late ones, which is run 27's port-skew
 failure. Its setup failure (``lane_error[1]`` to ``dropped_count[15]``,
 -14.6 ps) was not traced to a leaf here. A third more capacitance would not
 by itself be expected to give two to three times the slew, so the new
-route of the net is taken to be the larger part; the two were not measured
-apart.
+route of the net is taken to be the larger part, though the two were not
+measured apart.
 
 2. Change
 =========
@@ -54,8 +54,8 @@ wires, and only the leaf net and the new buffer's net are routed again:
 The first version (b1a6fbf) placed a buffer at its sinks' cell origins and
 padded with a BUFx4f. On run 26's top, with placement estimates on the new
 nets, a pad set at a pattern memory's origin, about 15 um from its clock
-pin, gave that pin 72.9 ps of wire at FF and hold at its inputs -98.8 ps;
-the BUFx4f alone gave the pin 61 ps of slew at SS. Placing by pin position
+pin, gave that pin 72.9 ps of wire at FF and hold at its inputs -98.8 ps,
+and the BUFx4f alone gave the pin 61 ps of slew at SS. Placing by pin position
 and padding with a BUFx12f, as the memories' own buffers are, gave the
 pattern memories 502.0 to 510.7 ps at SS (from 485.6 to 494.5 ps), and the
 worst hold at FF before the ECO's hold cells stayed at -18.1 ps, at the
@@ -81,8 +81,8 @@ wires of 897 clock nets.
 setup +4.8 ps (``fast``, SS), hold +3.9 ps (FF, a pattern memory's write
 data), a clock slew figure of 51.0 ps, and all 21 clock items, the capture stream's
 port skew among them. ``make clock-arrivals`` at SS on its parasitics
-gives the ``core_clk`` sinks from 500.0 ps to 579.0 ps (run 26 before the
-ECO: 485.6 to 596.6 ps); the memories lie at 500.0 ps and later, the
+gives the ``core_clk`` sinks from 500.0 ps to 579.0 ps (485.6 to 596.6 ps
+in run 26 before the ECO). The memories lie at 500.0 ps and later, the
 error compare unit at 528.2 to 579.0 ps, and the slowest clock pin has
 61.5 ps at SS (``clknet_leaf_20_u_pattern_memory.data_clk``).
 
@@ -118,8 +118,8 @@ placed cells at the top                   31,832           31,926
 ========================================  ===============  ===============
 
 The sign-off verdict is ``SIGNOFF OPEN thrasher_ed (not signed off): 28
-passed; open: ir``. The IR item keeps its ``tool:`` reason: 6.96% on VDD
-and 7.03% on VSS at sign-off's memory count, and ``make ir-final`` on run
+passed; open: ir``. The IR item keeps its ``tool:`` reason, with 6.96% on
+VDD and 7.03% on VSS at sign-off's memory count, and ``make ir-final`` on run
 29's database gives 1.31% and 1.47% with every memory at the
 specification's power (44.9 mW). Every project check passed: the
 four-state simulation, the scan shift of both levels, the hand-off
@@ -131,7 +131,8 @@ from the same clone and build folder, and the top's levels check read it.
 
 ``signoff run --release`` on the top, from the same clone and build folder
 after run 29, gives ``SIGNOFF FAIL thrasher_ed (not signed off): 29 passed;
-failed: ir``: the release run accepts no open item, and IR is the only one.
+failed: ir``, because the release run accepts no open item and IR is the
+only one.
 
 5. Hand-off of run 29
 =====================
@@ -152,8 +153,8 @@ ahead of the balanced tree. Release 1.0.1 (commit 2c43194 for this part)
 gives the wrapper a generated ``axi_clk_out`` in ``shift`` on the model's
 pin and counts the AXI budgets from it. Derived with ``-divide_by 1``, that
 clock followed the model's arc from the falling edge of ``scan_clk``, which
-has a negative rise delay, and its edge came out at -2364 ps; with ``-edges
-{1 2 3}`` it follows the rising edge. ``make handoff-timing`` on run 29's
+has a negative rise delay, and its edge came out at -2364 ps. With
+``-edges {1 2 3}`` it follows the rising edge. ``make handoff-timing`` on run 29's
 folder then passed, in ``shift`` at SS within 43.4 ps and at FF within
 24.1 ps, the AXI ports within 16.5 ps except the outputs' hold (up to
 43.4 ps, from the model's single latest path per output). ``make
