@@ -70,14 +70,17 @@ outcome.
 The partition `lane_group` is **signed off**: SIGNOFF PASS on every check
 of its level, in modes `fast`, `slow` and `shift` at SS, TT and FF, with
 setup +23.3 ps and hold +8.7 ps, and SIGNOFF PASS again under `signoff run
---release` (run 29).
+--release` (run 29). Its equivalence of RTL and netlist rests on 20,000
+random cycles at 4 of its 7,358 compare points (the lanes' `check_accept`)
+and is proved at the others.
 
 The top `thrasher_ed` is **signed off except for its static IR drop**:
 `SIGNOFF OPEN thrasher_ed (not signed off): 28 passed; open: ir` (run 29).
 Setup meets by 5.2 ps at SS in `fast` and hold by 6.0 ps at FF, the
 capture stream's `core_clk` port registers lie within 26.9 ps of their
 mean (44.4 ps allowed), clock slew is 50.0 ps at TT (60 ps allowed), and
-load, constraints, equivalence, the GDS trace, the deck's DRC, routing,
+load, constraints, equivalence, the GDS trace, the deck's DRC (on 93 of
+the die's 465 windows, which sign-off draws), routing,
 macros, crossings, the bench, gate-level runs, coverage, mutants and the
 levels check pass. The antenna check does not apply at either level,
 because the kit has no antenna rules. The IR item stays open with its
