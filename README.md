@@ -162,8 +162,8 @@ Verification stands as follows:
   lane's part of those rules and the FIFO read side's are proved as well,
   and all four hold at every partition in the bench's twelve runs (`make
   marker-ports`, 6 minutes). The FIFO's transport of words and lock status
-  between them is not proved, so the rule stays as its backstop (review
-  R21). With the lock status held back four core cycles the proof gets a
+  between them is not proved, so the rule stays as its backstop
+  (Thrasher-ED Design Review, R21). With the lock status held back four core cycles the proof gets a
   counterexample (`make realign-proof-selftest`), and a single run with
   three cycles found none within 10 cycles, so the margin is 3 cycles.
 * The sign-off `mutants` check passes on both levels in run 29: 29 of 30
