@@ -19,15 +19,15 @@ mode file again at each corner and names another register at TT and FF.
 The views' files, timed in place as the hand-off now is, gave these figures
 against sign-off:
 
-==========================================  ========  ========================  ==============
-Figure                                      Sign-off  Views' SDC, one per mode  Hand-off SDC
-==========================================  ========  ========================  ==============
-``fast`` FF, input setup                    208.6 ps  201.7 ps                  208.6 ps
-``fast`` FF, output setup                   270.5 ps  277.4 ps                  270.5 ps
-``shift`` SS, hold                          7.9 ps    3.3 ps                    7.9 ps
-``shift`` SS, output setup                  2079.2 ps 2066.0 ps                 2079.2 ps
-``shift`` FF, hold                          0.4 ps    -1.1 ps                   0.4 ps
-==========================================  ========  ========================  ==============
+==========================================  =========  ========================  ==============
+Figure                                      Sign-off   Views' SDC, one per mode  Hand-off SDC
+==========================================  =========  ========================  ==============
+``fast`` FF, input setup                    208.6 ps   201.7 ps                  208.6 ps
+``fast`` FF, output setup                   270.5 ps   277.4 ps                  270.5 ps
+``shift`` SS, hold                          7.9 ps     3.3 ps                    7.9 ps
+``shift`` SS, output setup                  2079.2 ps  2066.0 ps                 2079.2 ps
+``shift`` FF, hold                          0.4 ps     -1.1 ps                   0.4 ps
+==========================================  =========  ========================  ==============
 
 The hand-off now writes a standalone SDC for each mode and corner, with the
 sign-off view of the clock gates of section 2, and every reference register
