@@ -33,7 +33,7 @@ its worst hold at FF is 3.4 ps lower (+2.6 ps against +6.0 ps).
 | Setup and hold, `lane_group`, modes `fast`, `slow`, `shift`, SS/TT/FF | met | setup +23.3 ps, hold +8.7 ps, SIGNOFF PASS, also under `--release` | run 29, sign-off (runs 7, 18, 20, 22, 24, 26 and 27 before) |
 | Setup, `thrasher_ed`, every mode and corner | met | +5.2 ps at SS in `fast`, +36.3 ps in `shift`, +237.3 ps in `slow` (-14.6 ps in run 27) | run 29, sign-off |
 | Hold, `thrasher_ed`, every mode and corner | met | +6.0 ps at FF in every mode | run 29, sign-off |
-| Flat timing across the hierarchy | met | setup +5.2 ps at SS in `fast`, hold +2.6 ps at FF. In `shift` the scan flops' D pins whose SE is held at 1 are set apart. The bound on the group resets at the partitions' `grp_rst_n` pins is not applied, since those pins are no endpoints in the flat netlists, so only sign-off times it | run 29, `make flat-timing` |
+| Flat timing across the hierarchy | met | setup +5.2 ps at SS in `fast`, hold +2.6 ps at FF. In `shift` the scan flops' D pins whose SE is held at 1 are set apart. The top's bound on each group reset ends at the partition's `grp_rst_n` pin, which is no endpoint in the flat netlists (sta warning 1551), so the flat run bounds the same reset from the top's `grpN_rst_n` port instead | run 29, `make flat-timing` |
 | Throughput, FAST | 576 Gb/s (512 bits a cycle) | 512 bits a cycle, 576 Gb/s | run 29, sign-off bench run `workload` |
 | Throughput, SLOW | 412.5 Gb/s | 512 bits a cycle, 412.5 Gb/s | run 29, sign-off bench run `slow` |
 | Live rate switches | 100, no `core_clk` phase under 444 ps, counts intact | 100, shortest `axi_clk_out` high phase 444.4 ps, counts intact | run 29, sign-off bench run `switch` |
