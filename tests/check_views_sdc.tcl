@@ -135,7 +135,15 @@ if {[catch {read_spef $spef} result] || !$result} {
 # Overall, from the inputs and to the outputs, so that a port budget that
 # does not set the worst path still shows. Slack is read at the ports, since
 # a search from every input runs for hours in shift. A port held by case
-# analysis reads 0 and is left out.
+# analysis reads 0 and is left out. So is a port that no path can pass: an
+# input that drives nothing (the AXI address bits below the word) reads
+# -1233.5 ps in fast, and the forwarded clock's output -818.4 ps.
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
 set figures {}
 foreach {check delay} {setup max hold min} {
     set worst none
@@ -150,7 +158,12 @@ foreach {check delay} {setup max hold min} {
     foreach {group ports} [list inputs [all_inputs -no_clocks] outputs [all_outputs]] {
         set worst none
         foreach port $ports {
-            if {[sta::pin_sim_logic_value [sta::find_pin [get_full_name $port]]] ne "X"} {
+            set name [get_full_name $port]
+            if {[sta::pin_sim_logic_value [sta::find_pin $name]] ne "X" || $name in $clock_sources} {
+                continue
+            }
+            set net [get_nets -quiet $name]
+            if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 0} {
                 continue
             }
             set slack [get_property $port slack_$delay]
