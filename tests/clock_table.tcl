@@ -226,10 +226,12 @@ lappend text ""
 lappend text [heading "2. Partition core_clk trees" =]
 lappend text ""
 lappend text [paragraph "Each partition copy's own ``core_clk`` tree is measured from the first\
-    leaf pin on its ``core_clk`` net. The window is judged at SS on the late\
-    arrival, from the earliest to the latest sink. The early figure carries\
-    the early derate on top of the nominal tree and is reported only. The\
-    table below gives the late window and the earliest early arrival in ps."]
+    leaf pin on its ``core_clk`` net. The window is judged at SS on the\
+    tree's insertion, the late arrival at its latest sink. The late arrival\
+    at its earliest sink and the early figure, which carries the early\
+    derate on top of the nominal tree, are reported only. The table below\
+    gives the late arrivals from the earliest to the latest sink and the\
+    earliest early arrival in ps."]
 lappend text ""
 set rows {}
 foreach mode $modes {
