@@ -142,6 +142,13 @@ Verification stands as follows:
   the register file's request, where every run also passes. The sign-off
   `bench`, `gatesim`, `coverage` and `mutants` checks pass on both levels
   in run 29, with the bench's present runs on the final netlists.
+* The `switch` run measures `core_clk` where it leaves the block, on
+  `axi_clk_out`, which passes every other `core_clk` pulse. A short
+  `core_clk` phase during a switch is therefore seen only where it falls
+  on a pulse that `axi_clk_out` passes, or where it upsets the divider.
+  Inside the block the clock control's assertions hold that the two source
+  enables are never on together, and `core_clk` itself is not probed by
+  the bench, since the same bench runs on the netlists, whose names differ.
 * The `errors` run ends with group clocks held while the block compares:
   a short hold (24 edges) underflows the FIFO and the overflow that follows
   drops exactly that group's lock, a long one (50 edges) outlasts the
