@@ -234,10 +234,9 @@ which is taken from the latest path as above. The model also gives
 ``axi_clk_out`` an arc from the falling edge of ``scan_clk`` with a
 negative delay, so a wrapper that derives the forwarded clock from
 ``scan_clk`` must tie its edges to the rising edge (``-edges {1 2 3}``).
-The model
-serves floorplanning and early chip timing, and sign-off of the chip must
-time the block in place, from its netlist with the partition abstracts and
-the SPEF.
+The model serves floorplanning and early chip timing, and sign-off of the
+chip must time the block in place, from its netlist with the partition
+abstracts and the SPEF.
 
 
 2.5 Checks
