@@ -58,7 +58,7 @@ with status 0 after 5 hours 28 minutes on six threads. Its hand-off folder
 failed one check, the top's timing model in its wrapper at the AXI ports in
 `shift`, where the wrapper counted the AXI budgets from the wrong clock.
 
-Release 1.0.1 is the commit tagged `v1.0.1`. It mends that wrapper
+Release 1.0.1 is commit c1f0765, tagged `v1.0.1`. It mends that wrapper
 (`tests/handoff_wrapper.sdc`), adds the `shift` case to the hand-off
 self-test and corrects one comment in `flow/eco_common.tcl`. Its design,
 constraints, settings and every flow script that builds or judges the
