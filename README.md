@@ -80,11 +80,10 @@ Setup meets by 5.2 ps at SS in `fast` and hold by 6.0 ps at FF, the
 capture stream's `core_clk` port registers lie within 26.9 ps of their
 mean (44.4 ps allowed), clock slew is 50.0 ps at TT (60 ps allowed), and
 load, constraints, equivalence, the GDS trace, the deck's DRC (on 93 of
-the die's 465 windows, which sign-off draws), routing,
-macros, crossings, the bench, gate-level runs, coverage, mutants and the
-levels check pass. The antenna check does not apply at either level,
-because the kit has no antenna rules. The IR item stays open with its
-`tool:` reason, below.
+the die's 465 windows, which sign-off draws), routing, macros, crossings,
+the bench, gate-level runs, coverage, mutants and the levels check pass.
+The antenna check does not apply at either level, because the kit has no
+antenna rules. The IR item stays open with its `tool:` reason, below.
 `signoff run --release` on run 29's top, which accepts no open item, gives
 `SIGNOFF FAIL thrasher_ed (not signed off): 29 passed; failed: ir`, so
 releases 1.0 and 1.0.1 are not signed off on the top's static IR drop,
