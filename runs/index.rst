@@ -42,6 +42,8 @@ Run  Commit    Level        Stage       WNS (ps)  TNS (ps)  Hold      Overflow  
 28   6e3c7cb   thrasher_ed  eco         +4.8      0         +3.9      0         \-     24605
 29   6e3c7cb   lane_group   finish      +23.3     0         +8.7      \-        0      1740
 29   6e3c7cb   thrasher_ed  eco         +5.2      0         +6.0      0         0      24605
+30   c1f0765   lane_group   finish      +23.3     0         +8.7      \-        0      1740
+30   c1f0765   thrasher_ed  eco         +5.2      0         +6.0      0         0      24605
 ===  ========  ===========  ==========  ========  ========  ========  ========  =====  ===========
 
 Runs 5 to 7 give the flow's own figures after filler, from OpenRCX
@@ -152,11 +154,25 @@ The top row gives the sign-off run after the incremental pass (SIGNOFF
 OPEN on IR drop alone), with hold at FF and the deck's DRC.
 
 Run 30 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at
-release 1.0.1 (tag ``v1.0.1``) into an empty build folder, followed by
-``make handoff handoff-timing``. Release 1.0.1 differs from 6e3c7cb only in
-the hand-off wrapper's constraints, the hand-off self-test, a comment and
-documents, so run 30 is to repeat run 29. It has a row here once it has
-finished.
+release 1.0.1 (c1f0765, tag ``v1.0.1``) into an empty build folder,
+followed by ``make handoff HANDOFF_RUN=30``, ``make handoff-timing`` and
+``make handoff-selftest``. Release 1.0.1 differs from 6e3c7cb only in the
+hand-off wrapper's constraints, the hand-off self-test, a comment and
+documents, and run 30 repeated run 29. The partition's ``final.v``,
+``final.def``, Liberty and LEF and the top's ``finish.v``, ``finish.def``,
+``final.v`` and ``final.def`` have the same md5 as run 29's, and the GDS
+files differ only in their date records. The ECO and its incremental pass
+printed the same lines, and the top's sign-off report gives the same 132
+figures as run 29's but for the RTL simulation's run time. Its partition signed off (SIGNOFF PASS,
+and SIGNOFF PASS under ``--release``, written outside the build folder so
+that the top's levels check could not read it), its top gave ``SIGNOFF
+OPEN thrasher_ed (not signed off): 28 passed; open: ir``, and ``make
+signoff`` exited with status 0 after 5 hours 34 minutes on six threads,
+beside two CI runs for part of the time. Its hand-off folder holds 38 files,
+``make handoff-timing`` passed (every sign-off figure to 0.000 ps, the
+wrapper within 50.4 ps) and ``make handoff-selftest`` passed. ``make
+ir-final`` gave 1.31% and 1.47% at the specification's memory power and
+6.79% and 6.81% at the memories' Liberty power, as in run 29.
 
 The clock figures of run 29 stand in the "Thrasher-ED Clock Report" in this
 folder. ``make clock-report`` ran inside run 29's ``make signoff`` at

@@ -62,10 +62,18 @@ Release 1.0.1 is commit c1f0765, tagged `v1.0.1`. It mends that wrapper
 (`tests/handoff_wrapper.sdc`), adds the `shift` case to the hand-off
 self-test and corrects one comment in `flow/eco_common.tcl`. Its design,
 constraints, settings and every flow script that builds or judges the
-design are those of 6e3c7cb, so the figures below are run 29's. Run 30, a
-clean `make signoff` at `v1.0.1` followed by `make handoff handoff-timing`,
-was started to show that it repeats them; the run table records its
-outcome.
+design are those of 6e3c7cb, so the figures below are run 29's. Run 30,
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone at `v1.0.1` into
+an empty build folder, repeated them. Its netlists and DEF files of both
+levels have the same md5 as run 29's, its top's sign-off report gives the
+same figures, and it exited with status 0 after 5 hours 34 minutes on six
+threads. `make handoff HANDOFF_RUN=30`, `make handoff-timing` and `make
+handoff-selftest` then passed on its folder.
+
+The commits after c1f0765 change documents, run records, two probe scripts
+(`runs/probes`), the clock report's text and the hand-off constraint
+check's choice of ports (`tests/check_views_sdc.tcl`). None of them changes
+the design, its constraints or the flow.
 
 The partition `lane_group` is **signed off**: SIGNOFF PASS on every check
 of its level, in modes `fast`, `slow` and `shift` at SS, TT and FF, with
@@ -212,8 +220,10 @@ handoff-timing` exited with an error on that folder. With release 1.0.1's
 wrapper, which counts the AXI budgets in `shift` from `axi_clk_out` as the
 hand-off SDC does, the same target on run 29's folder passes, with at most
 43.4 ps in `shift`, and `make handoff-selftest` passes, its FF insertion at
-SS now failing the wrapper in `fast` and in `shift`. The Integration Notes
-give the figures and the model's limits.
+SS now failing the wrapper in `fast` and in `shift`. Run 30's folder, made
+at release 1.0.1 (`make handoff HANDOFF_RUN=30`, 38 files), gives the same
+figures, and `make handoff-timing` and `make handoff-selftest` pass on it.
+The Integration Notes give the figures and the model's limits.
 
 ## Tools
 
@@ -233,8 +243,9 @@ project's checks of the placed design and of the floorplan and scan
 settings (and shows both checks failing on a damaged copy), and runs
 `signoff run --early` on both levels. It took 21 minutes from a fresh clone
 at commits 2f5c847 and 7db0332, 24 minutes at a8f6dc3 beside other runs,
-23 minutes at 7dd5e77, 24 minutes at 173e28f, 22 minutes at 5cf27bd and
-26 minutes at ec83fe7 beside a sign-off run, mostly in the mutant and coverage checks and in
+23 minutes at 7dd5e77, 24 minutes at 173e28f, 22 minutes at 5cf27bd, 26
+minutes at ec83fe7 beside a sign-off run, and 36 and 31 minutes at c1f0765
+and 001104b beside run 30, mostly in the mutant and coverage checks and in
 building the bench with Verilator.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS with their
@@ -247,9 +258,9 @@ fails, and fails at the end if any did. It runs outside CI. From a clean
 clone at 6e3c7cb it took 5 hours 28 minutes on six threads (run 29), of
 which the top's route took 67 minutes, the ECO's route 92 minutes, the
 incremental pass's route 39 minutes and the top's final sign-off run 47
-minutes. Each top
-route needs about 20 GB, so two `make signoff` runs at once can exhaust
-the machine's memory, as happened to run 11.
+minutes. Run 30 took 5 hours 34 minutes beside two CI runs. Each top route
+needs about 20 GB, so two `make signoff` runs at once can exhaust the
+machine's memory, as happened to run 11.
 
 The main make targets are listed below.
 
