@@ -172,7 +172,10 @@ beside two CI runs for part of the time. Its hand-off folder holds 38 files,
 ``make handoff-timing`` passed (every sign-off figure to 0.000 ps, the
 wrapper within 50.4 ps) and ``make handoff-selftest`` passed. ``make
 ir-final`` gave 1.31% and 1.47% at the specification's memory power and
-6.79% and 6.81% at the memories' Liberty power, as in run 29.
+6.79% and 6.81% at the memories' Liberty power, as in run 29. ``signoff
+run --release`` on its top, written outside the build folder, gives
+``SIGNOFF FAIL thrasher_ed (not signed off): 29 passed; failed: ir``, as
+for run 29.
 
 The clock figures of run 29 stand in the "Thrasher-ED Clock Report" in this
 folder. ``make clock-report`` ran inside run 29's ``make signoff`` at

@@ -68,7 +68,9 @@ an empty build folder, repeated them. Its netlists and DEF files of both
 levels have the same md5 as run 29's, its top's sign-off report gives the
 same figures, and it exited with status 0 after 5 hours 34 minutes on six
 threads. `make handoff HANDOFF_RUN=30`, `make handoff-timing` and `make
-handoff-selftest` then passed on its folder.
+handoff-selftest` then passed on its folder, and `signoff run --release`
+gave SIGNOFF PASS on its partition and, on its top, the same SIGNOFF FAIL
+on IR alone as run 29's.
 
 The commits after c1f0765 change documents, run records, two probe scripts
 (`runs/probes`), the clock report's text and the hand-off constraint
