@@ -136,8 +136,9 @@ if {[catch {read_spef $spef} result] || !$result} {
 # does not set the worst path still shows. Slack is read at the ports, since
 # a search from every input runs for hours in shift. A port held by case
 # analysis reads 0 and is left out. So is a port that no path can pass: an
-# input that drives nothing (the AXI address bits below the word) reads
-# -1233.5 ps in fast, and the forwarded clock's output -818.4 ps.
+# input that drives nothing (the AXI address bits below the word) read
+# -1233.5 ps in fast on run 29's top, and the forwarded clock's output
+# -818.4 ps.
 set clock_sources {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
