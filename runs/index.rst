@@ -163,13 +163,13 @@ documents, and run 30 repeated run 29. The partition's ``final.v``,
 ``final.v`` and ``final.def`` have the same md5 as run 29's, and the GDS
 files differ only in their date records. The ECO and its incremental pass
 printed the same lines, and the top's sign-off report gives the same 132
-figures as run 29's but for the RTL simulation's run time. Its partition signed off (SIGNOFF PASS,
-and SIGNOFF PASS under ``--release``, written outside the build folder so
-that the top's levels check could not read it), its top gave ``SIGNOFF
-OPEN thrasher_ed (not signed off): 28 passed; open: ir``, and ``make
-signoff`` exited with status 0 after 5 hours 34 minutes on six threads,
-beside two CI runs for part of the time. Its hand-off folder holds 38 files,
-``make handoff-timing`` passed (every sign-off figure to 0.000 ps, the
+figures as run 29's but for the RTL simulation's run time. Its partition
+signed off (SIGNOFF PASS, and SIGNOFF PASS under ``--release``, written
+outside the build folder so that the top's levels check could not read
+it), its top gave ``SIGNOFF OPEN thrasher_ed (not signed off): 28 passed;
+open: ir``, and ``make signoff`` exited with status 0 after 5 hours 34
+minutes on six threads, beside two CI runs for part of the time. Its
+hand-off folder holds 38 files, ``make handoff-timing`` passed (every sign-off figure to 0.000 ps, the
 wrapper within 50.4 ps) and ``make handoff-selftest`` passed. ``make
 ir-final`` gave 1.31% and 1.47% at the specification's memory power and
 6.79% and 6.81% at the memories' Liberty power, as in run 29. ``signoff
