@@ -142,25 +142,28 @@ set_false_path -hold -from [get_ports grp_rst_n]
 # =============================================================================
 # Gray pointers, the restart handshake, overflow, the relock toggle, lock and
 # duplicate flags cross grp_clk and core_clk through two-flop synchronizers.
-# Bound the path into each first stage and skip its hold check. In shift both
-# sides run on scan_clk, but scan_en keeps every flop on its scan input, so
-# these functional paths are never captured there. The shift testbench
-# (tests/scan_shift.sv) flushes every chain with scan_en at 1, and a flop that
-# took its D input would break its chain's sequence.
-set sync_inputs [get_pins {u_fifo.u_write_sync.meta*/D u_fifo.u_read_sync.meta*/D \
-                           u_relock.u_sync.meta*/D u_status.u_sync.meta*/D}]
-set_max_delay $crossing_bound -ignore_clock_latency -to $sync_inputs
-set_false_path -hold -to $sync_inputs
+# Bound the path into each first stage and skip its hold check. These
+# crossings exist in the rate modes only. In shift both sides run on
+# scan_clk, so every path is timed as usual there.
+if {$sdc_mode ne "shift"} {
+    set sync_inputs [get_pins {u_fifo.u_write_sync.meta*/D u_fifo.u_read_sync.meta*/D \
+                               u_relock.u_sync.meta*/D u_status.u_sync.meta*/D}]
+    set_max_delay $crossing_bound -ignore_clock_latency -to $sync_inputs
+    set_false_path -hold -to $sync_inputs
 
-# FIFO entries are written in grp_clk and read in core_clk only after the
-# synchronized write pointer has passed them, so they are stable when read.
-set fifo_entries [get_cells u_fifo.u_storage.gen_entry*.data*_reg]
-set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_entries
-set_false_path -hold -from $fifo_entries
+    # FIFO entries are written in grp_clk and read into the core_clk output
+    # registers only after the synchronized write pointer has passed them,
+    # so they are stable when read. The scan links between entries stay
+    # timed, since they lie inside grp_clk.
+    set fifo_entries [get_cells u_fifo.u_storage.gen_entry*.data*_reg]
+    set fifo_outputs [get_cells {u_fifo.lane_word*_reg u_fifo.lane_marker*_reg}]
+    set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_entries -to $fifo_outputs
+    set_false_path -hold -from $fifo_entries -to $fifo_outputs
 
-# The lock offset is loaded before the lane's lock flag rises and is held
-# while locked, so the synchronized rise of the flag qualifies its capture.
-set offset_source  [get_cells gen_lane*.u_channel.u_lock.lock_offset*_reg]
-set offset_capture [get_cells u_status.lane_offset*_reg]
-set_max_delay $crossing_bound -ignore_clock_latency -from $offset_source -to $offset_capture
-set_false_path -hold -from $offset_source -to $offset_capture
+    # The lock offset is loaded before the lane's lock flag rises and is held
+    # while locked, so the synchronized rise of the flag qualifies its capture.
+    set offset_source  [get_cells gen_lane*.u_channel.u_lock.lock_offset*_reg]
+    set offset_capture [get_cells u_status.lane_offset*_reg]
+    set_max_delay $crossing_bound -ignore_clock_latency -from $offset_source -to $offset_capture
+    set_false_path -hold -from $offset_source -to $offset_capture
+}

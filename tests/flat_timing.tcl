@@ -185,9 +185,10 @@ if {$mode eq "shift"} {
 # Partition crossings
 # The partition's own constraints are not read here, as the top's clocks
 # reach into every copy. Its crossing exceptions are repeated below on each
-# copy, with the same reasons: synchronizer first stages, FIFO storage
-# read after the synchronized pointer, and the lock offset qualified by the
-# synchronized lock flag. Each keeps the bound of one fast period.
+# copy, with the same reasons and the same rate modes: synchronizer first
+# stages, FIFO storage read into the output registers after the
+# synchronized pointer, and the lock offset qualified by the synchronized
+# lock flag. Each keeps the bound of one fast period.
 set crossing_bound 880.0
 foreach partition $partitions {
     # The top bounds each group reset at the partition's pin, which is no
@@ -195,6 +196,10 @@ foreach partition $partitions {
     set reset_port [get_ports grp[string index $partition end]_rst_n]
     set_max_delay $crossing_bound -ignore_clock_latency -from $reset_port
     set_false_path -hold -from $reset_port
+
+    if {$mode eq "shift"} {
+        continue
+    }
 
     set sync_inputs [get_pins [list \
         $partition/u_fifo.u_write_sync.meta*/D \
@@ -205,8 +210,9 @@ foreach partition $partitions {
     set_false_path -hold -to $sync_inputs
 
     set fifo_entries [get_cells $partition/u_fifo.u_storage.gen_entry*.data*_reg]
-    set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_entries
-    set_false_path -hold -from $fifo_entries
+    set fifo_outputs [get_cells [list $partition/u_fifo.lane_word*_reg $partition/u_fifo.lane_marker*_reg]]
+    set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_entries -to $fifo_outputs
+    set_false_path -hold -from $fifo_entries -to $fifo_outputs
 
     set offset_source  [get_cells $partition/gen_lane*.u_channel.u_lock.lock_offset*_reg]
     set offset_capture [get_cells $partition/u_status.lane_offset*_reg]
