@@ -176,7 +176,9 @@ proc eco_fix_slew {target rounds} {
             break
         }
     }
-    return [lsort -unique $resized]
+    # By name, as handles sort by address
+    set names [lsort -unique [lmap inst $resized {$inst getName}]]
+    return [lmap name $names {$block findInst $name}]
 }
 
 # -----------------------------------------------------------------------------

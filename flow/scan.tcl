@@ -450,8 +450,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Tie cells left without a load
+# Nets are taken by name, since the order in which cells are destroyed sets
+# the ids that later stages reuse, and handles sort by address.
 set ties_removed 0
-foreach net [lsort -unique $tie_nets] {
+foreach name [lsort -unique [lmap net $tie_nets {$net getName}]] {
+    set net [$block findNet $name]
     if {[llength [$net getBTerms]] > 0} {
         continue
     }
