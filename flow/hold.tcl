@@ -17,6 +17,9 @@ if {$first} {
 read_libs $corner
 read_sdc $::env(FLOW_SDC_DIR)/${level}_$mode.sdc
 apply_layer_limits
+if {$mode eq "shift"} {
+    time_gated_registers
+}
 set_dont_use $kit(dont_use)
 estimate_parasitics -placement
 

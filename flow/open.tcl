@@ -81,3 +81,22 @@ proc apply_layer_limits {} {
     # the clock nets are planned.
     set_wire_rc -clock -layer $place(clock_rc_layer)
 }
+
+# -----------------------------------------------------------------------------
+# Gated registers in shift
+# -----------------------------------------------------------------------------
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, as
+# scan_en holds them in shift, and leaves the registers behind it untimed
+# while sign-off times them. Setting SE to 0 changes no arrival.
+proc time_gated_registers {} {
+    set enables {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend enables [get_pins [$inst getName]/SE]
+        }
+    }
+    if {[llength $enables] > 0} {
+        set_case_analysis 0 $enables
+    }
+}
+
