@@ -1,0 +1,16 @@
+# =============================================================================
+# repeat.mk
+# Rebuild of the top's scan and clock tree stages
+# =============================================================================
+
+# Scan and cts run twice from the placed top, in two folders and under two
+# process environments, and must write the same databases and logs.
+# REPEAT_FLOW names another checkout whose flow is judged instead.
+REPEAT_PLACED  ?= build/thrasher_ed
+REPEAT_OUT     ?= build/repeat
+REPEAT_THREADS ?= 6
+REPEAT_FLOW    ?= .
+
+.PHONY: repeat-check
+repeat-check:
+	tests/repeat_check.sh $(REPEAT_PLACED) $(REPEAT_OUT) $(REPEAT_THREADS) $(REPEAT_FLOW)
