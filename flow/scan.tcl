@@ -77,6 +77,32 @@ proc clock_source {net} {
     return [list $tree ""]
 }
 
+# The clock gate whose test enable is scan_en and which drives the net
+# through buffers, or none
+proc test_gate {net} {
+    global scan_en
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [[$driver getMaster] getName]
+        if {[regexp {^ICG} $cell] && [net_of $driver SE] eq $scan_en} {
+            return [plain_name [$driver getName]]
+        }
+        if {![regexp {^(BUF|HB)} $cell]} {
+            return ""
+        }
+        set net [net_of $driver A]
+    }
+    return ""
+}
+
 # Orders units in bands, alternating direction band by band. The band height
 # that gives the shortest path over n points spread on an area A is about
 # sqrt(3 A / n).
@@ -106,6 +132,24 @@ proc serpentine {units northward} {
         set in_row [lsort -real -index 2 [expr {$eastward ? "-increasing" : "-decreasing"}] $in_row]
         lappend result {*}[lmap item $in_row {lindex $item 0}]
         set eastward [expr {!$eastward}]
+    }
+    return $result
+}
+
+# Orders units as serpentine does, one clock gate at a time. Flops behind
+# different gates sit on leaves up to 60 ps apart, so a chain that hops
+# between them needs a hold cell at nearly every link. Gates are taken by
+# name, ungated units first, and the direction turns with each gate.
+proc gated_serpentine {units northward} {
+    global unit_gate
+    set gates [lsort -unique [lmap unit $units {set unit_gate($unit)}]]
+    set result {}
+    foreach gate $gates {
+        set members [lmap unit $units {
+            if {$unit_gate($unit) ne $gate} continue
+            set unit}]
+        lappend result {*}[serpentine $members $northward]
+        set northward [expr {!$northward}]
     }
     return $result
 }
@@ -187,6 +231,7 @@ foreach inst [$block getInsts] {
 
     set flop_inst($name) $inst
     set flop_tree($name) $tree
+    set flop_gate($name) [test_gate [net_of $inst CLK]]
     set flop_x($name)    [expr {double($x) / $dbu}]
     set flop_y($name)    [expr {double($y) / $dbu}]
     lappend scan_flops $name
@@ -248,6 +293,7 @@ foreach name $scan_flops {
     set unit_x($name)    $flop_x($name)
     set unit_y($name)    $flop_y($name)
     set unit_tree($name) $flop_tree($name)
+    set unit_gate($name) $flop_gate($name)
     lappend units $name
 }
 puts "SCAN: [array size second_of] synchronizer first stages kept ahead of their second stage"
@@ -271,10 +317,10 @@ if {$partition} {
         for {set chain 0} {$chain < $chains} {incr chain} {
             set group [lindex $groups $chain]
             if {$tree eq $shift_port} {
-                set ordered [serpentine $group 1]
+                set ordered [gated_serpentine $group 1]
             } else {
                 lassign [split_by_x $group 2] west east
-                set ordered [concat [serpentine $west 0] [serpentine $east 1]]
+                set ordered [concat [gated_serpentine $west 0] [gated_serpentine $east 1]]
             }
             lappend segments($chain) [list $tree $ordered]
         }
@@ -305,7 +351,7 @@ if {$partition} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set group [lindex $groups $chain]
         foreach tree $tree_order {
-            set ordered [serpentine [lmap unit $group {
+            set ordered [gated_serpentine [lmap unit $group {
                 if {$unit_tree($unit) ne $tree} continue
                 set unit}] 1]
             if {[llength $ordered] > 0} {
