@@ -154,7 +154,7 @@ The top row gives the sign-off run after the incremental pass (SIGNOFF
 OPEN on IR drop alone), with hold at FF and the deck's DRC.
 
 Run 30 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at
-release 1.0.1 (c1f0765, tag ``v1.0.1``) into an empty build folder,
+release 1.0.1 (c1f0765) into an empty build folder,
 followed by ``make handoff HANDOFF_RUN=30``, ``make handoff-timing`` and
 ``make handoff-selftest``. Release 1.0.1 differs from 6e3c7cb only in the
 hand-off wrapper's constraints, the hand-off self-test, a comment and

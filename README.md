@@ -58,12 +58,12 @@ with status 0 after 5 hours 28 minutes on six threads. Its hand-off folder
 failed one check, the top's timing model in its wrapper at the AXI ports in
 `shift`, where the wrapper counted the AXI budgets from the wrong clock.
 
-Release 1.0.1 is commit c1f0765, tagged `v1.0.1`. It mends that wrapper
+Release 1.0.1 is commit c1f0765. It mends that wrapper
 (`tests/handoff_wrapper.sdc`), adds the `shift` case to the hand-off
 self-test and corrects one comment in `flow/eco_common.tcl`. Its design,
 constraints, settings and every flow script that builds or judges the
 design are those of 6e3c7cb, so the figures below are run 29's. Run 30,
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone at `v1.0.1` into
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone at c1f0765 into
 an empty build folder, repeated them. Its netlists and DEF files of both
 levels have the same md5 as run 29's, its top's sign-off report gives the
 same figures, and it exited with status 0 after 5 hours 34 minutes on six
