@@ -434,7 +434,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # that segment's last flop, amid its own tree's leaves. Set beside the
     # next flop, the lockups after the top's AXI segment shared one long
     # AXI leaf across the die (79 ps of clock slew at TT).
+    #
+    # With scan(lockup_between_gates) a lockup also stands at each change of
+    # clock gate inside a tree. The partition's entry gates and lane gates
+    # put their leaves up to 60 ps apart, and a link from an early leaf
+    # into a late one missed hold after routing by the few ps that the
+    # placement estimate had left above the hold stage's margin.
+    set between_gates [expr {[info exists scan(lockup_between_gates)] && $scan(lockup_between_gates)}]
     set last ""
+    set last_gate ""
     foreach segment $segments($chain) {
         lassign $segment tree ordered
         if {[llength $ordered] == 0} {
@@ -443,6 +451,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         foreach unit $ordered {
             foreach name $unit_flops($unit) {
                 set inst $flop_inst($name)
+                if {$between_gates && $from_clock eq "" && $last ne "" && $flop_gate($name) ne $last_gate} {
+                    set from_clock [net_of $last CLK]
+                }
                 if {$from_clock ne ""} {
                     set near $inst
                     if {$last ne "" && [info exists scan(lockup_at_launch)] && $scan(lockup_at_launch)} {
@@ -461,6 +472,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
                 lappend elements [format {{"inst": "%s", "kind": "flop"}} $name]
                 incr length
                 set last $inst
+                set last_gate $flop_gate($name)
             }
         }
         set from_clock [net_of $inst CLK]
