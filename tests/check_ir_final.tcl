@@ -4,6 +4,7 @@
 # =============================================================================
 
 set check_name   check_ir_final
+source flow/kit.tcl
 source tests/ir_inputs.tcl
 
 foreach variable {ODB POWERS PARTITION_REPORT SOURCES LIMITS OUT_DIR MACRO_POWER} {
@@ -18,7 +19,6 @@ set sources_file     $::env(SOURCES)
 set limits_file      $::env(LIMITS)
 set out_dir          $::env(OUT_DIR)
 set macro_power      $::env(MACRO_POWER)
-set platform_dir     $::env(FLOW_HOME)/platforms/asap7
 set supply           0.7
 
 # spec gives each memory exactly its macro_mw, the specification's figure.
@@ -80,7 +80,6 @@ if {![file readable $odb_file]} {
 read_db $odb_file
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
-set dbu   [$block getDbUnitsPerMicron]
 
 foreach net {VDD VSS} {
     write_feed_points $block $net [expr {$net eq "VDD" ? $supply : 0}] $out_dir/$net.vsrc
@@ -181,37 +180,9 @@ puts "$check_name: $power_line"
 # -----------------------------------------------------------------------------
 # Resistance
 # -----------------------------------------------------------------------------
-# The kit's values, in kOhm per um of minimum-width wire and kOhm per cut, go
-# into the database as Ohm per square and per cut, as the solver itself
-# converts them. No Liberty is read, because the solver would add each of its
-# placed cells' default-activity power to the powers set above. The platform
-# leaves M8 and M9 out.
-set kit_rc [read_lines $platform_dir/setRC.tcl]
-lappend kit_rc "set_layer_rc -layer M8 -resistance 8.4e-3" "set_layer_rc -layer M9 -resistance 8.9e-3"
-foreach line $kit_rc {
-    if {![regexp {^set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $line -> kind name kohms]} {
-        continue
-    }
-    set layer [$tech findLayer $name]
-    if {$layer eq "NULL" || $layer eq "" || ![string is double -strict $kohms]} {
-        fail "unread line in $platform_dir/setRC.tcl: $line"
-    }
-    if {$kind eq "layer"} {
-        set ohms [expr {$kohms * 1e3 * [$layer getWidth] / double($dbu)}]
-    } else {
-        set ohms [expr {$kohms * 1e3}]
-    }
-    $layer setResistance $ohms
-    set resistance($name) $ohms
-}
-set layer_line {}
-foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-    if {![info exists resistance($name)]} {
-        fail "no resistance for $name"
-    }
-    lappend layer_line [format "%s %.3f" $name $resistance($name)]
-}
-set resistance_line "Ohm per square or cut: [join $layer_line {, }]"
+# No Liberty is read, because the solver would add each of its placed cells'
+# default-activity power to the powers set above.
+set resistance_line [set_kit_resistance $tech $kit(rc)]
 puts "$check_name: $resistance_line"
 
 # -----------------------------------------------------------------------------

@@ -7,8 +7,8 @@ set odb_file     $::env(ODB)
 set sources_file $::env(SOURCES)
 set limits_file  $::env(LIMITS)
 set out_dir      $::env(OUT_DIR)
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set check_name   check_ir_floorplan
+source flow/kit.tcl
 source flow/settings/thrasher_ed.tcl
 source tests/ir_inputs.tcl
 
@@ -147,13 +147,7 @@ puts [format "check_ir_floorplan: power %.2f mW (macros %.2f, partitions %.2f, c
 # -----------------------------------------------------------------------------
 # Resistance
 # -----------------------------------------------------------------------------
-# One kit library gives the units of the kit's values, in kOhm per um. No
-# placed instance is in it, so none draws current from Liberty. The platform
-# leaves M8 and M9 at zero resistance (PSM-0021).
-read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+puts "check_ir_floorplan: [set_kit_resistance [ord::get_db_tech] $kit(rc)]"
 
 # -----------------------------------------------------------------------------
 # Drop by rail

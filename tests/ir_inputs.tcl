@@ -1,6 +1,6 @@
 # =============================================================================
 # ir_inputs.tcl
-# Limits and bump feed points read by the IR checks
+# Limits, feed points and resistances of the IR checks
 # =============================================================================
 
 # The sourcing script sets check_name, which leads every line it prints.
@@ -105,4 +105,58 @@ proc write_feed_points {block net voltage path} {
     if {$missed > 0} {
         fail "$missed feed points of $net lie on no wire of $net"
     }
+}
+
+# -----------------------------------------------------------------------------
+# Resistance
+# -----------------------------------------------------------------------------
+# The kit's figures, in kOhm per um of minimum-width wire and kOhm per cut,
+# go into the database as Ohm per square and per cut, rounded to the
+# milliohm as sign-off states them. The kit stops at M7 and V8, so each
+# layer above takes the figure of the last one of its kind (M7 for M8, M9
+# and Pad, V8 for V9), again as sign-off does. A layer missing between two
+# of the kit's is an error.
+proc set_kit_resistance {tech rc_file} {
+    set dbu [$tech getDbUnitsPerMicron]
+    foreach line [read_lines $rc_file] {
+        if {![regexp {^set_layer_rc\s+-(?:layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohms]} {
+            continue
+        }
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || $layer eq "" || ![string is double -strict $kohms] || $kohms <= 0} {
+            fail "unread line in $rc_file: $line"
+        }
+        set kit_kohms($name) $kohms
+    }
+
+    set figures {}
+    foreach layer [$tech getLayers] {
+        set type [$layer getType]
+        if {$type ni {ROUTING CUT}} {
+            continue
+        }
+        set name [$layer getName]
+        if {[info exists kit_kohms($name)]} {
+            if {[info exists gap($type)]} {
+                fail "no resistance for $gap($type) in $rc_file"
+            }
+            set ohms [expr {$kit_kohms($name) * 1e3}]
+            if {$type eq "ROUTING"} {
+                set ohms [expr {$ohms * [$layer getWidth] / double($dbu)}]
+            }
+            set last($type) [format %.3f $ohms]
+        } elseif {![info exists last($type)]} {
+            continue
+        } elseif {![info exists gap($type)]} {
+            set gap($type) $name
+        }
+        $layer setResistance $last($type)
+        lappend figures "$name $last($type)"
+    }
+    foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+        if {[$tech findLayer $name] eq "NULL" || [[$tech findLayer $name] getResistance] <= 0} {
+            fail "no resistance for $name in $rc_file"
+        }
+    }
+    return "Ohm per square or cut: [join $figures {, }]"
 }
