@@ -70,11 +70,12 @@ ir-final:
 	    status=$$?; grep '^check_ir_final:' $(IR_FINAL_DIR)/$(MACRO_POWER)/ir_final.log; exit $$status
 
 # The check must fail with one bump in ten, with a power row missing or cut
-# short, and without its power file.
+# short, without its power file, and with a cut missing from the kit's
+# resistances.
 IR_FINAL_CASES := $(IR_FINAL_DIR)/selftest
-# $(1) case, $(2) power file, $(3) feed points
+# $(1) case, $(2) power file, $(3) feed points, $(4) more settings
 ir_final_case   = mkdir -p $(IR_FINAL_CASES)/$(1); \
-	ODB=$(IR_FINAL_CASES)/final.odb POWERS=$(2) SOURCES=$(3) LIMITS=$(IR_LIMITS) \
+	$(4) ODB=$(IR_FINAL_CASES)/final.odb POWERS=$(2) SOURCES=$(3) LIMITS=$(IR_LIMITS) \
 	    PARTITION_REPORT=$(IR_PARTITION) MACRO_POWER=spec OUT_DIR=$(IR_FINAL_CASES)/$(1) \
 	    $(IR_FINAL) > $(IR_FINAL_CASES)/$(1)/check.log 2>&1; test $$? -ne 0
 
@@ -93,6 +94,11 @@ ir-final-selftest:
 	grep -q "unread line in" $(IR_FINAL_CASES)/short_row/check.log
 	$(call ir_final_case,no_powers,$(IR_FINAL_CASES)/no_such.tsv,$(BUMP_POINTS))
 	grep -q "cannot read $(IR_FINAL_CASES)/no_such.tsv" $(IR_FINAL_CASES)/no_powers/check.log
+	mkdir -p $(IR_FINAL_CASES)/kit/platforms/asap7
+	awk -f tests/cases/ir_missing_via_rc.awk $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	    > $(IR_FINAL_CASES)/kit/platforms/asap7/setRC.tcl
+	$(call ir_final_case,missing_via,$(IR_POWERS),$(BUMP_POINTS),FLOW_HOME=$(IR_FINAL_CASES)/kit)
+	grep -q "no resistance for V4 in" $(IR_FINAL_CASES)/missing_via/check.log
 	grep '^check_ir_final: V' $(IR_FINAL_CASES)/sparse/check.log
 	@echo "ir-final-selftest: the check fails on every damaged input"
 
