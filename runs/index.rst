@@ -182,6 +182,11 @@ folder. ``make clock-report`` ran inside run 29's ``make signoff`` at
 6e3c7cb, and ``tests/clock_table.tcl`` wrote the table from its results
 with ``CLOCK_RUN="run 29"``.
 
+The record "IR check against sign-off" compares ``make ir-final`` with
+sign-off's ``ir`` check on run 30's routed top, after the check took
+sign-off's layer resistances. It is no new run of the flow, and the table
+has no row for it.
+
 The record "Hand-off of run 21" gives the hand-off folder made from run
 21's final databases and its timing in place. It is no new run of the
 flow, and the table above has no row for it.
