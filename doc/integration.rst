@@ -479,19 +479,19 @@ total                       44.91                156.57
 -----------
 
 The specification allows 3% of static IR drop per rail across the block,
-shared as 2.5% at the top and 0.5% in the partition. The drops of run 29's
+shared as 2.5% at the top and 0.5% in the partition. The drops of run 30's
 routed top are listed below. The partition's own drop is 0.17% (run 29) and
 adds to the top's.
 
 =====================================================  =========  =======  =======
-Run on run 29's database                               Power      VDD      VSS
+Run on run 30's database                               Power      VDD      VSS
 =====================================================  =========  =======  =======
-``make ir-final``, the specification's memory power    44.91 mW   1.31%    1.47%
-``make ir-final MACRO_POWER=liberty``                  156.57 mW  6.79%    6.81%
+``make ir-final``, the specification's memory power    44.91 mW   1.33%    1.52%
+``make ir-final MACRO_POWER=liberty``                  156.57 mW  6.96%    6.97%
 sign-off ``ir`` check                                  156.57 mW  6.96%    7.03%
 =====================================================  =========  =======  =======
 
-At the specification's memory power the block comes to about 1.6% of its 3%.
+At the specification's memory power the block comes to about 1.7% of its 3%.
 At sign-off's count, with the memories' Liberty power, it comes to about
 7.2%, and there is no margin. The drop then arises mostly in the deskew
 memories' own M4 pins, their V4 cuts and the single M5 strap over each, as

@@ -45,7 +45,7 @@ its worst hold at FF is 3.4 ps lower (+2.6 ps against +6.0 ps).
 | Channels between partitions | at most 12 um | 4.32 um | run 29, `make targets` |
 | SLVT share | at most 25% | 4.83% `lane_group`, 6.95% `thrasher_ed`, 5.72% in all | run 29, `make targets` |
 | Static IR drop, partition | 0.5% | 0.17% | run 29, sign-off |
-| Static IR drop, top | 2.5% | 1.31% on VDD, 1.47% on VSS at the specification's memory power, the check that stands in; 6.96% and 7.03% as sign-off counts the memories, open with a `tool:` reason | run 29, `make ir-final` and sign-off |
+| Static IR drop, top | 2.5% | 1.33% on VDD, 1.52% on VSS at the specification's memory power, the check that stands in; 6.96% and 7.03% as sign-off counts the memories (the check gives 6.96% and 6.97% there), open with a `tool:` reason | run 30, `make ir-final` and sign-off |
 | Power | none | `lane_group` 0.91 mW, `thrasher_ed` 156.6 mW with macros and partitions, on the workload at TT | run 29, sign-off |
 | Cells | about 20,000, 18,000 and 98,000 in all (estimates) | 11,115 placed in each partition, 31,926 at the top (31,832 in run 27, 36,582 in run 21), 76,386 in all | run 29, `make targets` |
 
@@ -118,8 +118,10 @@ has no way to set a memory's power to the specification's assumption, so
 it counts each deskew memory at 7.39 mW where the specification assumes
 1.2 mW, and gave 6.96% on VDD and 7.03% on VSS against the top's 2.5% share
 in run 29. The check that stands in is `make ir-final`, which gives every
-memory the specification's power and measured 1.31% on VDD and 1.47% on
-VSS on run 29's database. The run record "IR drop of the top as sign-off
+memory the specification's power and measured 1.33% on VDD and 1.52% on
+VSS on run 30's database. At sign-off's count it gives 6.96% and 6.97%,
+within 0.06 points of sign-off, as the run record "IR check against
+sign-off" shows. The run record "IR drop of the top as sign-off
 counts it" maps run 21's drop at sign-off's count and shows where it
 arises.
 
