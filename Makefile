@@ -337,7 +337,7 @@ SIGNOFF_THREADS ?= 6
 # writes its figures to runs/signoff.csv
 SIGNOFF_FLAGS   ?=
 PROJECT_CHECKS  := four-state targets flat-timing clock-report scan-shift-lane_group scan-shift-thrasher_ed \
-                   views-sdc-lane_group views-sdc-thrasher_ed
+                   views-sdc-lane_group views-sdc-thrasher_ed repeat-check stage-hashes
 .PHONY: signoff signoff-lane_group signoff-thrasher_ed project-checks scan-shift-lane_group \
         scan-shift-thrasher_ed views-sdc-lane_group views-sdc-thrasher_ed
 signoff:

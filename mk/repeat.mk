@@ -14,3 +14,12 @@ REPEAT_FLOW    ?= .
 .PHONY: repeat-check
 repeat-check:
 	tests/repeat_check.sh $(REPEAT_PLACED) $(REPEAT_OUT) $(REPEAT_THREADS) $(REPEAT_FLOW)
+
+# Hashes of every stage's output, for comparing a rebuild stage by stage
+STAGE_HASHES ?= build/stage_hashes.txt
+
+.PHONY: stage-hashes
+stage-hashes:
+	tests/stage_hashes.sh build > $(STAGE_HASHES).tmp
+	mv $(STAGE_HASHES).tmp $(STAGE_HASHES)
+	@echo "stage-hashes: $(STAGE_HASHES)"
