@@ -323,6 +323,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) covers
 	$(MAKE) place check-placed check-floorplan check-selftest LEVEL=lane_group
+	$(MAKE) exception-scope exception-scope-selftest LEVEL=lane_group SCOPE_STAGE=place
 	$(MAKE) synth LEVEL=thrasher_ed
 	$(MAKE) early
 
@@ -337,9 +338,11 @@ SIGNOFF_THREADS ?= 6
 # writes its figures to runs/signoff.csv
 SIGNOFF_FLAGS   ?=
 PROJECT_CHECKS  := four-state targets flat-timing clock-report scan-shift-lane_group scan-shift-thrasher_ed \
-                   views-sdc-lane_group views-sdc-thrasher_ed repeat-check stage-hashes
+                   views-sdc-lane_group views-sdc-thrasher_ed exception-scope-lane_group \
+                   exception-scope-thrasher_ed repeat-check stage-hashes
 .PHONY: signoff signoff-lane_group signoff-thrasher_ed project-checks scan-shift-lane_group \
-        scan-shift-thrasher_ed views-sdc-lane_group views-sdc-thrasher_ed
+        scan-shift-thrasher_ed views-sdc-lane_group views-sdc-thrasher_ed exception-scope-lane_group \
+        exception-scope-thrasher_ed
 signoff:
 	status=0; \
 	$(MAKE) signoff-lane_group signoff-thrasher_ed || status=1; \
@@ -381,6 +384,12 @@ views-sdc-lane_group:
 
 views-sdc-thrasher_ed:
 	$(MAKE) views-sdc LEVEL=thrasher_ed
+
+exception-scope-lane_group:
+	$(MAKE) exception-scope LEVEL=lane_group
+
+exception-scope-thrasher_ed:
+	$(MAKE) exception-scope LEVEL=thrasher_ed
 
 # Small picture of the finished top for the README, generated from its DEF
 .PHONY: picture
