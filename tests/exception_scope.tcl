@@ -130,8 +130,8 @@ if {$role eq "table"} {
                     if {$named eq "-"} {
                         set verdict FAIL
                         lappend reasons "[dict get $path check] [dict get $path launch] to\
-                            [dict get $path capture] ($relation, [dict get $path endpoints] endpoints)\
-                            without a named assertion or proof"
+                            [dict get $path capture] ($relation, [dict get $path endpoints] endpoints\
+                            such as [dict get $path example]) without a named assertion or proof"
                     } else {
                         set verdict "named $named"
                     }
@@ -144,14 +144,16 @@ if {$role eq "table"} {
             if {$problem eq "-" && $timed && $endpoints == 0} {
                 lappend reasons "covers no path"
             }
+            set whole [expr {$problem ne "-" || !$timed || $endpoints == 0}]
             if {![llength $rows]} {
                 lappend rows [list $place $command $checks - - 0 0 FAIL]
+            } elseif {$whole} {
+                set rows [lmap row $rows {lreplace $row end end FAIL}]
             }
             if {[llength $reasons]} {
-                lset rows 0 end FAIL
                 lappend failures "$mode $place $command: [join $reasons {; }]"
             }
-            lappend table {*}$rows
+            lappend table {*}[lsort -index 2 [lsort -index 4 [lsort -index 3 $rows]]]
         }
         set title "Mode $mode"
         lappend text {} $title [string repeat - [string length $title]] {}
@@ -166,7 +168,7 @@ if {$role eq "table"} {
         puts "exception_scope: FAIL $failure"
     }
     if {[llength $failures]} {
-        puts "exception_scope: $level FAIL, [llength $failures] failures among $count exceptions in $modes"
+        puts "exception_scope: $level FAIL, [llength $failures] failed items among $count exceptions in $modes"
         exit 1
     }
     puts "exception_scope: $level PASS, $count exceptions in $modes"
@@ -266,27 +268,6 @@ if {[catch {read_sdc $sdc} result]} {
     give_up "cannot read $sdc: $result"
 }
 apply_layer_limits
-
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, as
-# scan_en holds them in shift. Their SE is set to 0, which changes no path's
-# clocks, so that the gated registers are timed.
-if {$mode eq "shift"} {
-    set test_enables {}
-    foreach cell [get_cells -hierarchical *] {
-        if {[string match ICG* [get_property $cell ref_name]]} {
-            lappend test_enables [get_pins [get_full_name $cell]/SE]
-        }
-    }
-    if {[llength $test_enables]} {
-        set_case_analysis 0 $test_enables
-    }
-}
-
-# A search filtered by -from as the first timing query after that case
-# analysis did not finish in half an hour in shift. A full update first
-# takes about a second.
-sta::worst_slack_cmd max
-sta::worst_slack_cmd min
 
 # =============================================================================
 # Arguments of one exception
@@ -593,6 +574,27 @@ proc relation {launch capture} {
 # =============================================================================
 # Paths under the skipped exception
 # =============================================================================
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, as
+# scan_en holds them in shift. Their SE is set to 0, which changes no path's
+# clocks, so that the gated registers are timed.
+if {$mode eq "shift"} {
+    set test_enables {}
+    foreach cell [get_cells -hierarchical *] {
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            lappend test_enables [get_pins [get_full_name $cell]/SE]
+        }
+    }
+    if {[llength $test_enables]} {
+        set_case_analysis 0 $test_enables
+    }
+}
+
+# A search filtered by -from as the first timing query after that case
+# analysis did not finish in half an hour in shift. A full update first
+# takes about a second.
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+
 # Unconstrained paths are asked for too, since a bound that starts at an
 # unclocked port leaves its paths unconstrained once it is skipped. Such an
 # end has no capture clock, which is then read at the endpoint's register.
@@ -775,9 +777,10 @@ dict for {key class} $classes {
     set at_limit [expr {[dict exists $class full] ? [dict size [dict get $class full]] : 0}]
     lappend rows [dict create check $check launch $launch capture $capture \
                       relation [relation $launch $capture] \
-                      endpoints [dict size [dict get $class endpoints]] at_limit $at_limit]
+                      endpoints [dict size [dict get $class endpoints]] at_limit $at_limit \
+                      example [lindex [lsort [dict keys [dict get $class endpoints]]] 0]]
 }
-write_rows $scope_dir/${mode}_$index.tsv {check launch capture relation endpoints at_limit} $rows
+write_rows $scope_dir/${mode}_$index.tsv {check launch capture relation endpoints at_limit example} $rows
 puts "exception_scope: $level $stage $mode exception $index ($command at\
     [dict get $listed_row file]:[dict get $listed_row line]), [llength $rows] clock pairs"
 exit 0
