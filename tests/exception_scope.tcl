@@ -453,7 +453,7 @@ foreach call $calls {
     if {$command eq "set_disable_timing" && ![llength [lindex $words end]]} {
         lappend problems "no object to disable"
     }
-    if {$command ni {set_disable_timing set_clock_groups} && ![llength $pairs]} {
+    if {$command ni {set_disable_timing set_clock_groups} && ![llength $scope]} {
         lappend problems "no -from, -through or -to"
     }
 
@@ -687,7 +687,7 @@ set rise_fall [expr {"-rise" in $flags ? "rise" : "-fall" in $flags ? "fall" : "
 set ends {}
 
 if {[dict get $listed_row problem] ne "-"} {
-    # Nothing to time; the table fails the exception on its problem.
+    # The table fails the exception on its problem
 } elseif {$command eq "set_clock_groups"} {
     # Every pair of clocks in two different groups, or in one group and
     # outside it where only one group is given
