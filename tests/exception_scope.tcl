@@ -201,7 +201,7 @@ if {[catch {read_db $out_dir/$stage.odb} result] || [catch {read_libs SS} result
 # Recorded exceptions
 # =============================================================================
 # Each exception command is renamed and called through a recorder, which
-# keeps its evaluated arguments and the file and line that issued it. The
+# keeps its evaluated arguments and the file and line that called it. The
 # scope run skips its own exception, so that the paths under it are timed.
 set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay
                         set_disable_timing set_clock_groups}
@@ -547,7 +547,7 @@ proc primaries {clock {seen {}}} {
         return [list $clock]
     }
     if {$clock in $seen || ![llength [dict get $masters $clock]]} {
-        give_up "generated clock $clock has no master that leads to a primary clock"
+        give_up "generated clock $clock has no master that reaches a primary clock"
     }
     set found {}
     foreach master [dict get $masters $clock] {
