@@ -221,16 +221,27 @@ set_false_path -hold -to [get_pins u_group*/grp_rst_n]
 # =============================================================================
 # The rate select and each source's enable cross between clk_a, clk_b and
 # core_clk through two-flop synchronizers. Bound the path into the first
-# stage and skip its hold check. The stages on clk_a and clk_b stay out of
-# scan. In shift the core_clk stage runs on scan_clk with its source, but
-# scan_en keeps it on its scan input, as the shift testbench
-# (tests/scan_shift.sv) shows by flushing every chain with scan_en at 1.
+# stage and skip its hold check wherever the two clocks come from different
+# sources. In a rate mode core_clk is generated from one PLL, so only the
+# crossings with the idle PLL's clock are excepted, and those with the
+# running PLL's own clock are timed as usual. The stages on clk_a and clk_b
+# stay out of scan, so in shift each crossing lies between scan_clk and a
+# PLL clock.
 set clock_sync_inputs [get_pins [list \
     $clock_control.u_sync_a.meta*/D \
     $clock_control.u_sync_b.meta*/D \
     $clock_control.u_sync_status.meta*/D]]
-set_max_delay $crossing_bound -ignore_clock_latency -to $clock_sync_inputs
-set_false_path -hold -to $clock_sync_inputs
+if {$sdc_mode eq "shift"} {
+    set_max_delay $crossing_bound -ignore_clock_latency -to $clock_sync_inputs
+    set_false_path -hold -to $clock_sync_inputs
+} else {
+    set idle_source [expr {$core_source eq "clk_a" ? "clk_b" : "clk_a"}]
+    set idle_stage  [get_pins $clock_control.u_sync_[string index $idle_source end].meta*/D]
+    set_max_delay $crossing_bound -ignore_clock_latency -to $idle_stage
+    set_false_path -hold -to $idle_stage
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $idle_source] -to $clock_sync_inputs
+    set_false_path -hold -from [get_clocks $idle_source] -to $clock_sync_inputs
+}
 
 # =============================================================================
 # AXI slave to register file

@@ -163,9 +163,10 @@ set cts(partition_floor)          545
 set cts(scan_order)               1
 set cts(lockup_lead)              100
 
-# Hold is repaired in the main mode at the fast corner, then in shift,
-# whose ports and lockups see other clock arrivals, at both corners.
-set hold(passes)                  {fast:FF shift:FF fast:SS shift:SS}
+# Hold is repaired in the main mode at the fast corner, then in slow, whose
+# clock control times its own PLL's crossings, then in shift, whose ports
+# and lockups see other clock arrivals, at both corners.
+set hold(passes)                  {fast:FF slow:FF shift:FF fast:SS shift:SS}
 
 # =============================================================================
 # Routing
@@ -193,9 +194,10 @@ set eco(hold_paths)               1000
 set eco(hold_rounds)              4
 set eco(hold_setup_guard)         150
 # Hold is timed in each mode whose constraints differ for hold: the rate
-# modes share their hold paths, and shift times the scan inputs and the
-# AXI inputs against the test clock.
-set eco(hold_modes)               {fast shift}
+# modes share their hold paths but for the clock control's crossings with
+# the running PLL, and shift times the scan inputs and the AXI inputs
+# against the test clock.
+set eco(hold_modes)               {fast slow shift}
 # Data pins over this at SS or FF (the library's limit is 320 ps) get a
 # stronger driver, in up to the given rounds. The target leaves room for
 # the new route, which moves every wire.
