@@ -54,6 +54,8 @@ set pdn(macro_grids)              {}
 # =============================================================================
 set scan(chains)                  4
 set scan(lockup_between_gates)    1
+# A lockup stands beside the flop that launches into it, on that flop's leaves
+set scan(lockup_at_launch)        1
 
 # =============================================================================
 # Placement
