@@ -717,23 +717,29 @@ replaced by the SDFH flop of the same drive and threshold flavour, and the
 chains are stitched by location. In the partition each chain takes one lane
 strip, first its group-clock flops from south to north and then, behind a
 DLLx1 lockup latch on the group clock, its core-clock flops along the north
-edge. At the top the flops are split into 16 columns from west to east, and
-each chain continues from its partition's chain through a lockup latch on
-the top's ``core_clk`` net. A synchronizer's first stage is always followed
-by its second stage, so no chain ends on one, and a buffer drives every
-``scan_out`` port. The chains as built are listed below.
+edge. Inside each segment the flops behind one clock gate with its test
+enable on ``scan_en`` are taken together, gate by gate, because the leaves
+of different gates lie up to 60 ps apart and a link between them would need
+hold cells. In the partition a lockup also stands at each change of gate,
+beside the flop that launches into it. At the top the flops are split into
+16 columns from west to east, and each chain continues from its partition's
+chain through a lockup latch on the top's ``core_clk`` net. A synchronizer's
+first stage is always followed by its second stage, so no chain ends on
+one, and a buffer drives every ``scan_out`` port. The chains as built in
+runs 34 and 35 are listed below.
 
 =================  ==================  ========  ===============================
 Level              Flops per chain     Lockups   Left out
 =================  ==================  ========  ===============================
-``lane_group``     600 to 603          4         none
+``lane_group``     600 to 603          83        none
 ``thrasher_ed``    376 or 377, plus    20        14 clock-control registers on
                    the partition's                ``clk_a`` and ``clk_b``
 =================  ==================  ========  ===============================
 
 A shift simulation of the routed netlists (``make scan-shift``) flushes a
-pseudo-random pattern through every chain and is the bench evidence for the
-shift-mode exceptions on the synchronizer inputs.
+pseudo-random pattern through every chain. In ``shift`` the only exceptions
+left are the bounds on the asynchronous resets and on the clock control's
+synchronizers, which cross between ``scan_clk`` and ``clk_a`` or ``clk_b``.
 
 
 10. Power features

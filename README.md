@@ -286,6 +286,10 @@ The main make targets are listed below.
 | `make scan-shift LEVEL=...` | a pseudo-random flush of every scan chain |
 | `make four-state` | the top's RTL in Icarus from unknown registers, every control output known after reset |
 | `make targets` | partition utilization, channels between partitions and the SLVT share |
+| `make exception-scope LEVEL=...` | each timing exception of every mode on the level's database (`SCOPE_STAGE`, final by default), with the launch and capture clocks and endpoints of the paths that it covers; it fails on an exception inside one clock or between clocks of one source unless its comment names an assertion or proof, on empty objects and on an exception that covers no path |
+| `make exception-scope-selftest` | the same check on the damaged constraints in `tests/cases/exception_scope`, which must fail on each of their faults |
+| `make repeat-check` | the top's scan and cts stages run twice from its placed database, in two folders and under two process environments, and compared by database bytes, a dump of instances and nets in storage order, and logs |
+| `make stage-hashes` | the SHA-256 of every stage's output of both levels, in `build/stage_hashes.txt` |
 | `make flat-timing` | both levels' final netlists in `sta`, each copy's SPEF by its path, every mode and corner |
 | `make clock-report` | insertion, skew and clock slew of every clock across the hierarchy, per mode and corner, also as a table in reStructuredText (`CLOCK_RUN="run N"` names the run) |
 | `make hold-census` | every hold endpoint under a margin on one stage's database (`CENSUS_STAGE`, placement parasitics unless `CENSUS_SPEF_FF` or `_SS` is given), grouped by clocks, pin kind and unit with the delay needed and the skew, per mode and corner, with the untimed endpoints and the hold cells counted; it rebuilds no stage |
