@@ -16,7 +16,10 @@ now in the plan and the Interface Specification, and the test or run that
 covers it. R14 to R16 came from a later review of the plan, and their fixes
 are built in the RTL. R17 came from the bench in run 21, R18 and R20 from
 that run's clock tree, and R19 from the fix of R18. R21 came from a proof
-that R14's marker rule cannot act. Bench runs are named by their test name.
+that R14's marker rule cannot act. R22 and R26 came from the review of
+release 1.0.1, and R25 from the review of the top's power grid, whose
+findings R23 and R24 are not yet taken up. Bench runs are named by their
+test name.
 
 ===  ========================================  ========  ========================================  ================================
 #    Failing case                              Severity  Fix                                       Test or run
@@ -171,6 +174,29 @@ R21  The marker rule of R14 is reached in no   low       None in the RTL. The pr
      counts the eighth missing flag. A FIFO              words and lock status is checked in       runs).
      underflow or a lost write raises                    simulation only, so the rule stays as a
      ``fifo_error`` first.                               listed backstop for it.
+R22  The partition's FIFO storage exception    high      The exception covers only the entries to  ``make exception-scope`` (fails
+     (``-from`` the entries, no mode, no end             the FIFO's output registers, in ``fast``  on release 1.0.1's constraints,
+     point) also replaced the setup check and            and ``slow``, and the other crossing      passes on both levels), the
+     removed the hold check of the scan link             exceptions keep to the rate modes. The    census of run 30 and partition
+     from each of the 1,056 entry flops to               chains take the flops behind each clock   runs 31, 32, 34 and 36.
+     the next scan input, inside ``grp_clk``             gate together, with a lockup at each
+     in ``fast`` and ``slow`` and inside                 change of gate, so the newly timed links
+     ``scan_clk`` in ``shift``. On run 30's              need few hold cells.
+     partition 278 of those links miss hold
+     at FF, by up to 11.2 ps.
+R25  The project's IR script read M8 and M9    medium    Both IR checks take every layer's and     ``make ir-final
+     at 0.336 and 0.356 ohm per square where             cut's resistance from the kit's RC file,  MACRO_POWER=liberty`` on run
+     sign-off takes 0.401, and gave 6.79%                as sign-off does.                         30's top: 6.96% and 6.97%
+     where sign-off gave 6.96% on one                                                              against sign-off's 6.96% and
+     database. A grid passed by the script                                                         7.03%.
+     could fail sign-off.
+R26  A rebuild of release 1.0.1 in another     high      The scan stage destroys its unloaded tie  ``make repeat-check`` (fails on
+     folder gave another top. The scan stage             cells in the order of their nets' names,  release 1.0.1's flow, passes on
+     wrote databases 44 bytes apart under two            not of their handles, whose order         the mended one) and ``make
+     process environments, and the cts stage             follows memory. The ECO sorts its         stage-hashes`` in every ``make
+     then built different trees from them (76            resized cells by name.                    signoff``.
+     or 60 clock drivers upsized from run
+     30's placed top).
 ===  ========================================  ========  ========================================  ================================
 
 
