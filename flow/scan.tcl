@@ -319,8 +319,15 @@ if {$partition} {
             if {$tree eq $shift_port} {
                 set ordered [gated_serpentine $group 1]
             } else {
-                lassign [split_by_x $group 2] west east
-                set ordered [concat [gated_serpentine $west 0] [gated_serpentine $east 1]]
+                # Each gate's flops make one loop, south and back north, so
+                # that the chain changes gate once a gate
+                set ordered {}
+                foreach gate [lsort -unique [lmap unit $group {set unit_gate($unit)}]] {
+                    lassign [split_by_x [lmap unit $group {
+                        if {$unit_gate($unit) ne $gate} continue
+                        set unit}] 2] west east
+                    lappend ordered {*}[serpentine $west 0] {*}[serpentine $east 1]
+                }
             }
             lappend segments($chain) [list $tree $ordered]
         }
