@@ -44,6 +44,14 @@ Run  Commit    Level        Stage       WNS (ps)  TNS (ps)  Hold      Overflow  
 29   6e3c7cb   thrasher_ed  eco         +5.2      0         +6.0      0         0      24605
 30   c1f0765   lane_group   finish      +23.3     0         +8.7      \-        0      1740
 30   c1f0765   thrasher_ed  eco         +5.2      0         +6.0      0         0      24605
+31   74a9c98   lane_group   finish      +24.7     0         +6.2      \-        0      1836
+32   dde13b1   lane_group   finish      +22.9     0         -1.8      \-        0      1741
+33   dde13b1   thrasher_ed  groute      -33.1     -97       +18.3     \-        \-     24645
+34   fd9360a   lane_group   finish      +23.0     0         +5.6      \-        0      1782
+35   cc6364a   thrasher_ed  groute      -44.7     -66       +18.6     \-        \-     24649
+36   b1e7f64   lane_group   finish      +20.4     0         +3.1      \-        1      1775
+37   f6d8458   lane_group   finish      +27.2     0         +6.2      \-        0      1744
+38   f6d8458   thrasher_ed  groute      -4.7      -6        +15.1     \-        \-     24563
 ===  ========  ===========  ==========  ========  ========  ========  ========  =====  ===========
 
 Runs 5 to 7 give the flow's own figures after filler, from OpenRCX
@@ -176,6 +184,19 @@ ir-final`` gave 1.31% and 1.47% at the specification's memory power and
 run --release`` on its top, written outside the build folder, gives
 ``SIGNOFF FAIL thrasher_ed (not signed off): 29 passed; failed: ir``, as
 for run 29.
+
+Runs 31 to 38 are trials towards release 1.0.2, in their own clones and
+build folders, and the record "FIFO storage exception and top rebuilds"
+gives them. The partition runs (31, 32, 34, 36 and 37) ran ``make
+signoff-lane_group``, runs 32 to 37 from run 31's placed partition, whose
+stages up to placement have the same inputs at each of their commits.
+Their rows give the sign-off run: run 31 failed only the record figures
+(it was not recorded), run 32 failed hold at FF by 1.8 ps, run 36 failed
+one routing marker and ``make targets`` (61.0%), and runs 34 and 37 gave
+SIGNOFF PASS, run 34 at 61.3% utilization. The top runs (33, 35 and 38)
+rebuilt the top from its floorplan on the partition named in the record,
+and their rows give the flow's own figures at global route. Runs 33 and 35
+were stopped in detailed routing.
 
 The clock figures of run 29 stand in the "Thrasher-ED Clock Report" in this
 folder. ``make clock-report`` ran inside run 29's ``make signoff`` at

@@ -1,0 +1,255 @@
+==========================================
+FIFO storage exception and top rebuilds
+==========================================
+
+This record covers the partition's FIFO storage exception (design review
+R22), the check of what every exception covers, and the top's rebuild
+that depended on the process environment (R26). It gives the census of
+the endpoints that the narrowed exception brings into the checks on run
+30's partition, the partition trials of runs 31, 32 and 34, and the top
+trials of runs 33 and 35.
+
+1. The storage exception
+========================
+
+Release 1.0.1 ended the partition's crossings with an exception from the
+FIFO entries that named no mode and no end point::
+
+    set fifo_entries [get_cells u_fifo.u_storage.gen_entry*.data*_reg]
+    set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_entries
+    set_false_path -hold -from $fifo_entries
+
+It was meant for the read multiplexer into the ``core_clk`` output
+registers, but it also replaced the setup check and removed the hold check
+of every scan link that leaves an entry. Those links lie inside
+``grp_clk`` in ``fast`` and ``slow`` and inside ``scan_clk`` in
+``shift``. The exception now covers the entries to ``u_fifo.lane_word``
+and ``u_fifo.lane_marker`` in ``fast`` and ``slow`` only (5dd0104). The
+synchronizer and lock offset exceptions are limited to the rate modes in
+the same commit, since in ``shift`` both of their sides run on
+``scan_clk``. ``tests/flat_timing.tcl`` repeats the new form on each copy.
+
+The census below times run 30's routed partition with the narrowed
+constraints at sign-off's parasitics (``runs/probes/fifo_census.tcl``).
+Each entry drives its read multiplexer and the next scan input, and in
+``shift`` the 132 output registers' D pins are timed as well. Gated
+registers are timed in ``shift`` with every ICG's SE set to 0.
+
+=====  ======  =========  ==========  ===========  ===========  =====================
+Mode   Corner  Endpoints  Hold fails  Worst hold   Worst setup  Skew at the worst
+=====  ======  =========  ==========  ===========  ===========  =====================
+fast   SS      1,056      1           -1.1 ps      +329.9 ps    +54.7 ps
+fast   FF      1,056      278         -11.2 ps     \-           +33.1 ps
+slow   SS      1,056      1           -1.1 ps      +495.5 ps    +54.7 ps
+slow   FF      1,056      278         -11.2 ps     \-           +33.1 ps
+shift  SS      1,188      1           -1.1 ps      +1926.1 ps   +60.7 ps
+shift  FF      1,188      278         -11.2 ps     \-           +35.6 ps
+=====  ======  =========  ==========  ===========  ===========  =====================
+
+In every mode 1,052 endpoints are entry SI pins and 4 are the D pins of
+the lockups at the chains' ends of the storage, and the D pins of the
+output registers add 132 in ``shift``. Every miss is an SI pin of one
+entry fed straight from another entry's QN. The worst goes from
+``gen_entry[0].data[21]`` on leaf ``clknet_4_5_0_..gen_entry[0].entry_clk``
+to ``gen_entry[7].data[21]`` on ``clknet_4_5_0_..gen_entry[7].entry_clk``,
+and the 278 misses at FF have 19.0 to 34.9 ps between their launch and
+capture leaves. The chain ran along the storage bit by bit, so 1,014 of
+its 1,052 links inside the storage passed from one entry gate's leaves to
+another's. The lockups, the output registers and every setup check meet.
+
+2. Partition trials
+===================
+
+Run 31 (74a9c98) rebuilt the partition with the narrowed exception and
+left the hold misses to the flow's hold stage, whose ``shift`` passes now
+also time the gated registers (``time_gated_registers`` in
+``flow/open.tcl``). Timing met, but the hold stage added 1,325 hold cells
+to the storage's scan links, and the placed cells rose from 11,115 to
+12,438 (1,836.4 um2 of cells, 63.8% in sign-off's count), outside the
+58% within 3 points that sizes the partition.
+
+Runs 32, 34, 36 and 37 start from run 31's placed partition, whose stages up
+to placement have the same inputs at each of their commits. Run 32
+(dde13b1) mends the cause. ``flow/scan.tcl`` now orders the units
+behind each test-enabled clock gate together, gate by gate, so the chain
+crosses between gates 64 times where it had crossed 1,014 times, and the
+partition came back to 11,131 cells (1,741.1 um2). Sign-off failed on one
+hold endpoint at FF, -1.8 ps from ``gen_lane[0].u_channel.u_search.found_multiple_reg``
+on an ungated leaf into ``gen_entry[0].data[11]`` 37 ps later. The hold
+stage had seen 13.2 ps there on placement parasitics, above its 12 ps
+margin, and routing took 15 ps of it::
+
+    fail hold/fast/FF: -0.001823 ns (at least 0), gen_lane[0].u_channel.u_search.found_multiple_reg/QN
+         to u_fifo.u_storage.gen_entry[0].data[11]_reg/SI; 1 of 4807 endpoints miss
+
+Run 34 (fd9360a) puts a lockup at each change of gate inside a tree of the
+partition's chains (``scan(lockup_between_gates)``), as at a change of
+tree, so that no link crosses between two gates' leaves in one phase. It
+signed off (SIGNOFF PASS, setup +23.0 ps, hold +5.6 ps at FF), but its 83
+lockups stood beside the next flop and hung there on the launching gate's
+leaves, and the hold stage added 77 more cells than in run 32. Its cells
+came to 1,781.6 um2, 61.3% of the core against the 61% that ``make
+targets`` allows.
+
+Run 36 (b1e7f64) sets each lockup beside the flop that launches into it
+(``scan(lockup_at_launch)``, as at the top). It saved 8 hold cells against
+run 34 and came to 1,774.6 um2, which ``make targets`` prints as 61.0% and
+fails, just over the limit. Sign-off also found one corner-spacing marker
+on M4 (``net468`` and ``net641`` at 20.565, 61.572 um), which the router
+had not reported. Each half of a lane strip's group segment passed through
+every gate, so the chain entered each gate twice. In run 37 (f6d8458) each
+gate's flops make one loop of their own, south on the strip's west half
+and back north on its east half, and the partition has 43 lockups.
+
+Run 37 signed off: ``SIGNOFF PASS lane_group: 27 passed``, with 11,084
+cells (1,743.6 um2, 60.0% of the core in ``make targets``), 1,282 hold
+cells inserted by the hold stage against 1,318 in run 30, no routing
+marker, and ``make scan-shift`` and ``make exception-scope`` passing on
+it. The table below gives sign-off's setup and hold of run 30 and run 37
+by mode and corner.
+
+======  ======  =================  =================  =================
+Mode    Run     SS                 TT                 FF
+======  ======  =================  =================  =================
+fast    30      +23.3 / +25.6 ps   +149.2 / +16.2 ps  +199.9 / +8.7 ps
+fast    37      +27.2 / +31.9 ps   +142.4 / +15.2 ps  +195.1 / +6.2 ps
+slow    30      +189.0 / +25.6 ps  +279.5 / +16.2 ps  +330.3 / +8.7 ps
+slow    37      +178.6 / +31.9 ps  +272.8 / +15.2 ps  +325.4 / +6.2 ps
+shift   30      +363.4 / +25.6 ps  +530.1 / +16.2 ps  +618.9 / +8.7 ps
+shift   37      +832.4 / +31.9 ps  +847.2 / +15.2 ps  +854.3 / +6.2 ps
+======  ======  =================  =================  =================
+
+Sign-off gives one count of excepted endpoints for the level: 7,374 of
+14,991 timed endpoints in run 30, and 694 of 15,108 in run 37. ``shift``
+gained most setup margin, since its worst paths had been the 880 ps bounds
+of the synchronizer exceptions, which no longer apply there. Hold at FF
+lost 2.5 ps.
+
+3. Exceptions by clock
+======================
+
+``make exception-scope`` reads each level's constraints in every mode on
+a placed or routed database. It reads each mode once to list its
+exceptions with their file and line, then once for each exception with
+that exception left out, and lists the launch and capture clocks and the
+endpoints of the paths that match it. An exception fails when it covers a
+path inside one clock or between two clocks of one source (generated
+clocks are followed to their master), unless the comment above it names
+an assertion that exists in the sources or a proof target. It also fails
+when its objects are empty, when it covers no path, or when it cannot be
+matched to its line. ``make exception-scope-selftest`` runs it on the bad
+case ``tests/cases/exception_scope/lane_group_fast.sdc``.
+
+On run 30's routed partition with release 1.0.1's constraints it failed
+10 items of 24: the storage exception covers 1,056 ``grp_clk`` to
+``grp_clk`` endpoints in ``fast`` and ``slow``, and in ``shift`` the
+storage (1,188), synchronizer (20) and lock offset (20) exceptions cover
+``scan_clk`` to ``scan_clk``. With the current constraints it passes, 18
+exceptions in the three modes.
+
+On run 30's top it failed four exceptions of 25, the clock control's
+synchronizer bounds. In a rate mode ``core_clk`` is generated from the
+running PLL, so the bound on every first stage also covered ``core_clk``
+to ``clk_a`` in ``fast`` and ``clk_b`` to and from ``core_clk`` in
+``slow``. Only the crossings with the idle PLL's clock are now excepted
+there (cc6364a), and the top passes with 29 exceptions. The newly timed
+paths meet setup by 518 ps or more on run 30's top and miss hold at FF by
+109.4 ps (``select_slow`` into ``u_sync_a``, ``fast``) and 280.9 ps
+(``enable_b`` into ``u_sync_status``, ``slow``), so the hold stage gains
+a ``slow:FF`` pass and the ECO a ``slow`` session.
+
+4. A top that followed its environment
+======================================
+
+From run 30's placed top, the scan stage run with the flow's variables
+alone in one folder wrote a database 44 bytes off the one it wrote under
+make's variables in another, with the same DEF, and the cts stage then
+built another tree::
+
+    balance: round 11  5931 sinks  arrivals 494.9 to 572.9 ps
+    balance: 39 delay buffers removed, 281 added
+
+where run 30 gave 580.4 ps, 38 and 281, and 60 clock drivers were
+upsized where run 30 upsized 76. The scan stage destroyed the tie cells
+left without a load in the order of their nets' handles, which sort by
+address. The order of destruction sets the ids that the cts stage reuses,
+and the tree builder and the balancing walk instances by id. The nets are
+now taken by name (2b0dd5f), and the ECO's list of resized cells, which
+sorted handles the same way, is sorted by name too. The other sorts in
+the flow's scripts sort names or numbers.
+
+``make repeat-check`` copies the placed top into two folders of different
+depth and runs scan and cts in each, once with the flow's variables alone
+and once with make's variables, a 2,048-character variable and malloc
+mapping every block of 4 kB or more on its own, which reverses the address
+order of later blocks. It compares the two databases byte for byte, a dump
+of their instances and nets in storage order (``tests/repeat_dump.tcl``)
+and the logs. Run on run 30's placed top with release 1.0.1's flow it
+failed::
+
+    scan: databases differ in 44 bytes
+    scan: content equal (63601 lines)
+    cts: databases differ in 8395509 bytes
+    cts: content differs in 4694 lines, first ones:
+    repeat-check: FAIL: the two runs built different databases
+
+With the flow at 74a9c98 it passed, each database equal and the balancing
+at 498.4 to 580.4 ps with 38 buffers removed and 285 added in both. Three
+single scan runs of release 1.0.1's flow with malloc thresholds of 4, 32
+and 128 kB wrote three different databases, and the mended flow at 4 kB
+wrote the same one as under make's variables. ``make stage-hashes``
+writes the SHA-256 of every stage's output of both levels
+(``tests/stage_hashes.sh``), and both targets now run among ``make
+signoff``'s project checks. The GDS files carry their date and differ
+between runs of the same layout.
+
+5. Top trials
+=============
+
+Each top trial rebuilds the top from its floorplan, since the partition's
+views change with it. Run 33 built the top at dde13b1 on run 32's
+partition, and run 35 at cc6364a on run 34's. Both were stopped in
+detailed routing once the partition changed again. Run 38 builds it at
+f6d8458 on run 37's partition, which is the flow and partition of the
+coming release. The table gives each at global route, ``fast`` at SS for
+setup and FF for hold, with the hold stage's cells in its first pass.
+
+=====  ========  ===========  ========  ==========  ========================================
+Run    Commit    Setup        Hold      Hold cells  Worst setup path
+=====  ========  ===========  ========  ==========  ========================================
+30     c1f0765   -0.2 ps      +16.9 ps  1,955       \-
+33     dde13b1   -33.1 ps     +18.3 ps  2,563       ``cap_ready`` to the head clock gate
+35     cc6364a   -44.7 ps     +18.6 ps  160         ``cap_ready`` to the head clock gate
+38     f6d8458   -4.7 ps      +15.1 ps  1,876       ``pattern_word[1]`` to ``response_rdata[11]``
+=====  ========  ===========  ========  ==========  ========================================
+
+In runs 33 and 35 the capture stream's head clock gate sat early on the
+tree. Its input port ``cap_ready`` has 400 ps outside the block from the
+mean register arrival, and its enable is checked at the gate's clock pin.
+That pin had 407.1 ps of clock delay in run 30, behind three of the tree
+builder's delay buffers, and 329.2 ps in run 35 with none, while the path
+from the port's buffer to the enable was 26 ps faster (164.0 against
+190.4 ps, both at global route). Run 38's tree builder again gave the gate a later
+clock, and the path does not come near the worst.
+
+In run 35 the first hold pass (``fast`` at FF) stopped after 160 cells
+with ``RSZ-0064`` (unable to repair all hold checks within margin), at
+-40.7 ps, and the ``slow`` pass that follows it mended the rest (47 cells),
+so global route met hold. Run 38's first pass inserted 1,876 cells without
+that warning. The cause in run 35 was not traced.
+
+A hold census of run 33's tree stage (``make hold-census``, ``fast`` at
+FF) puts most of its increase over run 30 in ``u_align`` to
+``u_error_compare`` D pins (510 endpoints under the margin against 322),
+which follows the new tree and placement rather than the scan change.
+
+6. Not done
+===========
+
+- The partition's chains were not ordered entry by entry inside a gate
+  group, and no other lockup placement was tried.
+- ``make repeat-check`` runs the top's scan and cts stages only. The
+  partition's stages and the top's later stages were compared between run
+  29 and run 30 by hash, not under a second environment.
+- The census of section 1 reads pin slack, not path ends. A path search
+  from the 1,056 entries in ``shift`` did not end within 15 minutes.

@@ -72,19 +72,43 @@ handoff-selftest` then passed on its folder, and `signoff run --release`
 gave SIGNOFF PASS on its partition and, on its top, the same SIGNOFF FAIL
 on IR alone as run 29's.
 
-The commits after c1f0765 change documents, run records, two probe scripts
-(`runs/probes`), the clock report's text and the hand-off constraint
-check's choice of ports (`tests/check_views_sdc.tcl`). None of them changes
-the design, its constraints or the flow.
+Release 1.0.2 is being prepared on top of c1f0765 and is not yet released.
+It changes constraints, the flow and checks, and no RTL.
 
-The partition `lane_group` is **signed off**: SIGNOFF PASS on every check
+- The partition's FIFO storage exception covered every path from an entry,
+  the scan links inside one clock among them. It now covers only the entries
+  to the FIFO's output registers in `fast` and `slow`, and the partition's
+  other crossing exceptions keep to the rate modes. At the top, the clock
+  control's synchronizer exceptions keep to clocks of different sources.
+- The partition's chains take the flops behind each clock gate together,
+  in one loop a gate, with a lockup at each change of gate, so that the
+  newly timed scan links need few hold cells. The hold stage times gated
+  registers in `shift`, and the top's hold stage and ECO also work in `slow`.
+- The top's scan stage destroyed its unloaded tie cells in the order of
+  their handles, which follows memory, so a rebuild in another folder or
+  shell gave another tree and another top. It now takes them by name.
+- `make exception-scope`, `make repeat-check` and `make stage-hashes` are
+  new project checks, and the IR checks take the kit's resistances as
+  sign-off does.
+
+The run record "FIFO storage exception and top rebuilds" gives the cause,
+the census and the trials. Run 37, the partition at f6d8458 (its stages up
+to placement taken from run 31, whose inputs to them are the same), gave
+SIGNOFF PASS (setup +27.2 ps, hold +6.2 ps, 694
+excepted endpoints where run 30 had 7,374, 60.0% utilization). Run 38, the
+top at f6d8458 on run 37's partition, gave -4.7 ps of setup and +15.1 ps of
+hold at global route. The release run, a clean `make signoff` at the
+release commit, has not been made, so every figure below is still
+release 1.0.1's.
+
+In release 1.0.1 the partition `lane_group` is **signed off**: SIGNOFF PASS on every check
 of its level, in modes `fast`, `slow` and `shift` at SS, TT and FF, with
 setup +23.3 ps and hold +8.7 ps, and SIGNOFF PASS again under `signoff run
 --release` (run 29). Its equivalence of RTL and netlist rests on 20,000
 random cycles at 4 of its 7,358 compare points (the lanes' `check_accept`)
 and is proved at the others.
 
-The top `thrasher_ed` is **signed off except for its static IR drop**:
+In release 1.0.1 the top `thrasher_ed` is **signed off except for its static IR drop**:
 `SIGNOFF OPEN thrasher_ed (not signed off): 28 passed; open: ir` (run 29).
 Setup meets by 5.2 ps at SS in `fast` and hold by 6.0 ps at FF, the
 capture stream's `core_clk` port registers lie within 26.9 ps of their
