@@ -194,7 +194,9 @@ failed::
     repeat-check: FAIL: the two runs built different databases
 
 With the flow at 74a9c98 it passed, each database equal and the balancing
-at 498.4 to 580.4 ps with 38 buffers removed and 285 added in both. Three
+at 498.4 to 580.4 ps with 38 buffers removed and 285 added in both. At
+b1e7f64, whose top scan code is that of the release, it passed again
+(498.3 to 580.3 ps, 38 removed and 272 added). Three
 single scan runs of release 1.0.1's flow with malloc thresholds of 4, 32
 and 128 kB wrote three different databases, and the mended flow at 4 kB
 wrote the same one as under make's variables. ``make stage-hashes``
