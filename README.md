@@ -101,6 +101,10 @@ hold at global route. The release run, a clean `make signoff` at the
 release commit, has not been made, so every figure below is still
 release 1.0.1's.
 
+Trials of a new power grid for the top, for a later release, stand on the
+branch `grid-1.1` with their run record "Top grid trials". They are
+estimates at the pdn stage of run 30's floorplan and are not part of main.
+
 In release 1.0.1 the partition `lane_group` is **signed off**: SIGNOFF PASS on every check
 of its level, in modes `fast`, `slow` and `shift` at SS, TT and FF, with
 setup +23.3 ps and hold +8.7 ps, and SIGNOFF PASS again under `signoff run
