@@ -225,6 +225,31 @@ Run    Commit    Setup        Hold      Hold cells  Worst setup path
 38     f6d8458   -4.7 ps      +15.1 ps  1,876       ``pattern_word[1]`` to ``response_rdata[11]``
 =====  ========  ===========  ========  ==========  ========================================
 
+Run 38 routed in about an hour with no marker from the router. Sign-off's
+timing of its routed top before the ECO (``signoff run --only
+parasitics,slack``) gives setup -69.3 ps at SS in ``fast`` (132 endpoints,
+1.5 ns in all, worst ``u_pattern_memory.pattern_data[357]`` to
+``u_error_compare.errored_quad[7]``) and hold -23.3 ps at FF in every mode
+(15 endpoints, worst ``u_capture_stream.g_entry[1].stored[63]`` to the scan
+input of ``u_pattern_memory.pattern_data[206]``). Run 30's top gave -77.4
+ps and -18.1 ps at the same point, which its ECO closed to +5.2 ps and
++6.0 ps. Run 38's ECO was still running at the end of this record, so its
+result is not known.
+
+=====  ======  =================  =================  =================
+Mode   Run     SS                 TT                 FF
+=====  ======  =================  =================  =================
+fast   30      -77.4 / +19.7 ps   +161.2 / -0.9 ps   +217.1 / -18.1 ps
+fast   38      -69.3 / -0.9 ps    +139.9 / -12.9 ps  +198.6 / -23.3 ps
+slow   30      +233.9 / +19.7 ps  +327.7 / -0.9 ps   +383.6 / -18.1 ps
+slow   38      +233.9 / -0.9 ps   +328.1 / -12.9 ps  +384.2 / -23.3 ps
+shift  30      +35.6 / +17.4 ps   +245.2 / -0.9 ps   +362.3 / -18.1 ps
+shift  38      +40.3 / -0.9 ps    +311.9 / -12.9 ps  +420.5 / -23.3 ps
+=====  ======  =================  =================  =================
+
+The table gives setup and hold of both routed tops before the ECO, by mode
+and corner.
+
 In runs 33 and 35 the capture stream's head clock gate sat early on the
 tree. Its input port ``cap_ready`` has 400 ps outside the block from the
 mean register arrival, and its enable is checked at the gate's clock pin.

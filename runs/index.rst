@@ -52,6 +52,7 @@ Run  Commit    Level        Stage       WNS (ps)  TNS (ps)  Hold      Overflow  
 36   b1e7f64   lane_group   finish      +20.4     0         +3.1      \-        1      1775
 37   f6d8458   lane_group   finish      +27.2     0         +6.2      \-        0      1744
 38   f6d8458   thrasher_ed  groute      -4.7      -6        +15.1     \-        \-     24563
+38   f6d8458   thrasher_ed  route       -69.3     -1500     -23.3     0         \-     24563
 ===  ========  ===========  ==========  ========  ========  ========  ========  =====  ===========
 
 Runs 5 to 7 give the flow's own figures after filler, from OpenRCX
@@ -196,7 +197,10 @@ one routing marker and ``make targets`` (61.0%), and runs 34 and 37 gave
 SIGNOFF PASS, run 34 at 61.3% utilization. The top runs (33, 35 and 38)
 rebuilt the top from its floorplan on the partition named in the record,
 and their rows give the flow's own figures at global route. Runs 33 and 35
-were stopped in detailed routing.
+were stopped in detailed routing. Run 38's second row gives ``signoff run
+--only parasitics,slack`` on its routed top before the ECO (132 setup
+endpoints missing by 1.5 ns in all), as run 26's row did. Its ECO was
+still running when this table was written.
 
 The clock figures of run 29 stand in the "Thrasher-ED Clock Report" in this
 folder. ``make clock-report`` ran inside run 29's ``make signoff`` at
