@@ -234,7 +234,8 @@ parasitics,slack``) gives setup -69.3 ps at SS in ``fast`` (132 endpoints,
 input of ``u_pattern_memory.pattern_data[206]``). Run 30's top gave -77.4
 ps and -18.1 ps at the same point, which its ECO closed to +5.2 ps and
 +6.0 ps. Run 38's ECO was still running at the end of this record, so its
-result is not known.
+result is not known. The table below gives setup and hold of both routed
+tops before the ECO, by mode and corner.
 
 =====  ======  =================  =================  =================
 Mode   Run     SS                 TT                 FF
@@ -246,9 +247,6 @@ slow   38      +233.9 / -0.9 ps   +328.1 / -12.9 ps  +384.2 / -23.3 ps
 shift  30      +35.6 / +17.4 ps   +245.2 / -0.9 ps   +362.3 / -18.1 ps
 shift  38      +40.3 / -0.9 ps    +311.9 / -12.9 ps  +420.5 / -23.3 ps
 =====  ======  =================  =================  =================
-
-The table gives setup and hold of both routed tops before the ECO, by mode
-and corner.
 
 In runs 33 and 35 the capture stream's head clock gate sat early on the
 tree. Its input port ``cap_ready`` has 400 ps outside the block from the
