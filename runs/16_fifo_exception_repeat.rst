@@ -233,8 +233,12 @@ parasitics,slack``) gives setup -69.3 ps at SS in ``fast`` (132 endpoints,
 (15 endpoints, worst ``u_capture_stream.g_entry[1].stored[63]`` to the scan
 input of ``u_pattern_memory.pattern_data[206]``). Run 30's top gave -77.4
 ps and -18.1 ps at the same point, which its ECO closed to +5.2 ps and
-+6.0 ps. Run 38's ECO was still running at the end of this record, so its
-result is not known. The table below gives setup and hold of both routed
++6.0 ps. Run 38's ECO took 477 cells to SLVT, upsized 53 drivers for slew
+and split one clock leaf, after which its own timing on sign-off's
+parasitics gave +6.9 ps of setup (run 30's ECO: 451 swaps, +11.0 ps), and
+it added 48 hold cells in ``fast`` and none in ``slow`` or ``shift``. Its
+route was still running at the end of this record, so its result after
+routing is not known. The table below gives setup and hold of both routed
 tops before the ECO, by mode and corner.
 
 =====  ======  =================  =================  =================
