@@ -236,9 +236,21 @@ ps and -18.1 ps at the same point, which its ECO closed to +5.2 ps and
 +6.0 ps. Run 38's ECO took 477 cells to SLVT, upsized 53 drivers for slew
 and split one clock leaf, after which its own timing on sign-off's
 parasitics gave +6.9 ps of setup (run 30's ECO: 451 swaps, +11.0 ps), and
-it added 48 hold cells in ``fast`` and none in ``slow`` or ``shift``. Its
-route was still running at the end of this record, so its result after
-routing is not known. The table below gives setup and hold of both routed
+it added 48 hold cells in ``fast`` and none in ``slow`` or ``shift``. After
+its route, sign-off (``--only parasitics,slack,electrical``) gave setup
+-58.1 ps at SS in ``fast`` (9 endpoints, 0.19 ns in all), hold +1.1 ps at
+FF and five pins over the slew limit (worst 364.7 ps against 320 ps), where
+run 30 gave +4.8 ps, +3.9 ps and no slew miss at that point::
+
+    fail setup/fast/SS: -0.058071 ns (at least 0), u_pattern_memory.pattern_data[321]_reg/QN
+         to u_error_compare.error_partial[162]_reg/D; 9 of 13908 endpoints miss
+
+The worst path is launched late: ``clkbuf_leaf_1_core_clk``, a BUFx8 with
+seven clock gates on 42.1 fF, has 80.7 ps of slew and 97.8 ps of delay, and
+the pattern memory's data registers below it come at 601.6 ps. Whether the
+ECO's route of that net caused it was not traced. The incremental pass was
+still running at the end of this record, so run 38's final figures are
+not known. The table below gives setup and hold of both routed
 tops before the ECO, by mode and corner.
 
 =====  ======  =================  =================  =================

@@ -97,7 +97,10 @@ to placement taken from run 31, whose inputs to them are the same), gave
 SIGNOFF PASS (setup +27.2 ps, hold +6.2 ps, 694
 excepted endpoints where run 30 had 7,374, 60.0% utilization). Run 38, the
 top at f6d8458 on run 37's partition, gave -4.7 ps of setup and +15.1 ps of
-hold at global route. The release run, a clean `make signoff` at the
+hold at global route, and after the ECO's route -58.1 ps of setup at SS
+(9 endpoints), +1.1 ps of hold and five pins over the slew limit. Its
+incremental pass and final sign-off were not reached, so the top is not
+shown to close on the new flow. The release run, a clean `make signoff` at the
 release commit, has not been made, so every figure below is still
 release 1.0.1's.
 
