@@ -248,9 +248,11 @@ run 30 gave +4.8 ps, +3.9 ps and no slew miss at that point::
 The worst path is launched late: ``clkbuf_leaf_1_core_clk``, a BUFx8 with
 seven clock gates on 42.1 fF, has 80.7 ps of slew and 97.8 ps of delay, and
 the pattern memory's data registers below it come at 601.6 ps. Whether the
-ECO's route of that net caused it was not traced. The incremental pass was
-still running at the end of this record, so run 38's final figures are
-not known. The table below gives setup and hold of both routed
+ECO's route of that net caused it was not traced. The incremental pass
+made 40 threshold swaps, 6 slew upsizes and 1 hold cell, after which its
+own timing on that run's parasitics gave -1.7 ps of setup (one endpoint)
+before its route. Its route was still running at the end of this record,
+so run 38's final figures are not known. The table below gives setup and hold of both routed
 tops before the ECO, by mode and corner.
 
 =====  ======  =================  =================  =================
