@@ -97,21 +97,7 @@ proc table {header rows} {
     return [join $lines \n]
 }
 
-# Words filled to 76 columns
-proc paragraph {words} {
-    set lines {}
-    set line ""
-    foreach word [regexp -all -inline {\S+} $words] {
-        if {$line ne "" && [string length "$line $word"] > 76} {
-            lappend lines $line
-            set line $word
-        } else {
-            set line [string trim "$line $word"]
-        }
-    }
-    lappend lines $line
-    return [join $lines \n]
-}
+source tests/rst.tcl
 
 proc heading {text mark} {
     return "$text\n[string repeat $mark [string length $text]]"

@@ -65,35 +65,7 @@ if {$role eq "table"} {
     set level $::env(SCOPE_LEVEL)
     set modes $::env(SCOPE_MODES)
 
-    # Simple reStructuredText table, columns as wide as their widest cell
-    proc rst_table {header rows} {
-        set widths [lmap column $header {string length $column}]
-        foreach row $rows {
-            set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
-        }
-        set format [join [lmap width $widths {string cat %- $width s}] "  "]
-        set rule   [format $format {*}[lmap width $widths {string repeat = $width}]]
-        set lines  [list $rule [string trimright [format $format {*}$header]] $rule]
-        foreach row $rows {
-            lappend lines [string trimright [format $format {*}$row]]
-        }
-        return [join [lappend lines $rule] \n]
-    }
-
-    # Paragraph wrapped to 76 columns
-    proc paragraph {text} {
-        set lines {}
-        set line ""
-        foreach word [regexp -all -inline {\S+} $text] {
-            if {$line ne "" && [string length "$line $word"] > 76} {
-                lappend lines $line
-                set line $word
-            } else {
-                set line [string trim "$line $word"]
-            }
-        }
-        return [join [lappend lines $line] \n]
-    }
+    source tests/rst.tcl
 
     set text [list "Exception scope of $level" [string repeat = [expr {19 + [string length $level]}]] {}]
     lappend text [paragraph "Each row gives the paths of one exception from one launch to one
@@ -574,19 +546,9 @@ proc relation {launch capture} {
 # =============================================================================
 # Paths under the skipped exception
 # =============================================================================
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, as
-# scan_en holds them in shift. Their SE is set to 0, which changes no path's
-# clocks, so that the gated registers are timed.
+# Gated registers are timed in shift as sign-off times them
 if {$mode eq "shift"} {
-    set test_enables {}
-    foreach cell [get_cells -hierarchical *] {
-        if {[string match ICG* [get_property $cell ref_name]]} {
-            lappend test_enables [get_pins [get_full_name $cell]/SE]
-        }
-    }
-    if {[llength $test_enables]} {
-        set_case_analysis 0 $test_enables
-    }
+    time_gated_registers
 }
 
 # A search filtered by -from as the first timing query after that case
