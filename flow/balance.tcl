@@ -254,6 +254,15 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
         }
     }
     estimate_parasitics -placement
+
+    # Drivers that the buffers taken out left over the slew target
+    if {[info exists cts(drive_slew)]} {
+        set sized [size_clock_drivers 1]
+        if {$sized} {
+            puts "balance: round $round  $sized clock drivers upsized"
+        }
+        incr changes $sized
+    }
     if {$changes == 0} {
         break
     }

@@ -240,11 +240,25 @@ estimate_parasitics -placement
 # slow once routed: 77 ps of slew at SS (67.6 ps at TT, over the 60 ps
 # limit) on a crossbar leaf whose BUFx8 gave 54 ps on placement parasitics.
 # A clock buffer or gate whose slowest load is over cts(drive_slew) takes
-# the next size of its family in cts(drive_ladder), once a round. This comes
-# ahead of the balancing, which then times the new sizes.
-if {[info exists cts(drive_slew)]} {
+# the next size of its family in cts(drive_ladder), once a round, and at
+# most cts(drive_rounds) sizes in the stage. This comes ahead of the
+# balancing, which then times the new sizes, and again at the end of each
+# balancing round: a delay buffer that the balancing takes out gives its
+# loads to the driver above it. Run 40's tree (that of runs 38 and 39)
+# had a BUFx8 leaf, not sized, whose net carried the two pattern memory
+# gates and the delay chains of the four pattern memories' clock buffers,
+# 41 fF over some 100 um, with 160 ps of slew at its farthest load on
+# placement parasitics. Routed, its stage took 98 ps where placement
+# parasitics gave 61 ps, and the pattern memory's registers came 24 ps
+# later than the balancing had them, over the 590 ps insertion limit. With
+# the sizing in each round (run 42), the same leaf was within the target
+# until the fourth round and then had 161 ps. Returns the number of swaps.
+array set drive_steps {}
+proc size_clock_drivers {rounds} {
+    global cts drive_steps
+    set block [ord::get_db_block]
     set upsized 0
-    for {set round 0} {$round < $cts(drive_rounds)} {incr round} {
+    for {set round 0} {$round < $rounds} {incr round} {
         set swaps {}
         foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK"} {
@@ -266,6 +280,10 @@ if {[info exists cts(drive_slew)]} {
             if {$driver eq "" || $worst <= $cts(drive_slew)} {
                 continue
             }
+            set name [$driver getName]
+            if {[info exists drive_steps($name)] && $drive_steps($name) >= $cts(drive_rounds)} {
+                continue
+            }
             set master [[$driver getMaster] getName]
             foreach family $cts(drive_ladder) {
                 set index [lsearch -exact $family $master]
@@ -279,6 +297,7 @@ if {[info exists cts(drive_slew)]} {
             puts [format "clock driver: %s %s -> %s (%.1f ps)" [$driver getName] \
                 [[$driver getMaster] getName] $master $worst]
             $driver swapMaster [[ord::get_db] findMaster $master]
+            incr drive_steps([$driver getName])
             incr upsized
         }
         estimate_parasitics -placement
@@ -286,7 +305,11 @@ if {[info exists cts(drive_slew)]} {
             break
         }
     }
-    puts "clock driver: $upsized swaps"
+    return $upsized
+}
+
+if {[info exists cts(drive_slew)]} {
+    puts "clock driver: [size_clock_drivers $cts(drive_rounds)] swaps"
 }
 
 if {[info exists cts(balance_max)]} {
