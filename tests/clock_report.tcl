@@ -182,6 +182,22 @@ proc figure {value} {
     return [expr {$value eq "" ? "-" : [format %.1f $value]}]
 }
 
+# With CLOCK_LATEST=N, the N latest sinks of each row of more than one
+# sink, for tracing a late row. The table is the same with or without it.
+proc latest_sinks {label names late start} {
+    if {![info exists ::env(CLOCK_LATEST)] || $::env(CLOCK_LATEST) eq "" || [llength $names] < 2} {
+        return
+    }
+    set pairs {}
+    foreach name $names time $late {
+        lappend pairs [list $name [expr {$time - $start}]]
+    }
+    set last [expr {$::env(CLOCK_LATEST) - 1}]
+    foreach pair [lrange [lsort -real -decreasing -index 1 $pairs] 0 $last] {
+        puts [format "clock_report: latest of %s: %s %.1f ps" $label {*}$pair]
+    }
+}
+
 proc measure {clock label source names limits} {
     global rows failures
     set start_late  [arrival $source max]
@@ -212,6 +228,7 @@ proc measure {clock label source names limits} {
         set early_min [expr {[tcl::mathfunc::min {*}$early] - $start_early}]
         set late_min  [expr {[tcl::mathfunc::min {*}$late] - $start_late}]
         set late_max  [expr {[tcl::mathfunc::max {*}$late] - $start_late}]
+        latest_sinks $label $names $late $start_late
         set skew      [expr {$late_max - $late_min}]
         set status met
         dict for {kind limit} $limits {
