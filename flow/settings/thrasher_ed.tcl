@@ -140,10 +140,17 @@ set cts(drive_rounds)             2
 set cts(drive_ladder)             {{BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
                                    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}}
 # Skew balancing of core_clk after the tree (ps, placement parasitics). A
-# partition's pin counts with its own tree's planned insertion.
+# partition's pin counts with its own tree's planned insertion. The latest
+# sink is held 30 ps under the 590 ps insertion limit. At 580 ps, the
+# routed latest sink by sign-off's parasitics at SS came 3 ps earlier than
+# the balancing's figure in run 30 (its final top), and 28 ps later in run
+# 38 and 16 ps later in run 42 (before the ECO). The routed clock nets
+# carry coupling to their neighbours, which the placement estimate does not
+# give apart: 22 of the 36 fF of the net above the pattern memory's leaf in
+# run 42.
 set cts(core_clock_or)            u_clock_control.u_or.u_or
 set cts(partition_insertion)      110
-set cts(balance_max)              580
+set cts(balance_max)              560
 set cts(balance_skew)             50
 set cts(balance_step)             15
 set cts(balance_cell)             BUFx12f_ASAP7_75t_L
