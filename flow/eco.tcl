@@ -40,7 +40,9 @@ if {[info exists eco(clock_pad_before)]} {
     eco_note_cells $added
 }
 if {[info exists eco(clock_slew_target)]} {
-    set added [eco_fix_clock_slew $eco(clock_slew_target) $eco(clock_split_radius) $eco(clock_split_master)]
+    set clone_after [expr {[info exists eco(clock_clone_after)] ? $eco(clock_clone_after) : ""}]
+    set added [eco_fix_clock_slew $eco(clock_slew_target) $eco(clock_split_radius) $eco(clock_split_master) \
+                   $clone_after]
     puts "ECO: [llength $added] clock leaf nets split for slew at SS"
     eco_note_cells $added
 }

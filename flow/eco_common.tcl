@@ -389,8 +389,14 @@ proc eco_clock_buffer {leaf master sinks tag} {
 # given one. The leaf net then carries one pin there in place of a group of
 # them, and those sinks take the buffer's delay in place of the slow edge
 # that they had. Each leaf net is split once, since its parasitics are
-# stale from then on. Returns the buffers.
-proc eco_fix_clock_slew {target radius gate_master} {
+# stale from then on. Where the group's latest sink arrives after
+# clone_after (ps, late, at SS) and the driver is a buffer, the new buffer
+# is a clone of the leaf's driver on the net above it, so that the group
+# takes no stage more: in run 43 the split of a pattern memory leaf (90.9 ps
+# of slew) would have put four registers some 20 ps later, as in run 40,
+# where they came to 627 ps against the 590 ps insertion limit. The net
+# above then loses its wires too. Returns the buffers.
+proc eco_fix_clock_slew {target radius gate_master {clone_after ""}} {
     set block [ord::get_db_block]
     set added {}
     set leaves {}
@@ -446,9 +452,29 @@ proc eco_fix_clock_slew {target radius gate_master} {
                 lappend group $iterm
             }
         }
-        set buffer [eco_clock_buffer $net $master $group split_$count]
-        puts [format "ECO: clock slew: %d of %d sinks over the target on %s (%.1f ps) move to %s (%s)" \
-            [llength $group] [llength $over] [$net getName] $worst [$buffer getName] [$master getName]]
+        # A group whose latest sink is already past the clone time takes a
+        # buffer beside the leaf's driver, on the net above it, in place of
+        # one more stage below it.
+        set late 0.0
+        foreach iterm $group {
+            set arrival [get_property [eco_sta_pin $iterm] arrival_max_rise]
+            if {[string is double -strict $arrival]} {
+                set late [expr {max($late, $arrival)}]
+            }
+        }
+        set source $net
+        set how    split
+        if {$clone_after ne "" && $late > $clone_after && [string match BUF* [[$inst getMaster] getName]]} {
+            set upper [[$inst findITerm A] getNet]
+            if {$upper ne "NULL"} {
+                set source $upper
+                set how    clone
+                eco_note_nets [list $net]
+            }
+        }
+        set buffer [eco_clock_buffer $source $master $group ${how}_$count]
+        puts [format "ECO: clock slew: %d of %d sinks over the target on %s (%.1f ps, latest at %.1f ps) move to %s (%s, %s)" \
+            [llength $group] [llength $over] [$net getName] $worst $late [$buffer getName] [$master getName] $how]
         lappend added $buffer
         incr count
     }
