@@ -182,8 +182,9 @@ proc figure {value} {
     return [expr {$value eq "" ? "-" : [format %.1f $value]}]
 }
 
-# With CLOCK_LATEST=N, the N latest sinks of each row of more than one
-# sink, for tracing a late row. The table is the same with or without it.
+# With CLOCK_LATEST=N, the N latest and the N earliest sinks of each row
+# of more than one sink, for tracing a row over its insertion or skew
+# target. The table is the same with or without it.
 proc latest_sinks {label names late start} {
     if {![info exists ::env(CLOCK_LATEST)] || $::env(CLOCK_LATEST) eq "" || [llength $names] < 2} {
         return
@@ -195,6 +196,9 @@ proc latest_sinks {label names late start} {
     set last [expr {$::env(CLOCK_LATEST) - 1}]
     foreach pair [lrange [lsort -real -decreasing -index 1 $pairs] 0 $last] {
         puts [format "clock_report: latest of %s: %s %.1f ps" $label {*}$pair]
+    }
+    foreach pair [lrange [lsort -real -increasing -index 1 $pairs] 0 $last] {
+        puts [format "clock_report: earliest of %s: %s %.1f ps" $label {*}$pair]
     }
 }
 
