@@ -402,13 +402,141 @@ TT, sign-off's IR 6.98% and 6.99%, and power 152.7 mW. Release 1.0.1 had
 +5.2 ps and +6.0 ps. Run 40 is a trial on a copied build, so it is not the
 release run, which must be a clean ``make signoff`` at the release commit.
 
-7. Not done
+7. core_clk insertion over its limit, runs 41 to 44
+===================================================
+
+``make clock-report`` failed at SS in every mode on run 39's top
+(core_clk at 626.8 ps from ``clk_a`` with 120.4 ps of skew), and the same
+script on run 40's finished top (by hand, not through make) gave core_clk
+from ``clk_a`` at 627.1 ps against the 590 ps insertion limit and 118.3
+ps of skew against 100 ps (``fast``), 628.9 ps from ``clk_b``
+(``slow``), and 118.3 ps of ``scan_clk`` skew in ``shift``. Release 1.0.1's top (run 30) had 577.6 ps and 77.6 ps. The
+clock report now lists the latest sinks of each row with
+``CLOCK_LATEST=N``, and ``runs/probes/clock_launch.tcl`` gives a
+register's late clock path stage by stage.
+
+- The latest sinks are pattern memory registers (``pattern_data``). Four
+  of them, at 627 ps, sit behind the ECO's clock split buffer
+  (``eco_clock_split_0``, for 66.2 ps of slew at the end of their leaf),
+  which added some 20 ps. By the pre-ECO sign-off parasitics the latest
+  sink was at 607.2 ps, so the tree itself was over the limit before the
+  ECO.
+- Their path passes ``clkbuf_leaf_1_core_clk``, a BUFx8 whose net carries
+  the pattern memory's two clock gates and the delay chains of the four
+  pattern memories' clock buffers, 41 fF over some 100 um, with 160 ps of
+  slew at its farthest load on placement parasitics. Its stage took 98 ps
+  routed where placement parasitics gave 61 ps. The tree stage sizes clock
+  drivers by the slew at their loads before the balancing, and the
+  balancing takes delay buffers out, whose loads go to the driver above.
+  That leaf was never sized.
+- The balancing holds the latest sink at 580 ps on placement parasitics.
+  Routed, by sign-off's parasitics at SS, the latest sink came 3 ps
+  earlier than that in run 30's final top and 28 ps later in run 38's
+  top before the ECO.
+
+Two changes follow. The clock drivers are sized again at the end of each
+balancing round, at most two sizes a driver in the stage (c096b69), and
+the balancing holds the latest sink at 560 ps, 30 ps under the limit
+(2bd314e).
+
+Run 42 takes run 40's top (run 38's, through the scan stage) from its
+tree stage at c096b69, outside make on a copy of its build folder, since
+``flow/cts.tcl`` is an input of the partition's stamps as well. The leaf
+above went over the target in the fourth balancing round and took two
+sizes, to BUFx16f, and the balancing ended at 495.3 to 579.1 ps (18 delay
+buffers removed, 292 added). Global route: setup -1.2 ps, hold +20.8 ps.
+The pre-ECO sign-off run gave setup -46.7 ps at SS (63 endpoints) and hold
+-23.0 ps at FF (21 endpoints), and the clock report on its finished top
+with those parasitics gave core_clk at 595.3 ps and 87.4 ps of skew
+(``fast``, SS): still over the limit, again at pattern memory registers,
+16 ps after the balancing's figure. Above the leaf, the net of the delay
+buffer that drives it carried 36 fF, 22 fF of it coupling to neighbouring
+wires, which the placement estimate does not give apart. Run 42's ECO made
+55 slew repairs, split one crossbar leaf (82.0 ps) and no pattern memory
+leaf, and swapped 166 cells; the run was stopped in the ECO's route to
+free memory for run 43.
+
+Run 43 repeats run 42 with the balancing held at 560 ps. The balancing
+ended at 495.3 to 558.0 ps (29 delay buffers removed, 197 added). Global
+route: setup +0.6 ps, hold +16.0 ps. The pre-ECO sign-off run gave setup
+-104.5 ps at SS (57 endpoints, worst ``pattern_data[344]`` to
+``error_partial[174]``) and hold -9.8 ps at FF (one endpoint). The clock
+report on its finished top with those parasitics (``fast``, SS): core_clk
+at 585.7 ps, under the limit, with 101.4 ps of skew, over it by 1.4 ps;
+``slow`` 589.1 ps, and the same skew in every mode. The latest sinks are
+again pattern memory registers, 27.7 ps after the balancing's figure, and
+the earliest are the four pattern memories (484.3 to 497.0 ps), which the
+ECO pads when they are earlier than 498 ps. The pattern memory's late
+registers also launch the worst setup paths, so the same lateness costs
+setup.
+
+Run 43's ECO padded the four memories and split the pattern memory leaf
+above four registers with 90.9 ps of slew at their pins, which would put
+them a stage later, as in run 40. So the ECO now gives such a group a
+clone of the leaf's driver on the net above the leaf where the group's
+latest sink arrives after ``eco(clock_clone_after)``, 560 ps by the ECO's
+own timing (ba68d5b). Run 44 runs the ECO with that change on run
+43's finished top and its pre-ECO parasitics: the group (latest at 565.2
+ps) took ``eco_clock_clone_0``; the other repairs were those of run 43's
+ECO (63 slew repairs, four memory pads, 355 swaps, no timing upsize).
+Run 43's own ECO, with the split, came to setup -14.5 ps at SS (8
+endpoints) and hold +4.2 ps at FF after its route.
+After the ECO's route, run 44's sign-off run gave setup -9.8 ps at SS (10
+endpoints, worst ``pattern_data[464]`` to ``error_partial[234]``), hold
+and electrical passing. The clock report on that database with the same
+parasitics gave core_clk at 591.0 ps (``fast``) and 594.2 ps (``slow``),
+still over the 590 ps limit by 1.0 and 4.2 ps, with 94.4 ps of skew, now
+within its limit, and the latest sinks again pattern memory registers, 5
+ps later than before the ECO: the ECO's route lays the signal nets around
+the clock wires anew. Run 44's incremental pass and full sign-off run, and
+run 43's (with the split), were still running when this record was
+written, and their results are not recorded here. So the three changes
+bring the skew within its limit and the insertion to within 5 ps of it,
+but they do not yet meet the insertion limit.
+
+Run 41 is a clean ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
+clone at 2949a99 into an empty build folder, the flow of run 40. Its
+partition's ``final.odb`` has the md5 of run 37's, and its top's
+``final.def`` and ``final.v`` those of run 40's, and sign-off gave SIGNOFF PASS on the partition and
+``SIGNOFF OPEN thrasher_ed (not signed off): 28 passed; open: ir`` on the
+top, with setup +19.9 ps at SS and hold +7.1 ps at FF, as run 40. Its
+power figure was 156.4 mW where run 40's was 152.7 mW on the same layout;
+that difference was not traced. Its project checks passed but for two: ``make
+clock-report`` failed at SS in every mode with run 40's figures (627.1
+ps, 118.3 ps of skew), and ``make flat-timing`` failed hold at FF in
+``shift`` at 7 ``cap_data`` output ports (worst -6.6 ps), where sign-off's
+hold at FF in ``shift`` passed; that miss was not traced. Four-state,
+targets, scan shift at both levels, the hand-off constraint checks, the
+exception scope at both levels, ``make repeat-check`` and ``make
+stage-hashes`` passed. ``make signoff`` exited with status 2 after 4 hours
+42 minutes on six threads, beside trial runs 42 to 44 for most of it.
+``make handoff HANDOFF_RUN=41``, ``make handoff-timing`` (every figure
+within 0.5 ps of sign-off, largest difference 0.000 ps) and ``make
+handoff-selftest`` then passed on its folder. Run 41 is not a release run,
+since its top fails the clock report, and ``signoff run --release`` was not
+run on it.
+
+8. Not done
 ===========
 
 - The partition's chains were not ordered entry by entry inside a gate
   group, and no other lockup placement was tried.
-- Release 1.0.2's run, a clean ``make signoff`` at the release commit with
-  the ECO of 781f9ee, was not made: it takes about 5.5 hours.
+- Release 1.0.2's run, a clean ``make signoff`` at the release commit, was
+  not made. Run 41 is such a run at 2949a99, but its top fails ``make
+  clock-report``, and the changes after it (c096b69, 2bd314e, ba68d5b)
+  have not been through the full sign-off run or a clean build.
+- ``make flat-timing`` failed hold at FF in ``shift`` at 7 ``cap_data``
+  output ports on run 41's top (worst -6.6 ps), where sign-off's hold at
+  FF passed. Run 40's top, the same layout, was never given the project
+  checks, and the cause was not traced.
+- Run 41's power figure (156.4 mW) differs from run 40's (152.7 mW) on the
+  same layout, and the cause was not traced.
+- The routed clock nets above the pattern memory come out 16 to 28 ps
+  later than the placement estimate, and one net above it carries 22 of
+  its 36 fF as coupling. Clock nets have no NDR or shielding; the 560 ps balancing target covers the gap
+  with 30 ps of room, which is not shown to hold on other layouts.
+- Run 43's pre-ECO setup (-104.5 ps) is worse than run 38's (-69.3 ps),
+  since the late pattern memory registers launch the worst paths.
 - The ECO's route routes every signal net again, and moved the worst
   setup by 25 to 65 ps in runs 38 and 40. The incremental pass then closes
   what that leaves, in one pass. A design that needs two passes does not
@@ -418,9 +546,6 @@ release run, which must be a clean ``make signoff`` at the release commit.
   database with a 60 ps margin (six cells kept).
 - Hold after the incremental pass is thin: +1.8 ps in run 38 and +7.1 ps
   in run 40, both at FF.
-- ``make clock-report`` failed at SS in every mode on run 39's top, and
-  the cause was not traced. It was not run on run 40's top, and no project
-  check was.
 - ``make repeat-check`` runs the top's scan and cts stages only. The
   partition's stages and the top's later stages were compared between run
   29 and run 30 by hash, not under a second environment.

@@ -57,6 +57,14 @@ Run  Commit    Level        Stage       WNS (ps)  TNS (ps)  Hold      Overflow  
 38   f6d8458   thrasher_ed  eco         -3.1      -6        +1.8      0         0      24563
 40   781f9ee   thrasher_ed  eco         -18.8     -40       -0.5      0         \-     24563
 40   781f9ee   thrasher_ed  eco         +19.9     0         +7.1      0         0      24563
+41   2949a99   lane_group   finish      +27.2     0         +6.2      \-        0      1744
+41   2949a99   thrasher_ed  eco         +19.9     0         +7.1      0         0      24563
+42   c096b69   thrasher_ed  groute      -1.2      -1        +20.8     \-        \-     24576
+42   c096b69   thrasher_ed  route       -46.7     -525      -23.0     0         \-     24576
+43   2bd314e   thrasher_ed  groute      +0.6      0         +16.0     \-        \-     24528
+43   2bd314e   thrasher_ed  route       -104.5    -920      -9.8      0         \-     24528
+43   2bd314e   thrasher_ed  eco         -14.5     -49       +4.2      0         \-     24528
+44   ba68d5b   thrasher_ed  eco         -9.8      -32       +6.4      0         \-     24528
 ===  ========  ===========  ==========  ========  ========  ========  ========  =====  ===========
 
 Runs 5 to 7 give the flow's own figures after filler, from OpenRCX
@@ -221,6 +229,23 @@ sign-off run after the incremental pass, where every check passed but IR
 (open), the record figures and ``levels``, which lacked the partition's
 sign-off folder in the copy and passed once it was copied in. The record
 "FIFO storage exception and top rebuilds" gives both runs.
+
+Run 41 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at
+2949a99 (run 40's flow) into an empty build folder. Its partition and its
+top's final database have the md5 of run 37's and run 40's, and its rows
+give its sign-off runs: SIGNOFF PASS on the partition, and on the top
+``SIGNOFF OPEN thrasher_ed (not signed off): 28 passed; open: ir``. Runs
+42 and 43 are trials of the tree stage on run 40's top from its scan
+database, outside make on copies of its build folder, since
+``flow/cts.tcl`` is an input of the partition's stamps too. Their rows
+give the flow's own figures at global route and ``signoff run --only
+parasitics,slack`` on the finished top before the ECO; run 43's third row
+gives the sign-off run after its ECO's route. Run 44 runs the ECO of
+ba68d5b on run 43's finished top, and its row gives the sign-off run after
+the ECO's route. The incremental passes and full sign-off runs of runs 43
+and 44 were not finished when the table was written. The record "FIFO storage exception
+and top rebuilds" gives runs 41 to 44 and the clock report's miss that
+led to them.
 
 The clock figures of run 29 stand in the "Thrasher-ED Clock Report" in this
 folder. ``make clock-report`` ran inside run 29's ``make signoff`` at

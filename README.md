@@ -105,15 +105,37 @@ ps). Run 39, a clean `make signoff` at ef2a9c8 (run 38's flow) in a fresh
 clone, repeated runs 37 and 38 to the md5 of every stage output, to the
 top's final database, and to the same sign-off verdicts. Among its project
 checks, `make flat-timing` failed with the top, and `make clock-report`
-failed at SS in every mode, which was not traced. Run 40 took run 38's
-finished top through the ECO of 781f9ee, outside make on a copy of its
-build folder, and its full sign-off run passed every check but the top's
-IR item (open, as before), the record figures and `levels` (the copy
-lacked the partition's sign-off folder; `levels` passed once it was
-added): setup +19.9 ps at SS, hold +7.1 ps at FF. No project check was run
-on it. It is a trial, not the release run. The release run, a clean `make
-signoff` at the release commit, has not been made, so every figure below
-is still release 1.0.1's.
+failed at SS in every mode. Run 40 took run 38's finished top through the
+ECO of 781f9ee, outside make on a copy of its build folder, and run 41, a
+clean `make signoff SIGNOFF_FLAGS=--record` from a fresh clone at 2949a99
+(run 40's flow), repeated it to the md5 of the top's final database: SIGNOFF
+PASS on the partition, and on the top `SIGNOFF OPEN thrasher_ed (not signed
+off): 28 passed; open: ir` with setup +19.9 ps at SS and hold +7.1 ps at
+FF. Among run 41's project checks, `make clock-report` failed again, and
+`make flat-timing` failed hold at FF in `shift` at 7 of the `cap_data`
+output ports (worst -6.6 ps), which was not traced.
+
+The clock report's miss is in the tree. `core_clk` came to 627.1 ps of
+insertion at SS from `clk_a` against the 590 ps limit, with 118.3 ps of
+skew against 100 ps, at pattern memory registers. A BUFx8 above their
+clock gate took the loads of a delay buffer that the balancing removed and
+was never sized again, and the routed clock nets came out up to 28 ps
+later than the balancing's placement figure, against 10 ps of room; an ECO
+split then put four of the registers a stage later. Three changes follow,
+all after run 41: the tree stage sizes clock drivers again in each
+balancing round (c096b69), the balancing holds the latest sink at 560 ps
+(2bd314e), and the ECO gives a late group over the clock slew target a
+clone of its leaf's driver in place of a buffer below the leaf (ba68d5b).
+Runs 42 to 44 are trials of them on run 40's top from its scan database;
+run 43's finished top came to 585.7 ps before the ECO (101.4 ps of skew,
+with the earliest sinks the pattern memories, which the ECO pads), with
+setup -104.5 ps before the ECO. After run 44's ECO and its route, core_clk
+stood at 591.0 ps from `clk_a` and 594.2 ps from `clk_b` at SS with 94.4
+ps of skew, so the skew now meets and the insertion is still over by up to
+4.2 ps; its incremental pass and full sign-off were not finished when this
+was written. The release run, a clean `make signoff` at the release
+commit, has not been made, so every figure below is still release 1.0.1's,
+and release 1.0.2 is not released.
 
 Trials of a new power grid for the top, for a later release, stand on the
 branch `grid-1.1` with their run record "Top grid trials". They are
@@ -145,13 +167,15 @@ open.
 Run 27's setup and port-skew failures came from the ECO, which upsized two
 crossbar leaves and added a BUFx24 copy beside them. The route of the net
 above them, taken again among all signal nets, went from 61 to 95 ps of
-slew at its loads to 166 to 222 ps, and the leaves below came out about
-45 ps late. The ECO now resizes no cell of the clock tree. It moves a leaf's
+slew at its loads to 166 to 222 ps, and the leaves below came out about 45
+ps late. The ECO now resizes no cell of the clock tree. It moves a leaf's
 sinks that are over 62 ps of clock slew at SS to a new buffer on the leaf
 net, and pads memory clock pins earlier than 498 ps with a buffer, so that
-no net above a leaf loses its wires. The run record "Closing the top, pass
-seven" gives the cause and a trial on run 26's top (run 28), which run 29
-repeated.
+no net above a leaf loses its wires. Since ba68d5b (after release 1.0.1),
+a group whose latest sink is past 560 ps at SS takes a clone of its leaf's
+driver on the net above the leaf instead, and that net loses its wires.
+The run record "Closing the top, pass seven" gives the cause and a trial
+on run 26's top (run 28), which run 29 repeated.
 
 The top's IR drop stays open because of a limitation of the sign-off
 command and is listed with a `tool:` reason in `signoff/pending`.
