@@ -452,9 +452,9 @@ proc eco_fix_clock_slew {target radius gate_master {clone_after ""}} {
                 lappend group $iterm
             }
         }
-        # A group whose latest sink is already past the clone time takes a
-        # buffer beside the leaf's driver, on the net above it, in place of
-        # one more stage below it.
+        # A group whose latest sink is already past the clone time takes
+        # its buffer, still placed at the group, on the net above the leaf,
+        # in place of one more stage below the leaf.
         set late 0.0
         foreach iterm $group {
             set arrival [get_property [eco_sta_pin $iterm] arrival_max_rise]
