@@ -229,8 +229,10 @@ set eco(clock_slew_target)        62
 # a new buffer among them; under a clock gate the buffer is a BUFx12f.
 set eco(clock_split_radius)       20
 set eco(clock_split_master)       BUFx12f_ASAP7_75t_L
-# A group whose latest sink is past 560 ps, within 30 ps of the insertion
-# limit, takes a clone of its leaf's driver in place of a buffer below it
+# A group whose latest sink is past 560 ps by the ECO's own timing at SS
+# takes a clone of its leaf's driver in place of a buffer below it. That
+# figure is the pin's arrival, which need not equal the clock report's
+# insertion: in run 44 the cloned group was at 565.2 ps by the ECO.
 set eco(clock_clone_after)        560
 # Memory clock pins earlier than the core_clk insertion limit (590 ps) less
 # its skew limit (100 ps), with 8 ps in hand, take a buffer in front
